@@ -60,7 +60,10 @@ The truncations are the ones written above.
 
 The R that leaves sorted QR is at the QR scale with 14-bit parts:
 ``r[k][j] = sat(rnd(rr[k][j], 4), 14)`` for each part, ``k <= j``. The
-diagonal is real and never negative. Each ``rho = 0`` at steps 0 to 3 counts
+diagonal is real and never negative. Column ``l`` of R is the column taken at
+step ``l``, so ``r[k][l]`` is formed from ``rr[k][order[l]]``. Only this
+output saturation is counted, because the 18-bit saturation of ``q`` cannot
+clamp. Each ``rho = 0`` at steps 0 to 3 counts
 one zero pivot.
 
 Tile internal form
@@ -145,7 +148,10 @@ register file at the start of the phase:
    * ``B = 0`` (a zero pivot, counted): ``mu`` is then zero. ``gA = 0``,
      ``gb = (2**17, -17)`` (exactly one), and the weights are exchanged.
 
-   ``gb`` is flushed to zero when ``gb.e < -50``.
+   ``gb`` is flushed to zero when ``gb.e < -50``. A zero ``ga`` or ``gb``
+   has ``m = 0, e = 0`` like every zero F18, so a swap with ``B = 0``
+   carries ``ga.e + 17 = 17`` in parameter word 0 and a flushed ``gb``
+   carries ``gb.e + 50 = 50``.
 5. Columns ``p`` and ``q`` are exchanged in T and in every row ``i < p`` of U.
 6. The rotation cells update rows ``p`` and ``q`` of every column ``j > p``.
    Column ``q`` takes the constants ``a = 1 << 12`` and ``b = 0``, and column
@@ -243,8 +249,10 @@ Each result carries two counts, which the top adds to its counters.
 
 * Zero pivots: each zero or negative diagonal at load and each swap with
   ``B = 0``.
-* Saturations: each part that any ``sat`` above clamps, in size reduction,
-  rotation, T and unload. The count saturates at 63.
+* Saturations: each part that any ``sat`` above clamps, in load, size
+  reduction, rotation, T and unload. A part of a rotated ``u[p][j]`` counts
+  once even when more than one of its three saturations clamps. The count
+  saturates at 63.
 
 Error
 -----

@@ -302,6 +302,7 @@ class Tile:
         self.t = [[(1 if i == j else 0, 0) for j in range(4)] for i in range(4)]
         self.zero_pivots = 0
         self.saturations = 0
+        self.clamped_widths = {}
 
     def copy(self):
         other = Tile()
@@ -310,11 +311,17 @@ class Tile:
         other.t = [list(row) for row in self.t]
         other.zero_pivots = self.zero_pivots
         other.saturations = self.saturations
+        other.clamped_widths = dict(self.clamped_widths)
         return other
+
+    def count(self, bits):
+        self.saturations += 1
+        self.clamped_widths[bits] = self.clamped_widths.get(bits, 0) + 1
 
     def clamp(self, x, bits):
         value, clamped = sat(x, bits)
-        self.saturations += clamped
+        if clamped:
+            self.count(bits)
         return value
 
     def clamp_complex(self, x, bits):
@@ -411,7 +418,8 @@ def rotation_cell(tile, params, a, b):
         term_a, clamp_a = sat(shift_signed(prod[part], ga[1]), 28)
         term_b, clamp_b = sat(fscale(gb, b[part]), 28)
         value, clamp_sum = sat(term_a + term_b, 26)
-        tile.saturations += clamp_a or clamp_b or clamp_sum
+        if clamp_a or clamp_b or clamp_sum:
+            tile.count(26)
         new_p.append(value)
     return tuple(new_p), new_q
 
@@ -479,19 +487,26 @@ def tile_unload(tile):
     return r, t
 
 
+def tile_reduce(r, delta, trace=None):
+    """Load R and run three sweeps; return the tile and every pair step."""
+    tile = tile_load(r)
+    if trace is not None:
+        trace.append(("load", tile.copy(), []))
+    steps = []
+    for sweep in range(3):
+        for odd in (True, False):
+            phase_steps = run_phase(tile, odd, delta)
+            steps.extend(phase_steps)
+            if trace is not None:
+                name = "sweep %d %s" % (sweep, "odd" if odd else "even")
+                trace.append((name, tile.copy(), phase_steps))
+    return tile, steps
+
+
 def tile_run(qr_word, trace=None):
     """Reduce one QR word and return the tile's out_data."""
     fields = unpack_qr(qr_word)
-    delta = fields["delta"]
-    tile = tile_load(fields["r"])
-    if trace is not None:
-        trace.append(("load", tile.copy(), []))
-    for sweep in range(3):
-        for odd in (True, False):
-            steps = run_phase(tile, odd, delta)
-            if trace is not None:
-                name = "sweep %d %s" % (sweep, "odd" if odd else "even")
-                trace.append((name, tile.copy(), steps))
+    tile, _ = tile_reduce(fields["r"], fields["delta"], trace)
     r, t = tile_unload(tile)
     result = pack_result(fields["tag"], fields["order"], t, r)
     return pack_tile_out(result, fields["last"], tile.zero_pivots,
