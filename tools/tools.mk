@@ -1,0 +1,147 @@
+# Tool steps of the build
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1; $(LAYPNR) -version 2>&1; $(EQCHECK) --version 2>&1)
+
+# Kit files
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SS_LIBS := $(foreach group,SEQ_LVT_SS_nldm_220123.lib INVBUF_LVT_SS_nldm_220122.lib.gz \
+	SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
+	SEQ_RVT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# Cells kept out of synthesis and repair
+# DFFHQx4 has no scan twin, and the RVT library is read only for the clock
+# gate that the RTL instantiates.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Level settings, with defaults
+TOP := $(or $($(DESIGN)_TOP),$(DESIGN))
+RTL_FILES := $(or $($(DESIGN)_RTL),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $($(DESIGN)_JSON) 2>/dev/null))
+FLOW_SDC := $(or $($(DESIGN)_FLOW_SDC),flow/$(DESIGN)/flow.sdc)
+SDC_FILES := $(FLOW_SDC) $($(DESIGN)_SDC_SOURCES)
+SDC_DIRS := /opt/signoff $(sort $(dir $(SDC_FILES)))
+FLOW_CONFIG := $(or $($(DESIGN)_CONFIG),flow/$(DESIGN)/config.mk)
+FLOW_FILES := $(FLOW_CONFIG) $(wildcard flow/common/*.tcl flow/common/*.mk flow/$(DESIGN)/*.tcl)
+SYNTH_LIBS ?= $(SS_LIBS) $($(DESIGN)_MACRO_LIBS)
+SYNTH_LEFS ?= $(KIT_LEFS) $($(DESIGN)_MACRO_LEFS)
+SYNTH_BLACKBOXES ?=
+SYNTH_EFFORT ?= high
+
+# Folders
+OUT := $(BUILD)/$(DESIGN)
+STAMPS := $(OUT)/stamps
+SYNTH_DIR := $(OUT)/synth
+ORFS_DIR := $(OUT)/orfs
+RESULTS := $(ORFS_DIR)/results/asap7/$(DESIGN)/base
+LOGS := $(ORFS_DIR)/logs/asap7/$(DESIGN)/base
+EQ_DIR := $(OUT)/eqcheck
+
+# Content hashes of the stages
+content_hash = $(shell { for file in $(1); do echo "$$file"; cat "$$file"; done; echo '$(2)'; } 2>&1 | sha256sum | cut -c1-16)
+SYNTH_HASH := $(call content_hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(TOP) $(TOOL_VERSIONS) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(SYNTH_EFFORT))
+FLOOR_HASH := $(call content_hash,$(FLOW_FILES) $(SDC_FILES),$(SYNTH_HASH) $(FLOW_DONT_USE))
+PLACE_HASH := $(call content_hash,$(FLOW_FILES),$(FLOOR_HASH))
+EQ_HASH := $(call content_hash,$(RTL_FILES),$(PLACE_HASH))
+
+SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_HASH)
+FLOOR_STAMP := $(STAMPS)/floorplan-$(FLOOR_HASH)
+PLACE_STAMP := $(STAMPS)/place-$(PLACE_HASH)
+EQ_STAMP := $(STAMPS)/eqcheck-$(EQ_HASH)
+
+# Synthesis
+$(SYNTH_STAMP):
+	@echo "== synthesis of $(TOP)"
+	@test -f flow/$(DESIGN)/$(DESIGN).mk || { echo "flow/$(DESIGN)/$(DESIGN).mk is missing: $(DESIGN) has no synthesis yet"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "no RTL files for $(DESIGN)"; exit 1; }
+	rm -rf $(STAMPS)/synth-* $(SYNTH_DIR)
+	mkdir -p $(STAMPS) $(SYNTH_DIR)
+	SYNTH_TOP='$(TOP)' SYNTH_OUT='$(SYNTH_DIR)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS='$(NUM_CORES)' SYNTH_INCLUDES='$($(DESIGN)_INCLUDES)' \
+	SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES)' SYNTH_FILES='$(RTL_FILES)' SYNTH_WIRES='$(PLATFORM_DIR)/setRC.tcl' \
+	SYNTH_SDC='$(FLOW_SDC)' SYNTH_SDC_DIRS='$(SDC_DIRS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	touch $@
+
+# Layout steps through the flow scripts, run by the router's own binary
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(ORFS_DIR)) FLOW_VARIANT=base \
+	PROJECT_ROOT=$(CURDIR) FLOW_COMMON=$(CURDIR)/flow/common \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	SKIP_REPORT_METRICS=1
+
+# Floorplan, from the synthesized netlist
+# The flow reads the SDC through a one-line copy that sources the committed
+# file from the project's root, so that its own sources resolve.
+$(FLOOR_STAMP): $(SYNTH_STAMP)
+	@echo "== floorplan of $(TOP)"
+	rm -f $(STAMPS)/floorplan-* $(STAMPS)/place-*
+	rm -rf $(ORFS_DIR)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
+	echo 'source $(CURDIR)/$(FLOW_SDC)' > $(RESULTS)/1_2_yosys.sdc
+	cd $(CURDIR) && $(ORFS) do-1_synth
+	@! grep -E 'STA-0(363|364|365|366|367|368|471)' $(LOGS)/1_synth.log || \
+		{ echo "a constraint of $(FLOW_SDC) matches nothing"; exit 1; }
+	$(ORFS) do-floorplan
+	touch $@
+
+# Placement, through detailed placement and its checks
+$(PLACE_STAMP): $(FLOOR_STAMP)
+	@echo "== placement of $(TOP)"
+	rm -f $(STAMPS)/place-*
+	$(ORFS) do-place
+	EXPORT_DB=$(RESULTS)/3_place.odb EXPORT_DEF=$(OUT)/$(TOP).placed.def \
+	EXPORT_NETLIST=$(OUT)/$(TOP).placed.v EXPORT_EQ_NETLIST=$(OUT)/$(TOP).placed_eq.v \
+	$(LAYPNR) -exit -no_splash flow/common/export.tcl > $(OUT)/export.log 2>&1 || \
+		{ tail -20 $(OUT)/export.log; exit 1; }
+	touch $@
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below. The scan outputs
+# are taken off both sides and scan_en is held low.
+EQ_REAL = $(realpath $(OUT))/eqcheck
+$(EQ_STAMP): $(PLACE_STAMP)
+	@echo "== equivalence of $(TOP) after placement"
+	rm -rf $(STAMPS)/eqcheck-* $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+		--findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || \
+		{ tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	cp $(OUT)/$(TOP).placed_eq.v $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: 'report.json'"; } > $(EQ_DIR)/job.yaml
+	cd $(EQ_REAL) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+		tail -5 eqcheck.log; test $$status -eq 0 || { echo "equivalence check failed, exit $$status"; exit 1; }; }
+	touch $@
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQ_LIBS = $(SYNTH_LIBS) $(foreach group,SEQ_SLVT_SS_nldm_220123.lib INVBUF_SLVT_SS_nldm_220122.lib.gz \
+	SIMPLE_SLVT_SS_nldm_211120.lib.gz AO_SLVT_SS_nldm_211120.lib.gz OA_SLVT_SS_nldm_211120.lib.gz \
+	INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz \
+	OA_RVT_SS_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group))
