@@ -1,0 +1,62 @@
+# anemone-lra build
+
+DESIGN ?= lra_tile
+BUILD ?= build
+NUM_CORES ?= 4
+SIGNOFF ?= signoff
+
+# Level settings
+include flow/lra_tile/lra_tile.mk
+-include flow/anemone_lra/anemone_lra.mk
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place eqcheck early check-floorplan picture cts route finish signoff ci
+
+all: place
+
+synth: $(SYNTH_STAMP)
+
+floorplan: $(FLOOR_STAMP)
+
+place: $(PLACE_STAMP)
+
+eqcheck: $(EQ_STAMP)
+
+# Stages not written yet
+cts route finish signoff:
+	@echo "the $@ stage of $(DESIGN) is not written yet"
+	@exit 1
+
+# Constraints and taps before routing
+# A level that is placed is judged on its placed DEF, another on its
+# synthesized netlist.
+EARLY_INPUT = $(if $(filter $(DESIGN),$(PLACED_LEVELS)),$(OUT)/$(TOP).placed.def,$(SYNTH_DIR)/$(TOP).v)
+EARLY_STAMP = $(if $(filter $(DESIGN),$(PLACED_LEVELS)),$(PLACE_STAMP),$(SYNTH_STAMP))
+PLACED_LEVELS := lra_tile
+
+early: $(EARLY_STAMP)
+	@echo "== early sign-off of $(DESIGN)"
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/$(DESIGN).early
+
+# Floorplan and scan targets of the placed tile
+check-floorplan: $(PLACE_STAMP)
+	@echo "== floorplan check of $(DESIGN)"
+	CHECK_DEF=$(OUT)/$(TOP).placed.def CHECK_CONFIG=$(FLOW_CONFIG) \
+	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+# Layout picture
+picture: $(PLACE_STAMP)
+	mkdir -p $(OUT)/images
+	PICTURE_LEFS='$(KIT_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef' \
+	PICTURE_DEF=$(OUT)/$(TOP).placed.def PICTURE_PNG=$(OUT)/images/$(TOP).placed.png PICTURE_RESOLUTION=0.1 \
+	QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash flow/common/picture.tcl
+
+# Continuous integration
+ci:
+	@echo "== sign-off of design and bench"
+	$(SIGNOFF) run signoff/lra_tile.toml --only lock,design,bench --out $(BUILD)/signoff/lra_tile.bench
+	$(SIGNOFF) run signoff/anemone_lra.toml --only lock,design,bench --out $(BUILD)/signoff/anemone_lra.bench
+	$(MAKE) DESIGN=lra_tile place eqcheck early check-floorplan
+	$(MAKE) DESIGN=anemone_lra early

@@ -1,0 +1,39 @@
+# Tile power grid
+
+# Connect the supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Full-length M6 straps are the tile's supply pins
+define_pdn_grid -name tile -voltage_domains CORE -pins M6
+
+# Rails along the rows
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
+
+# Vertical straps over the whole core
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Horizontal straps, sparse over the buses and dense over the Givens array
+# The port band (the south half) carries the R and T buses and the register
+# file, and gets a pair every 10.8 um. The Givens array in the north half is
+# the hot spot and gets a pair every 2.7 um.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
+set north [expr {0.5 * $height}]
+set south_pairs [expr {int(($north - 0.5) / 10.8) + 1}]
+set north_pairs [expr {int(($height - $north - 0.5) / 2.7) + 1}]
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5 \
+    -number_of_straps $south_pairs -extend_to_boundary
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset [expr {$north + 0.5}] \
+    -number_of_straps $north_pairs -extend_to_boundary
+
+# Vias between the layers
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}
+
