@@ -1,0 +1,39 @@
+# Pin placement of anemone_lra
+
+source [file join [file dirname [info script]] geometry.tcl]
+set g [geometry::compute $::env(TILE_LEF) $::env(PLATFORM_DIR)]
+set block [ord::get_db_block]
+
+proc ports_like {patterns} {
+  set names {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set name [$port getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { lappend names $name; break }
+    }
+  }
+  return $names
+}
+
+# Streams in the spine's mouths
+# Matrices enter on the west edge and results leave on the east edge, both
+# between the SRAM columns, so that their wires run straight into the spine.
+lassign [dict get $g mouth] mouth_low mouth_high
+set mouth [format "%.3f-%.3f" [expr {$mouth_low + 2}] [expr {$mouth_high - 2}]]
+set_io_pin_constraint -pin_names [ports_like {mat_* rst_n}] -region left:$mouth
+set_io_pin_constraint -pin_names [ports_like {res_*}] -region right:$mouth
+
+# Core clock at the southwest corner
+# It enters below the west channel, which carries the trunk north into the
+# spine.
+set west_channel_middle [expr {[dict get $g qr_x] + [dict get $g wide_width] + [dict get $g west_channel] / 2}]
+place_pin -pin_name clk -layer M5 -location [list $west_channel_middle 0] -force_to_die_boundary
+
+# AHB-Lite, fabric clock and scan on the south edge
+# They gather under the middle channel of the south row, where the AHB
+# registers sit, next to the spine's middle.
+set tile_width [lindex [dict get $g tile] 0]
+set channel_middle [expr {[dict get $g tile_x0] + 2 * [dict get $g tile_pitch] - [dict get $g tile_channel] / 2}]
+place_pin -pin_name hclk -layer M5 -location [list $channel_middle 0] -force_to_die_boundary
+set south [format "%.3f-%.3f" [expr {$channel_middle - 40}] [expr {$channel_middle + 40}]]
+set_io_pin_constraint -pin_names [ports_like {h* scan_* test_mode}] -region bottom:$south
