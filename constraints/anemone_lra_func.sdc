@@ -1,0 +1,19 @@
+# anemone_lra function mode
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Fabric clock
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [get_clocks hclk]
+
+# Test inputs held low
+# Both are tied low in function mode, so the scan paths and the clock gates'
+# test enables are timed in the shift mode instead.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/anemone_lra_common.sdc
