@@ -42,13 +42,14 @@ early: $(EARLY_STAMP)
 # Floorplan and scan targets of the placed tile
 check-floorplan: $(PLACE_STAMP)
 	@echo "== floorplan check of $(DESIGN)"
-	CHECK_DEF=$(OUT)/$(TOP).placed.def CHECK_CONFIG=$(FLOW_CONFIG) \
+	$($(DESIGN)_CHECK) CHECK_DEF=$(OUT)/$(TOP).placed.def CHECK_CONFIG=$(FLOW_CONFIG) \
+	CHECK_LIMITS=signoff/$(DESIGN).limits.toml CHECK_LEFS='$(ALL_LEFS)' \
 	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 # Layout picture
 picture: $(PLACE_STAMP)
 	mkdir -p $(OUT)/images
-	PICTURE_LEFS='$(KIT_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef' \
+	PICTURE_LEFS='$(ALL_LEFS)' \
 	PICTURE_DEF=$(OUT)/$(TOP).placed.def PICTURE_PNG=$(OUT)/images/$(TOP).placed.png PICTURE_RESOLUTION=0.1 \
 	QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -exit -no_splash flow/common/picture.tcl
