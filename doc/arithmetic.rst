@@ -265,4 +265,7 @@ An 18-bit mantissa truncated once gives a relative error below 2^-17 per term,
 which is below 0.05 QR units. U's 12 fraction bits and the coefficient's 12
 bits give at most ``2**-12 * sqrt(ga) * |r|``. The reference model measures the
 error over random and ill-conditioned channels (see the model's error study),
-and its check of ``H P T = Q R`` allows 2 LSBs of the output R per entry.
+and its check of ``H P T = Q R`` allows 2 LSBs of the output R per entry for
+channels of condition number below 10. Ill-conditioned and singular channels
+exceed this bound, by the figures given in the Reference model chapter,
+section Error study.
