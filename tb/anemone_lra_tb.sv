@@ -705,10 +705,21 @@ module anemone_lra_tb;
     $display("%s: both domains out of reset at cycle %0d", test_name, cycle);
   endtask
 
-  // Assert rst_n between clock edges and check that the stream outputs fall at once
+  // Assert rst_n between clock edges, in a cycle with both stream outputs high if one comes soon
   task automatic assert_core_reset();
-    @(posedge clk);
-    #(clk_period_ns * 0.3);
+    bit both;
+
+    both = 1'b0;
+    for (int waited = 0; waited < 4000 && !both; waited++) begin
+      @(posedge clk);
+      #(clk_period_ns * 0.3);
+      both = mat_ready && res_valid;
+    end
+    while (!mat_ready && !res_valid) begin
+      @(posedge clk);
+      #(clk_period_ns * 0.3);
+    end
+    $display("%s: rst_n asserted with mat_ready %0d and res_valid %0d", test_name, mat_ready, res_valid);
     rst_n = 1'b0;
     #0.05;
     if (mat_ready || res_valid)
