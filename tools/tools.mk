@@ -15,6 +15,8 @@ SS_LIBS := $(foreach group,SEQ_LVT_SS_nldm_220123.lib INVBUF_LVT_SS_nldm_220122.
 	SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
 	SEQ_RVT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+ALL_LEFS = $(KIT_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $($(DESIGN)_MACRO_LEFS)
 
 # Cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, and the RVT library is read only for the clock
