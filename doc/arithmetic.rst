@@ -140,16 +140,20 @@ register file at the start of the phase:
 3. Without a swap the pair is done.
 4. With a swap, the boundary cell forms the parameters:
 
-   * ``B > 0``: ``v = frecip(B)``, ``ga = fmul(d[p], v)``,
+   * ``B >= 1``: ``v = frecip(B)``, ``ga = fmul(d[p], v)``,
      ``gb = fmul(d[q], v)``, new ``d[q] = fmul(fmul(d[p], d[q]), v)``, new
      ``d[p] = B``. The complex gain ``gA`` has parts
      ``(re(mu) * ga.m) >> 12`` and ``(-im(mu) * ga.m) >> 12`` (18-bit signed)
      and the exponent ``ga.e``.
-   * ``B = 0`` (a zero pivot, counted): ``mu`` is then zero. ``gA = 0``,
-     ``gb = (2**17, -17)`` (exactly one), and the weights are exchanged.
+   * ``B < 1``, that is ``B.m = 0`` or ``B.e < -17`` (a zero pivot, counted):
+     ``gA = 0``, ``gb = (2**17, -17)`` (exactly one), ``mu`` is sent as it
+     is, and the weights are exchanged. A weight below one QR unit squared
+     can only be the residue of rounding, because the loaded weights are
+     whole numbers and the least weight never falls in exact arithmetic, so
+     such a pivot is taken as zero rather than divided by.
 
    ``gb`` is flushed to zero when ``gb.e < -50``. A zero ``ga`` or ``gb``
-   has ``m = 0, e = 0`` like every zero F18, so a swap with ``B = 0``
+   has ``m = 0, e = 0`` like every zero F18, so a zero-pivot swap
    carries ``ga.e + 17 = 17`` in parameter word 0 and a flushed ``gb``
    carries ``gb.e + 50 = 50``.
 5. Columns ``p`` and ``q`` are exchanged in T and in every row ``i < p`` of U.
@@ -248,7 +252,7 @@ Counts
 Each result carries two counts, which the top adds to its counters.
 
 * Zero pivots: each zero or negative diagonal at load and each swap with
-  ``B = 0``.
+  ``B < 1``.
 * Saturations: each part that any ``sat`` above clamps, in load, size
   reduction, rotation, T and unload. A part of a rotated ``u[p][j]`` counts
   once even when more than one of its three saturations clamps. The count

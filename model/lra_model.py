@@ -369,7 +369,8 @@ def lovasz(tile, p, q, delta):
 def boundary_cell(tile, p, q, bound):
     """Form gA, gb and the new weights of a swap; return the parameters."""
     mu = tile.u[p][q]
-    zero_pivot = bound[0] == 0
+    # a pivot weight below one QR unit squared is quantization residue
+    zero_pivot = bound[0] == 0 or bound[1] < -17
     if zero_pivot:
         ga = FZERO
         gb = (1 << 17, -17)
