@@ -1,0 +1,2 @@
+include = "signoff/anemone_lra.limits.toml"
+design = "design.json"

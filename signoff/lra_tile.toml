@@ -1,0 +1,2 @@
+include = "signoff/lra_tile.limits.toml"
+design = "designs/lra_tile.json"
