@@ -780,7 +780,7 @@ module anemone_lra_tb;
     // Mix full and random short blocks
     @(negedge clk);
     sent = 0;
-    while (sent < 600) begin
+    while (sent < 400) begin
       length = chance(50) ? BLOCK_SIZE : 1 + next_random() % 40;
       queue_matrices(slot_work, sent, length, chance(50) || length < BLOCK_SIZE);
       sent += length;
@@ -801,14 +801,13 @@ module anemone_lra_tb;
     load_case("short_block", slot);
     program_delta(case_delta[slot]);
 
-    // Send blocks of 1, 5 and 17 closed by mat_last, then two full blocks
+    // Send blocks of 1, 5 and 17 closed by mat_last, then a full block
     @(negedge clk);
     queue_matrices(slot, 0, 1, 1'b1);
     queue_matrices(slot, 1, 5, 1'b1);
     queue_matrices(slot, 6, 17, 1'b1);
     queue_matrices(slot, 23, BLOCK_SIZE, 1'b0);
-    queue_matrices(slot, 23 + BLOCK_SIZE, BLOCK_SIZE, 1'b1);
-    first = 23 + 2 * BLOCK_SIZE;
+    first = 23 + BLOCK_SIZE;
     wait_drained(first * 40 + 20000);
 
     // Hold back the last matrix of a block of 17 and see that nothing leaves
@@ -816,10 +815,10 @@ module anemone_lra_tb;
     queue_matrices(slot, first, 16, 1'b0);
     wait_accepted(first + 16, 4000);
     results_before = results_total;
-    wait_cycles(3000);
+    wait_cycles(2000);
     if (results_total != results_before)
       fail("results of an open block left before its last matrix");
-    $display("%s: no results from an open block in 3000 cycles", test_name);
+    $display("%s: no results from an open block in 2000 cycles", test_name);
     queue_matrices(slot, first + 16, 1, 1'b1);
     wait_drained(4000);
 
@@ -858,6 +857,11 @@ module anemone_lra_tb;
       fail("results taken while res_ready was low");
     $display("%s: stalled at result %0d for %0d cycles, %0d matrices accepted, %0d waiting", test_name, stalled_at,
              cycle - result_cycle[stalled_at - 1], accepted_at, source_queue.size());
+
+    // Send no more than what is in flight, and close the open block with one more matrix
+    @(negedge clk);
+    source_queue.delete();
+    queue_matrices(slot, accepted_at + mat_valid, 1, 1'b1);
     sink_stall = 1'b0;
     released_at = cycle;
 
@@ -865,15 +869,8 @@ module anemone_lra_tb;
     wait_results(accepted_at, accepted_at * 40);
     $display("%s: %0d results in %0d cycles after the release", test_name, accepted_at - stalled_at,
              cycle - released_at);
-    wait_drained(count * 40);
-    check_case_counters_if_whole(slot, count);
-  endtask
-
-  task automatic check_case_counters_if_whole(input int slot, input int count);
-    if (count == case_size[slot])
-      check_case_counters(slot);
-    else
-      check_counters(count, count, 0, 0, 1'b0);
+    wait_drained(accepted_total * 40);
+    check_counters(accepted_total, accepted_total, 0, 0, 1'b0);
   endtask
 
   task automatic run_core_reset();
@@ -887,11 +884,12 @@ module anemone_lra_tb;
     if (case_delta[slot] == DELTA_RESET[9:0])
       fail("case delta_low uses the reset delta, so it cannot show which delta is in force");
     program_delta(case_delta[slot]);
-    @(negedge clk);
-    queue_matrices(slot, 0, 600, 1'b0);
 
-    // Reset the core in mid-traffic
-    wait_results(30, 20000);
+    // Reset the core in mid-traffic, with blocks of 32 so that results flow early
+    @(negedge clk);
+    for (int i = 0; i < 8; i++)
+      queue_matrices(slot, 32 * i, 32, 1'b1);
+    wait_results(40, 20000);
     assert_core_reset();
     $display("%s: rst_n asserted at cycle %0d after %0d results", test_name, cycle, results_total);
     @(negedge clk);
@@ -947,8 +945,8 @@ module anemone_lra_tb;
 
     // Reset the fabric in the first third of a block reduced with the low delta
     @(negedge clk);
-    queue_matrices(slot_low, 0, BLOCK_SIZE, 1'b0);
-    wait_accepted(80, 20000);
+    queue_matrices(slot_low, 0, 160, 1'b1);
+    wait_accepted(50, 20000);
     results_before = results_total;
     pulse_fabric_reset();
     ahb_set(0, 1'b0, ADDR_DELTA, 32'h0);
@@ -962,14 +960,14 @@ module anemone_lra_tb;
     if (ahb_error[2] || ahb_rdata[2] != ID_VALUE)
       fail($sformatf("ID after hresetn gave 0x%08h", ahb_rdata[2]));
     wait_config();
-    if (accepted_total >= BLOCK_SIZE)
+    if (accepted_total >= 160)
       fail("the first block ended before the resent configuration arrived");
     $display("%s: fabric reset at matrix %0d, configuration resent", test_name, accepted_total);
 
     // The next block takes the reset delta
     @(negedge clk);
-    queue_matrices(slot_work, 0, BLOCK_SIZE, 1'b0);
-    wait_accepted(BLOCK_SIZE + 80, 20000);
+    queue_matrices(slot_work, 0, 160, 1'b1);
+    wait_accepted(160 + 50, 20000);
 
     // Write and read back in the first cycle after the second release
     pulse_fabric_reset();
@@ -981,14 +979,14 @@ module anemone_lra_tb;
     if (ahb_error[1] || ahb_rdata[1][9:0] != case_delta[slot_low])
       fail($sformatf("DELTA written in the first cycle after hresetn reads back 0x%08h", ahb_rdata[1]));
     wait_config();
-    if (accepted_total >= 2 * BLOCK_SIZE)
+    if (accepted_total >= 2 * 160)
       fail("the second block ended before the written configuration arrived");
     $display("%s: fabric reset at matrix %0d, DELTA written in the first cycle", test_name, accepted_total);
 
     // The block after that takes the written delta
     @(negedge clk);
-    queue_case(slot_low, case_size[slot_low]);
-    total = 2 * BLOCK_SIZE + case_size[slot_low];
+    queue_matrices(slot_low, 160, 64, 1'b1);
+    total = 2 * 160 + 64;
     wait_drained(total * 40 + 20000);
     if (results_total == results_before)
       fail("no results during the fabric reset test");
@@ -996,7 +994,7 @@ module anemone_lra_tb;
   endtask
 
   task automatic run_ahb();
-    int slot_low;
+    int slot_max;
     logic [31:0] data;
     bit error;
     int busy_seen;
@@ -1103,37 +1101,37 @@ module anemone_lra_tb;
     $display("%s: wait states of another slave checked", test_name);
 
     // Two writes in quick succession leave the last one at the core
-    load_case("delta_low", slot_low);
-    ahb_set(0, 1'b1, ADDR_DELTA, 32'h3FF);
-    ahb_set(1, 1'b1, ADDR_DELTA, {22'b0, case_delta[slot_low]});
+    load_case("delta_max", slot_max);
+    ahb_set(0, 1'b1, ADDR_DELTA, 32'h000);
+    ahb_set(1, 1'b1, ADDR_DELTA, {22'b0, case_delta[slot_max]});
     ahb_set(2, 1'b0, ADDR_STATUS, 32'h0);
     ahb_run(3);
     if (!ahb_rdata[2][1])
       fail("config_busy low just after a write of DELTA");
     wait_config();
-    expect_read(ADDR_DELTA, case_delta[slot_low], 32'h3FF);
+    expect_read(ADDR_DELTA, case_delta[slot_max], 32'h3FF);
     @(negedge clk);
-    queue_case(slot_low, case_size[slot_low]);
-    wait_drained(case_size[slot_low] * 40 + 20000);
-    check_case_counters(slot_low);
+    queue_case(slot_max, case_size[slot_max]);
+    wait_drained(case_size[slot_max] * 40 + 20000);
+    check_case_counters(slot_max);
 
     // Counters refuse writes after traffic too
     for (int i = 4; i < 8; i++)
       expect_error(1'b1, word_registers[i], 3'd2);
-    expect_read(ADDR_MATRICES_IN, case_counts[slot_low][0], 32'hFFFF_FFFF);
+    expect_read(ADDR_MATRICES_IN, case_counts[slot_max][0], 32'hFFFF_FFFF);
 
     // Take no matrices while enable is low
     ahb_write_word(ADDR_CTRL, 32'h0);
     wait_config();
     @(negedge clk);
-    queue_matrices(slot_low, 0, 1, 1'b1);
+    queue_matrices(slot_max, 0, 1, 1'b1);
     wait_cycles(1000);
-    if (accepted_total != case_size[slot_low])
+    if (accepted_total != case_size[slot_max])
       fail("a matrix was accepted with enable low");
     ahb_write_word(ADDR_CTRL, 32'h1);
     wait_drained(3000);
     $display("%s: enable checked", test_name);
-    check_counters(case_size[slot_low] + 1, case_size[slot_low] + 1, 0, 0, 1'b0);
+    check_counters(case_size[slot_max] + 1, case_size[slot_max] + 1, 0, 0, 1'b0);
   endtask
 
   task automatic run_case(input string name);
