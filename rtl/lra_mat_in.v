@@ -1,0 +1,120 @@
+// Matrix input skid buffer
+
+module lra_mat_in (
+    input  wire clk,
+    input  wire rst_n,
+    input  wire test_enable,
+
+    input  wire mat_valid,
+    output wire mat_ready,
+    input  wire [383:0] mat_data,
+    input  wire [11:0] mat_tag,
+    input  wire mat_last,
+
+    input  wire cfg_valid,
+    input  wire cfg_enable,
+    input  wire [9:0] cfg_delta,
+    input  wire cfg_taking,
+    output reg  boundary,
+    output wire accepted,
+
+    output reg  out_valid,
+    input  wire out_ready,
+    output reg  [383:0] out_data,
+    output reg  [11:0] out_tag,
+    output reg  out_last,
+    output reg  [9:0] out_delta
+);
+
+    reg skid_valid;
+    reg [383:0] skid_data;
+    reg [11:0] skid_tag;
+    reg skid_last;
+    reg [9:0] skid_delta;
+    reg [7:0] block_count;
+
+    wire block_end;
+    wire load_out;
+    wire load_skid;
+    wire out_clk;
+    wire skid_clk;
+
+    // Accept only between configuration changes
+    assign mat_ready = rst_n & cfg_valid & cfg_enable & ~cfg_taking & ~skid_valid;
+    assign accepted = mat_valid & mat_ready;
+
+    // Close the block at the 256th matrix even without mat_last
+    assign block_end = mat_last | (block_count == 8'd255);
+
+    assign load_out = (out_ready | ~out_valid) & (skid_valid | accepted);
+    assign load_skid = accepted & out_valid & ~out_ready;
+
+    // Count matrices of the open block
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            block_count <= 8'd0;
+            boundary <= 1'b1;
+        end else if (accepted) begin
+            if (block_end) begin
+                block_count <= 8'd0;
+                boundary <= 1'b1;
+            end else begin
+                block_count <= block_count + 8'd1;
+                boundary <= 1'b0;
+            end
+        end
+    end
+
+    // Track occupancy
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            if (out_ready | ~out_valid) begin
+                out_valid <= skid_valid | accepted;
+                skid_valid <= 1'b0;
+            end else if (accepted) begin
+                skid_valid <= 1'b1;
+            end
+        end
+    end
+
+    // Gate both word registers
+    lra_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (load_out),
+        .test_enable (test_enable),
+        .gated_clk   (out_clk)
+    );
+
+    lra_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (load_skid),
+        .test_enable (test_enable),
+        .gated_clk   (skid_clk)
+    );
+
+    // Load the output from the skid register first
+    always @(posedge out_clk) begin
+        if (skid_valid) begin
+            out_data <= skid_data;
+            out_tag <= skid_tag;
+            out_last <= skid_last;
+            out_delta <= skid_delta;
+        end else begin
+            out_data <= mat_data;
+            out_tag <= mat_tag;
+            out_last <= block_end;
+            out_delta <= cfg_delta;
+        end
+    end
+
+    always @(posedge skid_clk) begin
+        skid_data <= mat_data;
+        skid_tag <= mat_tag;
+        skid_last <= block_end;
+        skid_delta <= cfg_delta;
+    end
+
+endmodule
