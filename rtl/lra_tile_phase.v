@@ -1,0 +1,278 @@
+// Phase engine: schedule, write-back and counts of the six phases
+
+module lra_tile_phase #(
+    parameter MULTIPLIERS = 4
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_enable,
+
+    // Matrix start and end
+    input  wire         start,
+    input  wire         start_bank,
+    output reg          busy,
+    output reg          bank,
+    output wire         last,
+
+    // Register file, engine port
+    input  wire [311:0] u,
+    input  wire [111:0] d,
+    input  wire [319:0] t,
+    input  wire [30:0]  side,
+    input  wire [3:0]   zero_pivots,
+    input  wire [5:0]   saturations,
+    output reg  [5:0]   u_we,
+    output reg  [311:0] u_wd,
+    output reg  [3:0]   d_we,
+    output reg  [111:0] d_wd,
+    output wire [15:0]  t_we,
+    output wire [319:0] t_wd,
+    output wire         zero_pivots_we,
+    output wire [3:0]   zero_pivots_wd,
+    output wire         saturations_we,
+    output wire [5:0]   saturations_wd
+);
+
+    localparam PHASE_CYCLES = 24;
+
+    localparam U01 = 0;
+    localparam U02 = 1;
+    localparam U03 = 2;
+    localparam U12 = 3;
+    localparam U13 = 4;
+    localparam U23 = 5;
+
+    // Phase and cycle counters
+    reg [2:0] phase;
+    reg [4:0] cycle;
+    reg       epoch;
+
+    assign last = busy && (phase == 3'd5) && (cycle == PHASE_CYCLES - 1);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+            phase <= 3'd0;
+            cycle <= 5'd0;
+            epoch <= 1'b0;
+        end else if (start && (!busy || last)) begin
+            busy <= 1'b1;
+            bank <= start_bank;
+            phase <= 3'd0;
+            cycle <= 5'd0;
+            epoch <= ~epoch;
+        end else if (busy) begin
+            if (cycle == PHASE_CYCLES - 1) begin
+                cycle <= 5'd0;
+                epoch <= ~epoch;
+                if (phase == 3'd5) begin
+                    busy <= 1'b0;
+                end else begin
+                    phase <= phase + 3'd1;
+                end
+            end else begin
+                cycle <= cycle + 5'd1;
+            end
+        end
+    end
+
+    // Phases 0, 2 and 4 are odd (pairs (0, 1) and (2, 3)), the others even (pair (1, 2))
+    wire odd = !phase[0];
+
+    function [51:0] entry;
+        input [311:0] bus;
+        input integer n;
+        begin
+            entry = bus[52*n +: 52];
+        end
+    endfunction
+
+    // Pairs enter the boundary cell in cycles 0 and 3
+    wire entry_low = busy && (cycle == 5'd0);
+    wire entry_high = busy && odd && (cycle == 5'd3);
+    wire entry_slot = (cycle == 5'd3);
+    wire [51:0] entry_mu = !odd ? entry(u, U12) : entry_slot ? entry(u, U23) : entry(u, U01);
+    wire [1:0] entry_p = !odd ? 2'd1 : entry_slot ? 2'd2 : 2'd0;
+    wire [27:0] entry_weight_p = d[28*entry_p +: 28];
+    wire [27:0] entry_weight_q = d[28*(entry_p + 2'd1) +: 28];
+
+    // Rotation cells 2 and 3 take their columns after the size reduction of pair (2, 3)
+    wire operand_load = busy && (cycle == 5'd11);
+    wire [51:0] a2 = odd ? entry(u, U02) : entry(u, U13);
+    wire [51:0] b2 = odd ? entry(u, U12) : entry(u, U23);
+    wire [51:0] a3 = entry(u, U03);
+    wire [51:0] b3 = entry(u, U13);
+
+    wire        decide;
+    wire        decide_slot;
+    wire        decide_swap;
+    wire        decide_epoch;
+    wire [1:0]  swap;
+    wire        weight;
+    wire        weight_slot;
+    wire        weight_epoch;
+    wire [27:0] new_p;
+    wire [27:0] new_q;
+    wire        zero_pivot;
+    wire [2:0]  result;
+    wire [2:0]  result_slot;
+    wire [2:0]  result_epoch;
+    wire [155:0] result_p;
+    wire [155:0] result_q;
+    wire [8:0]  result_saturations;
+
+    lra_givens_array #(.MULTIPLIERS(MULTIPLIERS)) u_givens (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .active             (busy),
+        .test_enable        (test_enable),
+        .entry              (entry_low || entry_high),
+        .entry_slot         (entry_slot),
+        .entry_epoch        (epoch),
+        .mu                 ({entry_mu[37:26], entry_mu[11:0]}),
+        .weight_p           (entry_weight_p),
+        .weight_q           (entry_weight_q),
+        .delta              (side[30:21]),
+        .load               (operand_load),
+        .a2                 (a2),
+        .b2                 (b2),
+        .a3                 (a3),
+        .b3                 (b3),
+        .decide             (decide),
+        .decide_slot        (decide_slot),
+        .decide_swap        (decide_swap),
+        .decide_epoch       (decide_epoch),
+        .swap               (swap),
+        .weight             (weight),
+        .weight_slot        (weight_slot),
+        .weight_epoch       (weight_epoch),
+        .new_p              (new_p),
+        .new_q              (new_q),
+        .zero_pivot         (zero_pivot),
+        .result             (result),
+        .result_slot        (result_slot),
+        .result_epoch       (result_epoch),
+        .result_p           (result_p),
+        .result_q           (result_q),
+        .result_saturations (result_saturations)
+    );
+
+    // Size reduction and exchange
+    wire        reduce_write = busy && decide && (decide_epoch == epoch);
+    wire [5:0]  reduce_u_we;
+    wire [311:0] reduce_u_wd;
+    wire [4:0]  reduce_saturations;
+
+    lra_tile_size_reduce u_size_reduce (
+        .clk         (clk),
+        .odd         (odd),
+        .cycle       (cycle),
+        .u           (u),
+        .t           (t),
+        .decide      (reduce_write),
+        .decide_slot (decide_slot),
+        .decide_swap (decide_swap),
+        .u_we        (reduce_u_we),
+        .u_wd        (reduce_u_wd),
+        .t_we        (t_we),
+        .t_wd        (t_wd),
+        .saturations (reduce_saturations)
+    );
+
+    // Writes of the boundary cell and the rotation cells, only for a swap
+    wire weight_write = busy && weight && (weight_epoch == epoch) && swap[weight_slot];
+    wire [1:0] weight_p = !odd ? 2'd1 : weight_slot ? 2'd2 : 2'd0;
+
+    wire cell1_write = busy && result[0] && (result_epoch[0] == epoch) && swap[result_slot[0]];
+    wire cell2_write = busy && result[1] && (result_epoch[1] == epoch) && !result_slot[1] && swap[0];
+    wire cell3_write = busy && result[2] && (result_epoch[2] == epoch) && !result_slot[2] && swap[0] && odd;
+    wire [2:0] cell1_entry = !odd ? U12 : result_slot[0] ? U23 : U01;
+
+    integer n;
+    reg [5:0] cell_we;
+    reg [311:0] cell_wd;
+    reg [3:0] cell_saturations;
+
+    always @* begin
+        cell_we = 6'd0;
+        cell_wd = 312'd0;
+        cell_saturations = 4'd0;
+        if (cell1_write) begin
+            cell_we[cell1_entry] = 1'b1;
+            cell_wd[52*cell1_entry +: 52] = result_p[51:0];
+            cell_saturations = cell_saturations + {1'b0, result_saturations[2:0]};
+        end
+        if (cell2_write) begin
+            if (odd) begin
+                cell_we[U02] = 1'b1;
+                cell_we[U12] = 1'b1;
+                cell_wd[52*U02 +: 52] = result_p[103:52];
+                cell_wd[52*U12 +: 52] = result_q[103:52];
+            end else begin
+                cell_we[U13] = 1'b1;
+                cell_we[U23] = 1'b1;
+                cell_wd[52*U13 +: 52] = result_p[103:52];
+                cell_wd[52*U23 +: 52] = result_q[103:52];
+            end
+            cell_saturations = cell_saturations + {1'b0, result_saturations[5:3]};
+        end
+        if (cell3_write) begin
+            cell_we[U03] = 1'b1;
+            cell_we[U13] = 1'b1;
+            cell_wd[52*U03 +: 52] = result_p[155:104];
+            cell_wd[52*U13 +: 52] = result_q[155:104];
+            cell_saturations = cell_saturations + {1'b0, result_saturations[8:6]};
+        end
+    end
+
+    always @* begin
+        u_we = reduce_u_we | cell_we;
+        for (n = 0; n < 6; n = n + 1) begin
+            u_wd[52*n +: 52] = reduce_u_we[n] ? reduce_u_wd[52*n +: 52] : cell_wd[52*n +: 52];
+        end
+        d_we = 4'd0;
+        d_wd = 112'd0;
+        if (weight_write) begin
+            d_we[weight_p] = 1'b1;
+            d_we[weight_p + 2'd1] = 1'b1;
+            d_wd[28*weight_p +: 28] = new_p;
+            d_wd[28*(weight_p + 2'd1) +: 28] = new_q;
+        end
+    end
+
+    // Counts, saturating in the bank
+    wire [5:0] added = {1'b0, reduce_saturations} + {2'd0, cell_saturations};
+    wire [6:0] saturation_sum = {1'b0, saturations} + {1'b0, added};
+
+    assign saturations_we = (added != 6'd0);
+    assign saturations_wd = (saturation_sum > 7'd63) ? 6'd63 : saturation_sum[5:0];
+    assign zero_pivots_we = weight_write && zero_pivot;
+    assign zero_pivots_wd = (zero_pivots == 4'd15) ? 4'd15 : zero_pivots + 4'd1;
+
+    // Every write of a phase lands within 24 cycles of its read of R
+    reg [5:0] age;
+
+    always @(posedge clk) begin
+        if (!rst_n || entry_low) begin
+            age <= 6'd1;
+        end else if (age != 6'd63) begin
+            age <= age + 6'd1;
+        end
+    end
+
+    wire late = (weight && swap[weight_slot] && weight_epoch != epoch)
+             || (result[0] && swap[result_slot[0]] && result_epoch[0] != epoch)
+             || (result[1] && !result_slot[1] && swap[0] && result_epoch[1] != epoch)
+             || (result[2] && !result_slot[2] && swap[0] && result_epoch[2] != epoch)
+             || (decide && decide_epoch != epoch);
+    wire writing = (|u_we) || (|d_we) || (|t_we);
+
+    always @(posedge clk) begin
+        if (rst_n && busy) begin
+            assert (!late) else $error("phase write arrived after its phase ended");
+            assert (!writing || (age < PHASE_CYCLES)) else $error("phase write %0d cycles after the read of R", age);
+            assert (!(|(reduce_u_we & cell_we))) else $error("two writers of one U entry in one cycle");
+        end
+    end
+
+endmodule
