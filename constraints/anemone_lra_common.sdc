@@ -8,10 +8,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # SRAMs with a typical view only
 # The fakeram macros have one Liberty view for every corner, so their delays
-# and checks take 10% each way instead of 5%.
+# take 10% each way instead of 5%, and their setup checks 10% more. An early
+# derate on their checks would shrink the hold check, so there is none.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
 # Drivers and loads of the board

@@ -15,7 +15,15 @@ source constraints/anemone_lra_common.sdc
 # Test inputs left free
 # The function mode holds scan_en and test_mode low, which hides the shift
 # paths from repair. The flow times them at the function clock instead, so
-# that hold repair reaches the shift paths too. Half a period leaves room
-# for their buffer trees across the die.
-set_input_delay {*}$core_edge -max 500 [get_ports {scan_en test_mode}]
+# that hold repair reaches the shift paths too. Their setup matters only at
+# the shift clock, so the budget leaves 800 ps for buffer trees that span
+# the die.
+set_input_delay {*}$core_edge -max 200 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_en test_mode}]
+
+# Core reset as a clk input
+# The flow's check_setup counts the reset synchronizer's first stage, which
+# only rst_n reaches, as unconstrained when the reset is bounded by its
+# maximum delay alone. A zero input delay makes it a clk endpoint here; the
+# mode files leave rst_n asynchronous, as sign-off wants.
+set_input_delay -clock clk 0 [get_ports rst_n]
