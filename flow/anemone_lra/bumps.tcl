@@ -12,6 +12,15 @@ set dbu [$block getDbUnitsPerMicron]
 set half [expr {$geometry::bump_size / 2}]
 set reach 9.5
 set count [dict create VDD 0 VSS 0]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {[$block findBTerm $name] eq "NULL"} {
+    set port [odb::dbBTerm_create $net $name]
+    $port setSigType [$net getSigType]
+    $port setIoType INOUT
+    $port setSpecial
+  }
+}
 foreach bump [geometry::bumps] {
   lassign $bump name x y
   set net [$block findNet $name]
@@ -23,6 +32,13 @@ foreach bump [geometry::bumps] {
   }
   lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
   odb::dbSBox_create $wire $m9 $x0 $y0 $x1 $y1 STRIPE
+
+  # Make the bump's square a pin of its net
+  set pin [odb::dbBPin_create [$block findBTerm $name]]
+  lassign [lmap value [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] \
+    {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  odb::dbBox_create $pin $m9 $x0 $y0 $x1 $y1
+  $pin setPlacementStatus FIRM
   dict incr count $name
 }
-puts "bumps: [dict get $count VDD] VDD and [dict get $count VSS] VSS landings on M9"
+puts "bumps: [dict get $count VDD] VDD and [dict get $count VSS] VSS landings on M9, each a pin"

@@ -20,7 +20,7 @@ proc ports_like {patterns} {
 # between the SRAM columns, so that their wires run straight into the spine.
 lassign [dict get $g mouth] mouth_low mouth_high
 set mouth [format "%.3f-%.3f" [expr {$mouth_low + 2}] [expr {$mouth_high - 2}]]
-set_io_pin_constraint -pin_names [ports_like {mat_* rst_n}] -region left:$mouth
+set_io_pin_constraint -pin_names [ports_like {mat_*}] -region left:$mouth
 set_io_pin_constraint -pin_names [ports_like {res_*}] -region right:$mouth
 
 # Core clock at the southwest corner
@@ -29,11 +29,13 @@ set_io_pin_constraint -pin_names [ports_like {res_*}] -region right:$mouth
 set west_channel_middle [expr {[dict get $g qr_x] + [dict get $g wide_width] + [dict get $g west_channel] / 2}]
 place_pin -pin_name clk -layer M5 -location [list $west_channel_middle 0] -force_to_die_boundary
 
-# AHB-Lite, fabric clock and scan on the south edge
+# AHB-Lite, fabric clock, core reset and scan on the south edge
 # They gather under the middle channel of the south row, where the AHB
-# registers sit, next to the spine's middle.
+# registers sit, next to the spine's middle. The core reset reaches
+# mat_ready and res_valid within the cycle, so it enters halfway between the
+# two edges.
 set tile_width [lindex [dict get $g tile] 0]
 set channel_middle [expr {[dict get $g tile_x0] + 2 * [dict get $g tile_pitch] - [dict get $g tile_channel] / 2}]
 place_pin -pin_name hclk -layer M5 -location [list $channel_middle 0] -force_to_die_boundary
 set south [format "%.3f-%.3f" [expr {$channel_middle - 40}] [expr {$channel_middle + 40}]]
-set_io_pin_constraint -pin_names [ports_like {h* scan_* test_mode}] -region bottom:$south
+set_io_pin_constraint -pin_names [ports_like {h* rst_n scan_* test_mode}] -region bottom:$south

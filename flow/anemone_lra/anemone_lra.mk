@@ -1,0 +1,70 @@
+# anemone_lra make settings
+
+anemone_lra_JSON := design.json
+anemone_lra_FLOW_SDC := flow/anemone_lra/flow.sdc
+anemone_lra_SDC_SOURCES := constraints/anemone_lra_common.sdc
+anemone_lra_MODE_SDC := constraints/anemone_lra_func.sdc constraints/anemone_lra_shift.sdc
+anemone_lra_MACRO_LIBS = $(TILE_LIB) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
+anemone_lra_MACRO_LEFS = $(TILE_LEF) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+ifeq ($(DESIGN),anemone_lra)
+
+# The tile is a macro
+SYNTH_BLACKBOXES := lra_tile
+
+# Tile views
+# Until the tile's flow writes its abstract and Liberty, a stand-in is made
+# from its port list: a floorplan with its pins on the south edge and
+# full-length M6 supply straps, and a Liberty view whose arcs are those of
+# registers at the pins. Make remakes the included stamp first, so the views
+# exist before any step reads them.
+TILE_STUB_DIR := $(BUILD)/anemone_lra/tile_stub
+TILE_WIDTH ?= 126.036
+TILE_HEIGHT ?= 63.18
+TILE_LEF ?= $(abspath $(TILE_STUB_DIR)/lra_tile.lef)
+TILE_LIB ?= $(abspath $(TILE_STUB_DIR)/lra_tile_stub.lib)
+export TILE_LEF TILE_LIB
+
+ifeq ($(TILE_LEF),$(abspath $(TILE_STUB_DIR)/lra_tile.lef))
+-include $(TILE_STUB_DIR)/views.mk
+endif
+
+$(TILE_STUB_DIR)/views.mk: flow/anemone_lra/tile_stub.py flow/anemone_lra/tile_stub.tcl
+	@echo "== stand-in views of lra_tile ($(TILE_WIDTH) x $(TILE_HEIGHT) um)"
+	mkdir -p $(TILE_STUB_DIR)
+	python3 flow/anemone_lra/tile_stub.py --out $(TILE_STUB_DIR) --width $(TILE_WIDTH) --height $(TILE_HEIGHT)
+	TILE_STUB_DIR=$(TILE_STUB_DIR) TILE_WIDTH=$(TILE_WIDTH) TILE_HEIGHT=$(TILE_HEIGHT) \
+		$(LAYPNR) -exit -no_splash flow/anemone_lra/tile_stub.tcl > $(TILE_STUB_DIR)/stub.log 2>&1 || \
+		{ tail -20 $(TILE_STUB_DIR)/stub.log; exit 1; }
+	echo "TILE_STUB_SIZE := $(TILE_WIDTH) $(TILE_HEIGHT)" > $@
+
+endif
+
+# Floorplan numbers of the top
+.PHONY: anemone_lra-geometry
+anemone_lra-geometry:
+	TILE_LEF=$(TILE_LEF) PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/anemone_lra/geometry.tcl summary
+
+# Placed timing and the spine's global route
+.PHONY: anemone_lra-placed-report
+anemone_lra-placed-report:
+	@echo "== placed timing and spine congestion of $(TOP)"
+	@test -f $(RESULTS)/3_place.odb || { echo "$(TOP) is not placed: make DESIGN=$(DESIGN) place"; exit 1; }
+	REPORT_DIR=$(OUT)/placed_report REPORT_DB=$(RESULTS)/3_place.odb REPORT_SDC=$(RESULTS)/3_place.sdc \
+	REPORT_LIBS='$(foreach flavor,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*)) $(anemone_lra_MACRO_LIBS)' \
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	$(LAYPNR) -exit -no_splash flow/anemone_lra/placed_report.tcl > $(OUT)/placed_report.log 2>&1 || \
+		{ tail -20 $(OUT)/placed_report.log; exit 1; }
+	cat $(OUT)/placed_report/wns.txt $(OUT)/placed_report/spine.txt
+
+# Picture of the placed top, shrunk to 1350 pixels across
+.PHONY: anemone_lra-picture
+anemone_lra-picture:
+	@test -f $(OUT)/$(TOP).placed.def || { echo "$(TOP) is not placed: make DESIGN=$(DESIGN) place"; exit 1; }
+	mkdir -p $(OUT)/images
+	PICTURE_LEFS='$(ALL_LEFS)' PICTURE_DEF=$(OUT)/$(TOP).placed.def \
+	PICTURE_PNG=$(OUT)/images/$(TOP).placed_full.png PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash flow/anemone_lra/picture.tcl > $(OUT)/picture.log 2>&1 || \
+		{ tail -20 $(OUT)/picture.log; exit 1; }
+	convert $(OUT)/images/$(TOP).placed_full.png -resize 1350x $(OUT)/images/$(TOP).placed.png
+	@ls -l $(OUT)/images/$(TOP).placed.png
