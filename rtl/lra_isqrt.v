@@ -1,7 +1,8 @@
 // Pipelined integer square root
 
 module lra_isqrt #(
-    parameter W = 36
+    parameter W = 36,
+    parameter LEAD = 3
 ) (
     input  wire                 clk,
     input  wire                 en,
@@ -9,18 +10,18 @@ module lra_isqrt #(
     output wire [(W+1)/2-1:0]   root
 );
 
-    // Six cycles from x to root for W = 35 or 36 and seven for W = 37, three root bits a stage
+    // Latency 1 + ceil(((W + 1) / 2 - LEAD) / 3) cycles: six for W = 36, seven for W = 37 (six with LEAD = 4)
     localparam STEPS = (W + 1) / 2;
     localparam PER_STAGE = 3;
-    localparam LATENCY = (STEPS + PER_STAGE - 1) / PER_STAGE;
+    localparam LATENCY = 1 + (STEPS - LEAD + PER_STAGE - 1) / PER_STAGE;
 
     wire [2*STEPS-1:0] x_padded = x;
 
     genvar s;
     generate
         for (s = 0; s < LATENCY; s = s + 1) begin : stage
-            localparam FIRST = s * PER_STAGE;
-            localparam DONE = (FIRST + PER_STAGE < STEPS) ? FIRST + PER_STAGE : STEPS;
+            localparam FIRST = (s == 0) ? 0 : LEAD + (s - 1) * PER_STAGE;
+            localparam DONE = (s == 0) ? LEAD : (FIRST + PER_STAGE < STEPS) ? FIRST + PER_STAGE : STEPS;
             localparam COUNT = DONE - FIRST;
             localparam LEFT = 2 * (STEPS - DONE);
             localparam LEFT_IN = 2 * (STEPS - FIRST);

@@ -1,22 +1,24 @@
 // Pipelined reciprocal of a normalized mantissa
 
-module lra_recip (
+module lra_recip #(
+    parameter LEAD = 3
+) (
     input  wire        clk,
     input  wire        en,
     input  wire [17:0] m,
     output wire [18:0] q
 );
 
-    // Seven cycles from m to q, three quotient bits a stage
+    // Latency 1 + ceil((19 - LEAD) / 3): seven cycles by default, six with LEAD = 4
     localparam STEPS = 19;
     localparam PER_STAGE = 3;
-    localparam LATENCY = (STEPS + PER_STAGE - 1) / PER_STAGE;
+    localparam LATENCY = 1 + (STEPS - LEAD + PER_STAGE - 1) / PER_STAGE;
 
     genvar s;
     generate
         for (s = 0; s < LATENCY; s = s + 1) begin : stage
-            localparam FIRST = s * PER_STAGE;
-            localparam DONE = (FIRST + PER_STAGE < STEPS) ? FIRST + PER_STAGE : STEPS;
+            localparam FIRST = (s == 0) ? 0 : LEAD + (s - 1) * PER_STAGE;
+            localparam DONE = (s == 0) ? LEAD : (FIRST + PER_STAGE < STEPS) ? FIRST + PER_STAGE : STEPS;
             localparam COUNT = DONE - FIRST;
 
             wire [17:0] rem_in;
