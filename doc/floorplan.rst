@@ -1,0 +1,269 @@
+Floorplan
+=========
+
+anemone-lra is laid out as a 675 x 225 um die, three times as wide as it is
+tall, with the eight tiles in two rows of four around a spine that holds the
+top's own logic. Matrices enter at the west end, where sorted QR writes the
+two QR banks, and results leave at the east end, after the two result
+banks. Dispatch and collect run along the spine between the ends, and every
+tile's ports face the spine. The numbers below are for a tile of
+126.036 x 63.18 um; the floorplan scripts read the tile's size from its LEF
+and derive everything else again, so you only rebuild when the tile changes.
+
+You can print the numbers for the tile in use with::
+
+    make DESIGN=anemone_lra anemone_lra-geometry
+
+Placement
+---------
+
+All coordinates are the lower left corner of the macro's outline on the die,
+in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - x
+     - y
+     - Orientation
+     - Pins face
+   * - ``lra_tile``, north row
+     - ``u_tile_0`` to ``u_tile_3``
+     - 55.488 + 137.088 k
+     - 159.570
+     - R0
+     - south
+   * - ``lra_tile``, south row
+     - ``u_tile_4`` to ``u_tile_7``
+     - 55.488 + 137.088 k
+     - 2.160
+     - MX
+     - north
+   * - QR bank 0 (256x256)
+     - ``u_qr_buffer.u_bank_0``
+     - 2.160
+     - 2.160
+     - MY
+     - east
+   * - QR bank 1 (256x256)
+     - ``u_qr_buffer.u_bank_1``
+     - 2.160
+     - 137.160
+     - R180
+     - east
+   * - Result bank 0, 256x256 and 256x128
+     - ``u_result_buffer.u_bank_0_low``, ``u_bank_0_high``
+     - 639.590, 618.550
+     - 2.160
+     - R0
+     - west
+   * - Result bank 1, 256x256 and 256x128
+     - ``u_result_buffer.u_bank_1_low``, ``u_bank_1_high``
+     - 639.590, 618.550
+     - 137.160
+     - MX
+     - west
+
+The units of the top sit as the data flows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+   * - ``lra_mat_in``
+     - west mouth of the spine, at the matrix pins
+   * - ``lra_sqrd``
+     - west end of the spine
+   * - ``lra_qr_buffer``
+     - west channel, next to the QR banks' pins
+   * - ``lra_dispatch``, ``lra_collect``
+     - along the spine, at the tiles' ports
+   * - ``lra_result_buffer``
+     - east channel, next to the result banks' pins
+   * - ``lra_res_out``
+     - east mouth of the spine, at the result pins
+   * - ``lra_ahb_regs``
+     - the channel between ``u_tile_5`` and ``u_tile_6``, at the south edge
+
+The floorplan scripts find every macro by its master and its name, so a
+change of hierarchy needs no new coordinates. They stop if a count is wrong
+or if an SRAM is turned by 90 degrees.
+
+Orientation of the SRAMs
+------------------------
+
+ASAP7 is a FinFET process. An SRAM turned by 90 degrees would have its fins
+and gates across those of the standard cells, and the fakeram abstracts
+would still pass DRC and LVS, so nothing would catch it. The SRAMs are
+therefore placed in R0, MX, MY or R180 only, which keeps them 84 um tall:
+33.25 um wide for a 256x256 and 16.72 um for a 256x128. Their pins lie on
+the left edge in R0, on M4, and they block M1 to M4 only.
+
+In R0 the read data takes the lowest 37 um of the edge, the write data the
+next 37 um and the address and controls the top 6 um. Each flip puts the
+address and controls next to the spine. The QR banks face east into the west
+channel (south MY, north R180), and the result banks face west into the
+east channel (south R0, north MX).
+
+A flipped SRAM puts its M4 pins half an M4 pitch off those of an unflipped
+one. Unflipped SRAMs therefore sit at multiples of 2.16 um in y (the least
+common multiple of the 0.27 um row and the 0.048 um M4 pitch) and flipped
+ones at odd multiples of 1.08 um, so that every pin lands on a track.
+
+Within a result bank the 256x128 sits west of the 256x256, 4.32 um apart.
+The 256x256's 523 pins leave through that gap and cross the 256x128 on M5 to
+M7. The scratch route in the SRAM trial (see Runs) shows that this works in
+all four orientations.
+
+Tile pitch and channels
+-----------------------
+
+The tile's power pins are full-length M6 straps, fed where the top's M7
+straps cross them. Every tile sees the same crossings if the tile pitch is a
+whole number of M7 power pairs, each a whole number of M7 tracks (0.064 um),
+and if the pitch is also a multiple of 0.192 um, so that the tile's M5 pins
+fall on the top's M5 tracks. The widest channel up to 12 um that meets both
+is 11.052 um, with 21 pairs of 6.528 um (102 tracks) in a pitch of
+137.088 um. A row of four tiles is then 3 x 137.088 + 126.036 = 537.3 um.
+
+Width
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - um
+   * - Die edge to core, twice
+     - 2 x 1.08
+   * - Core to macros, twice
+     - 2 x 1.08
+   * - QR banks (256x256)
+     - 33.25
+   * - West channel, at least
+     - 20
+   * - Row of four tiles
+     - 537.30
+   * - East channel, at least
+     - 20
+   * - Result bank: 256x128, gap, 256x256
+     - 16.72 + 4.32 + 33.25
+   * - Sum
+     - 658.7
+
+The die is rounded up to a whole bump pitch, 15 x 45 = 675 um, and the
+spare width goes to the channels: 20.08 um in the west and 25.76 um in the
+east. Each channel holds the registers that drive its SRAMs, with room for
+the five hold buffers that each fakeram input needs at every corner, and
+the wires from the pins to the spine.
+
+Height
+------
+
+Three bounds set the height, and the largest wins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - um
+   * - Two tile rows and a spine of at least 40 um, with margins
+     - 2 x 63.18 + 40 + 4.32 = 170.7
+   * - Two SRAMs and a mouth of at least 40 um for the stream pins
+     - 2 x 84 + 40 + 4.32 = 212.3
+   * - One third of the width
+     - 225
+
+The height is 225 um, five bump pitches, so the die is exactly 3:1. The
+spine runs from y = 65.34 to 159.57 um (94.2 um) between the tile rows, and
+its mouths between the SRAMs run from y = 86.16 to 137.16 um (51 um) at both
+ends. Had the die kept only the first bound, it would have been 3.9:1.
+
+Placing the SRAMs in the spine instead, in R0, would have kept the die near
+3:1 as well, but it needs a spine of at least 88 um with the buses crossing
+the SRAMs on M5 to M7 only, and it puts each bank's pins behind another
+bank. The split columns at the ends keep the spine free for logic and let
+the stream pins enter it directly.
+
+Spine tracks
+------------
+
+All east-west wiring of the top runs in the spine on M2, M4 and M6: the
+tiles own M1 to M6, and M7 runs north to south. Over the spine's 94.2 um
+there are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks per um
+     - Tracks over the spine
+   * - M2 (7 tracks per 0.27 um row)
+     - 25.9
+     - 2,443
+   * - M4 (0.048 um)
+     - 20.8
+     - 1,963
+   * - M6 (0.064 um)
+     - 15.6
+     - 1,472
+   * - Sum
+     -
+     - 5,878
+
+The M6 power straps of the spine take about 100 of these. The shared
+dispatch bus carries about 255 wires and the collect bus about 383, so the
+two buses need 638 tracks through the whole length, 11% of the spine, before
+the local logic. The first global route counts the nets that cross the
+spine at cuts every 20 um; ``make DESIGN=anemone_lra
+anemone_lra-placed-report`` writes them to ``placed_report/spine.txt``.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+     - Layers
+   * - ``mat_*``
+     - west
+     - the mouth, y = 88.2 to 135.2 um
+     - M4, M6
+   * - ``res_*``
+     - east
+     - the mouth, y = 88.2 to 135.2 um
+     - M4, M6
+   * - ``clk``
+     - south
+     - x = 45.4 um, under the west channel
+     - M5
+   * - ``hclk``
+     - south
+     - x = 324.2 um, under the middle channel of the south row
+     - M5
+   * - ``h*``, ``rst_n``, ``scan_*``, ``test_mode``
+     - south
+     - x = 284.2 to 364.2 um
+     - M5
+
+The core reset enters on the south edge because it reaches both
+``mat_ready`` on the west edge and ``res_valid`` on the east edge within the
+cycle.
+
+Clock
+-----
+
+``clk`` enters at the southwest corner, under the west channel, which
+carries the trunk north into the spine. The trunk then runs east to the
+spine's middle at x = 324.2 um and branches as an H-tree: to x = 187.1 and
+461.3 um, then to the four tile centres at x = 118.5, 255.6, 392.7 and
+529.8 um, and 47 um north and south to the clock pins of each pair of
+tiles. The longest branch is about 650 um from the port, and the clock plan
+gives it 300 ps from the port to the tile pins. The top's own registers and
+the SRAM clock pins hang from the same trunk.
