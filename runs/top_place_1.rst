@@ -49,3 +49,12 @@ The spine stays below 35% of its east-west tracks, so the buses need no
 second beat. The figure must be taken again with sorted QR in place.
 
 Not checked: timing after the clock tree, hold, and sorted QR's own paths.
+
+The top's floorplan check (``make DESIGN=anemone_lra
+anemone_lra-check-floorplan``) passed on this placement. On a copy of its DEF
+with QR bank 0 turned R90 and ``u_tile_5`` moved 1 um east it failed, as it
+must::
+
+    FAIL: SRAM u_qr_buffer.u_bank_0.u_ram is turned R90
+    FAIL: tiles u_tile_5 see other M7 crossings than u_tile_0
+    floorplan check: 2 failures

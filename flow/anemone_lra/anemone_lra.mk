@@ -68,3 +68,11 @@ anemone_lra-picture:
 		{ tail -20 $(OUT)/picture.log; exit 1; }
 	convert $(OUT)/images/$(TOP).placed_full.png -resize 1350x $(OUT)/images/$(TOP).placed.png
 	@ls -l $(OUT)/images/$(TOP).placed.png
+
+# Floorplan check of the placed top
+.PHONY: anemone_lra-check-floorplan
+anemone_lra-check-floorplan:
+	@echo "== floorplan check of $(TOP)"
+	@test -f $(OUT)/$(TOP).placed.def || { echo "$(TOP) is not placed: make DESIGN=$(DESIGN) place"; exit 1; }
+	CHECK_DEF=$(or $(CHECK_DEF),$(OUT)/$(TOP).placed.def) CHECK_LEFS='$(ALL_LEFS)' \
+	$(OPENROAD) -exit -no_splash flow/anemone_lra/check_floorplan.tcl
