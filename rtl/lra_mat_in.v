@@ -20,22 +20,22 @@ module lra_mat_in (
 
     output reg  out_valid,
     input  wire out_ready,
-    output reg  [383:0] out_data,
-    output reg  [11:0] out_tag,
-    output reg  out_last,
-    output reg  [9:0] out_delta
+    output wire [383:0] out_data,
+    output wire [11:0] out_tag,
+    output wire out_last,
+    output wire [9:0] out_delta
 );
 
     reg skid_valid;
-    reg [383:0] skid_data;
-    reg [11:0] skid_tag;
-    reg skid_last;
-    reg [9:0] skid_delta;
+    reg [3:0] skid_select;
+    reg [406:0] out_word;
+    reg [406:0] skid_word;
     reg [7:0] block_count;
 
     wire block_end;
     wire load_out;
     wire load_skid;
+    wire [406:0] in_word;
     wire out_clk;
     wire skid_clk;
 
@@ -65,17 +65,20 @@ module lra_mat_in (
         end
     end
 
-    // Track occupancy
+    // Track occupancy, with copies of skid_valid for the wide select
     always @(posedge clk) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
             skid_valid <= 1'b0;
+            skid_select <= 4'd0;
         end else begin
             if (out_ready | ~out_valid) begin
                 out_valid <= skid_valid | accepted;
                 skid_valid <= 1'b0;
+                skid_select <= 4'd0;
             end else if (accepted) begin
                 skid_valid <= 1'b1;
+                skid_select <= 4'hf;
             end
         end
     end
@@ -96,25 +99,22 @@ module lra_mat_in (
     );
 
     // Load the output from the skid register first
+    assign in_word = {cfg_delta, block_end, mat_tag, mat_data};
+
     always @(posedge out_clk) begin
-        if (skid_valid) begin
-            out_data <= skid_data;
-            out_tag <= skid_tag;
-            out_last <= skid_last;
-            out_delta <= skid_delta;
-        end else begin
-            out_data <= mat_data;
-            out_tag <= mat_tag;
-            out_last <= block_end;
-            out_delta <= cfg_delta;
-        end
+        out_word[101:0] <= skid_select[0] ? skid_word[101:0] : in_word[101:0];
+        out_word[203:102] <= skid_select[1] ? skid_word[203:102] : in_word[203:102];
+        out_word[305:204] <= skid_select[2] ? skid_word[305:204] : in_word[305:204];
+        out_word[406:306] <= skid_select[3] ? skid_word[406:306] : in_word[406:306];
     end
 
     always @(posedge skid_clk) begin
-        skid_data <= mat_data;
-        skid_tag <= mat_tag;
-        skid_last <= block_end;
-        skid_delta <= cfg_delta;
+        skid_word <= in_word;
     end
+
+    assign out_data = out_word[383:0];
+    assign out_tag = out_word[395:384];
+    assign out_last = out_word[396];
+    assign out_delta = out_word[406:397];
 
 endmodule

@@ -22,7 +22,7 @@ module lra_qr_buffer (
     reg wr_bank;
     reg [7:0] wr_addr;
     reg rd_bank;
-    reg data_bank;
+    reg [3:0] data_bank;
 
     wire write;
     wire block_end;
@@ -74,7 +74,7 @@ module lra_qr_buffer (
         if (write & block_end & wr_bank) begin
             last_addr_1 <= wr_addr;
         end
-        data_bank <= rd_bank;
+        data_bank <= {4{rd_bank}};
     end
 
     assign rd_full = full[rd_bank];
@@ -99,6 +99,10 @@ module lra_qr_buffer (
         .rd_out  (rd_out_1)
     );
 
-    assign rd_data = data_bank ? rd_out_1[254:0] : rd_out_0[254:0];
+    // Select the bank read last cycle, in four slices to spread the load
+    assign rd_data[63:0] = data_bank[0] ? rd_out_1[63:0] : rd_out_0[63:0];
+    assign rd_data[127:64] = data_bank[1] ? rd_out_1[127:64] : rd_out_0[127:64];
+    assign rd_data[191:128] = data_bank[2] ? rd_out_1[191:128] : rd_out_0[191:128];
+    assign rd_data[254:192] = data_bank[3] ? rd_out_1[254:192] : rd_out_0[254:192];
 
 endmodule

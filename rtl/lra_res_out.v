@@ -26,6 +26,7 @@ module lra_res_out (
     reg out_valid;
     reg [372:0] out_word;
     reg skid_valid;
+    reg [3:0] skid_select;
     reg [372:0] skid_word;
 
     wire accept;
@@ -73,16 +74,20 @@ module lra_res_out (
     assign load_out = (res_ready | ~out_valid) & (skid_valid | accept);
     assign load_skid = accept & out_valid & ~res_ready;
 
+    // Track occupancy, with copies of skid_valid for the wide select
     always @(posedge clk) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
             skid_valid <= 1'b0;
+            skid_select <= 4'd0;
         end else begin
             if (res_ready | ~out_valid) begin
                 out_valid <= skid_valid | accept;
                 skid_valid <= 1'b0;
+                skid_select <= 4'd0;
             end else if (accept) begin
                 skid_valid <= 1'b1;
+                skid_select <= 4'hf;
             end
         end
     end
@@ -102,7 +107,10 @@ module lra_res_out (
     );
 
     always @(posedge out_clk) begin
-        out_word <= skid_valid ? skid_word : rd_data;
+        out_word[92:0] <= skid_select[0] ? skid_word[92:0] : rd_data[92:0];
+        out_word[185:93] <= skid_select[1] ? skid_word[185:93] : rd_data[185:93];
+        out_word[278:186] <= skid_select[2] ? skid_word[278:186] : rd_data[278:186];
+        out_word[372:279] <= skid_select[3] ? skid_word[372:279] : rd_data[372:279];
     end
 
     always @(posedge skid_clk) begin

@@ -22,7 +22,7 @@ module lra_result_buffer (
     reg wr_bank;
     reg [7:0] wr_addr;
     reg rd_bank;
-    reg data_bank;
+    reg [3:0] data_bank;
 
     wire block_end;
     wire [255:0] low_0;
@@ -79,7 +79,7 @@ module lra_result_buffer (
         if (wr_valid & block_end & wr_bank) begin
             last_addr_1 <= wr_addr;
         end
-        data_bank <= rd_bank;
+        data_bank <= {4{rd_bank}};
     end
 
     assign rd_full = full[rd_bank];
@@ -127,6 +127,10 @@ module lra_result_buffer (
         .rd_out  (high_1)
     );
 
-    assign rd_data = data_bank ? {high_1[116:0], low_1} : {high_0[116:0], low_0};
+    // Select the bank read last cycle, in four slices to spread the load
+    assign rd_data[92:0] = data_bank[0] ? low_1[92:0] : low_0[92:0];
+    assign rd_data[185:93] = data_bank[1] ? low_1[185:93] : low_0[185:93];
+    assign rd_data[278:186] = data_bank[2] ? {high_1[22:0], low_1[255:186]} : {high_0[22:0], low_0[255:186]};
+    assign rd_data[372:279] = data_bank[3] ? high_1[116:23] : high_0[116:23];
 
 endmodule

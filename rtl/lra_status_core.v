@@ -26,15 +26,19 @@ module lra_status_core (
     reg [6:0] saturation_step;
     reg any_step;
 
-    reg [31:0] matrices_in;
-    reg [31:0] results_out;
-    reg [31:0] saturations;
-    reg [31:0] zero_pivots;
+    reg [15:0] low [0:3];
+    reg [15:0] high [0:3];
+    reg [3:0] carry;
+
+    wire [27:0] steps;
+    wire carry_pending;
 
     wire req_sync;
     wire take;
     wire count_clk;
     wire snap_clk;
+
+    integer index;
 
     // Register the increments
     always @(posedge clk) begin
@@ -56,35 +60,40 @@ module lra_status_core (
     // Gate the counters between events
     lra_clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (any_step | ~rst_n),
+        .enable      (any_step | carry_pending | ~rst_n),
         .test_enable (test_enable),
         .gated_clk   (count_clk)
     );
 
+    // Carry into the upper halves one cycle later to halve the adders
+    assign steps = {2'd0, zero_step, saturation_step, 6'd0, result_step, 6'd0, matrix_step};
+
     always @(posedge count_clk) begin
-        if (!rst_n) begin
-            matrices_in <= 32'd0;
-            results_out <= 32'd0;
-            saturations <= 32'd0;
-            zero_pivots <= 32'd0;
-        end else begin
-            matrices_in <= matrices_in + {31'd0, matrix_step};
-            results_out <= results_out + {31'd0, result_step};
-            saturations <= saturations + {25'd0, saturation_step};
-            zero_pivots <= zero_pivots + {27'd0, zero_step};
+        for (index = 0; index < 4; index = index + 1) begin
+            if (!rst_n) begin
+                low[index] <= 16'd0;
+                high[index] <= 16'd0;
+                carry[index] <= 1'b0;
+            end else begin
+                {carry[index], low[index]} <= {1'b0, low[index]} + {10'd0, steps[7*index +: 7]};
+                high[index] <= high[index] + {15'd0, carry[index]};
+            end
         end
     end
 
+    assign carry_pending = |carry;
+
     // Answer each fabric request with a fresh snapshot. Requests wait for
     // core_ready, so the snapshot holds still while the fabric side may still
-    // be copying it across a core reset.
+    // be copying it across a core reset. A pending carry would show a count
+    // short by 65536, so the snapshot waits for it too.
     lra_sync #(.width(1)) u_req_sync (
         .clk (clk),
         .d   (status_req),
         .q   (req_sync)
     );
 
-    assign take = rst_n & core_ready & req_sync & ~status_ack;
+    assign take = rst_n & core_ready & req_sync & ~status_ack & ~carry_pending;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -104,7 +113,7 @@ module lra_status_core (
     );
 
     always @(posedge snap_clk) begin
-        snapshot <= {zero_pivots, saturations, results_out, matrices_in};
+        snapshot <= {high[3], low[3], high[2], low[2], high[1], low[1], high[0], low[0]};
     end
 
 endmodule
