@@ -1,0 +1,364 @@
+// Sorted QR
+
+module lra_sqrd (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         test_mode,
+    input  wire         in_valid,
+    output wire         in_ready,
+    input  wire [383:0] in_data,
+    input  wire [11:0]  in_tag,
+    input  wire         in_last,
+    input  wire [9:0]   in_delta,
+    output wire         out_valid,
+    input  wire         out_ready,
+    output wire [254:0] out_word,
+    output wire [2:0]   out_zero_pivots,
+    output wire [4:0]   out_saturations
+);
+
+    // Beat of 19 cycles
+    reg  [4:0] phase;
+    reg        run;
+    reg        started;
+    reg  [2:0] valid_a;
+    reg  [2:0] valid_b;
+    reg        out_full;
+    reg        out_done;
+
+    wire take = out_valid & out_ready;
+    wire accept = run & started & in_valid & (phase == 5'd18);
+    wire load_output = run & valid_b[2] & (phase == 5'd15);
+
+    wire [4:0] phase_next = !run ? phase : (phase == 5'd18) ? 5'd0 : phase + 5'd1;
+
+    reg        started_next;
+    reg  [2:0] valid_a_next;
+    reg  [2:0] valid_b_next;
+    reg        out_full_next;
+    integer k;
+
+    // Matrices move at the boundary of each step
+    // Step k moves at the end of phase 18 - k and the output stage at the
+    // end of phase 15. A slot b is emptied by the step after it.
+    always @* begin
+        started_next = started;
+        if (run && phase == 5'd0) begin
+            started_next = in_valid;
+        end else if (run && phase == 5'd18) begin
+            started_next = 1'b0;
+        end
+
+        valid_a_next = valid_a;
+        valid_b_next = valid_b;
+        for (k = 0; k < 3; k = k + 1) begin
+            if (run && phase == 18 - k) begin
+                valid_b_next[k] = valid_a[k];
+                if (k == 0) begin
+                    valid_a_next[k] = started & in_valid;
+                end else begin
+                    valid_a_next[k] = valid_b[k-1];
+                    valid_b_next[k-1] = 1'b0;
+                end
+            end
+        end
+        if (load_output) begin
+            valid_b_next[2] = 1'b0;
+        end
+
+        out_full_next = out_full;
+        if (load_output) begin
+            out_full_next = 1'b1;
+        end else if (take) begin
+            out_full_next = 1'b0;
+        end
+    end
+
+    // Hold every stage while the output is still full at its boundary
+    // The decision is taken a cycle ahead, so that the hold is a register.
+    wire run_next = !((phase_next == 5'd15) && valid_b_next[2] && out_full_next);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            phase <= 5'd0;
+            run <= 1'b1;
+            started <= 1'b0;
+            valid_a <= 3'd0;
+            valid_b <= 3'd0;
+            out_full <= 1'b0;
+            out_done <= 1'b0;
+        end else begin
+            phase <= phase_next;
+            run <= run_next;
+            started <= started_next;
+            valid_a <= valid_a_next;
+            valid_b <= valid_b_next;
+            out_full <= out_full_next;
+            if (load_output) begin
+                out_done <= 1'b0;
+            end else if (run && out_full && phase == 5'd4) begin
+                out_done <= 1'b1;
+            end
+        end
+    end
+
+    assign in_ready = run & started & (phase == 5'd18);
+    assign out_valid = out_full & out_done;
+
+    // Clock gates of the steps and the output stage
+    wire test_enable = scan_en | test_mode;
+    wire [3:0] gate_enable;
+    wire [3:0] gated_clk;
+
+    assign gate_enable[0] = run & (started | valid_a[0] | valid_b[0]);
+    assign gate_enable[1] = run & (valid_b[0] | valid_a[1] | valid_b[1]);
+    assign gate_enable[2] = run & (valid_b[1] | valid_a[2] | valid_b[2]);
+    assign gate_enable[3] = run & (valid_b[2] | out_full);
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : gate
+            lra_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (gate_enable[g]),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk[g])
+            );
+        end
+    endgenerate
+
+    // Column norms of the input, read while it waits
+    // Row e = phase - 1 is squared in phases 1 to 16, and the norms are
+    // complete when step 0 chooses its pivot in phase 0. The input word is
+    // held by the stream until it is taken in phase 18.
+    wire [3:0] issue_entry = phase - 5'd1;
+    wire [23:0] entry = in_data[24*issue_entry +: 24];
+    wire [23:0] square_re;
+    wire [23:0] square_im;
+
+    lra_mul2 #(.WA(12), .WB(12)) u_square_re (
+        .clk (gated_clk[0]),
+        .en  (1'b1),
+        .a   (entry[11:0]),
+        .b   (entry[11:0]),
+        .p   (square_re)
+    );
+
+    lra_mul2 #(.WA(12), .WB(12)) u_square_im (
+        .clk (gated_clk[0]),
+        .en  (1'b1),
+        .a   (entry[23:12]),
+        .b   (entry[23:12]),
+        .p   (square_im)
+    );
+
+    wire [3:0] post_entry = phase - 5'd3;
+    wire [1:0] post_column = post_entry[3:2];
+    wire norm_post = (phase >= 5'd3) && (phase <= 5'd18);
+    wire [25:0] entry_norm = square_re + square_im;
+    reg  [25:0] input_norm [0:3];
+
+    always @(posedge gated_clk[0]) begin
+        if (norm_post) begin
+            if (post_entry[1:0] == 2'd0) begin
+                input_norm[post_column] <= entry_norm;
+            end else begin
+                input_norm[post_column] <= input_norm[post_column] + entry_norm;
+            end
+        end
+    end
+
+    // Steps 0 to 2
+    wire [37:0] sqrt_x_0;
+    wire [37:0] sqrt_x_1;
+    wire [37:0] sqrt_x_2;
+    wire [17:0] recip_m_0;
+    wire [17:0] recip_m_1;
+    wire [17:0] recip_m_2;
+    wire [18:0] sqrt_root;
+    wire [18:0] recip_q;
+
+    wire [3*34-1:0] norm_0;
+    wire [3*8*18-1:0] a_0;
+    wire [3*2-1:0] label_0;
+    wire [3*28-1:0] att_0;
+    wire [1:0] order_0;
+    wire [13:0] rdone_0;
+    wire [2:0] zero_0;
+    wire [4:0] sat_0;
+    wire [22:0] meta_0;
+
+    wire [2*36-1:0] norm_1;
+    wire [2*8*19-1:0] a_1;
+    wire [2*2-1:0] label_1;
+    wire [2*56-1:0] att_1;
+    wire [3:0] order_1;
+    wire [55:0] rdone_1;
+    wire [2:0] zero_1;
+    wire [4:0] sat_1;
+    wire [22:0] meta_1;
+
+    wire [37:0] norm_2;
+    wire [8*20-1:0] a_2;
+    wire [1:0] label_2;
+    wire [83:0] att_2;
+    wire [5:0] order_2;
+    wire [125:0] rdone_2;
+    wire [2:0] zero_2;
+    wire [4:0] sat_2;
+    wire [22:0] meta_2;
+
+    lra_sqrd_step #(.K(0)) u_step_0 (
+        .clk       (gated_clk[0]),
+        .phase     (phase),
+        .norm_in   ({input_norm[3], 8'd0, input_norm[2], 8'd0, input_norm[1], 8'd0, input_norm[0], 8'd0}),
+        .a_in      (in_data),
+        .label_in  (8'd0),
+        .att_in    (28'd0),
+        .order_in  (2'd0),
+        .rdone_in  (14'd0),
+        .zero_in   (3'd0),
+        .sat_in    (5'd0),
+        .meta_in   ({in_delta, in_last, in_tag}),
+        .sqrt_x    (sqrt_x_0),
+        .sqrt_root (sqrt_root),
+        .recip_m   (recip_m_0),
+        .recip_q   (recip_q),
+        .norm_out  (norm_0),
+        .a_out     (a_0),
+        .label_out (label_0),
+        .att_out   (att_0),
+        .order_out (order_0),
+        .rdone_out (rdone_0),
+        .zero_out  (zero_0),
+        .sat_out   (sat_0),
+        .meta_out  (meta_0)
+    );
+
+    lra_sqrd_step #(.K(1)) u_step_1 (
+        .clk       (gated_clk[1]),
+        .phase     (phase),
+        .norm_in   (norm_0),
+        .a_in      (a_0),
+        .label_in  (label_0),
+        .att_in    ({28'd0, att_0}),
+        .order_in  ({2'd0, order_0}),
+        .rdone_in  ({14'd0, rdone_0}),
+        .zero_in   (zero_0),
+        .sat_in    (sat_0),
+        .meta_in   (meta_0),
+        .sqrt_x    (sqrt_x_1),
+        .sqrt_root (sqrt_root),
+        .recip_m   (recip_m_1),
+        .recip_q   (recip_q),
+        .norm_out  (norm_1),
+        .a_out     (a_1),
+        .label_out (label_1),
+        .att_out   (att_1),
+        .order_out (order_1),
+        .rdone_out (rdone_1),
+        .zero_out  (zero_1),
+        .sat_out   (sat_1),
+        .meta_out  (meta_1)
+    );
+
+    lra_sqrd_step #(.K(2)) u_step_2 (
+        .clk       (gated_clk[2]),
+        .phase     (phase),
+        .norm_in   (norm_1),
+        .a_in      (a_1),
+        .label_in  (label_1),
+        .att_in    ({28'd0, att_1}),
+        .order_in  ({2'd0, order_1}),
+        .rdone_in  ({14'd0, rdone_1}),
+        .zero_in   (zero_1),
+        .sat_in    (sat_1),
+        .meta_in   (meta_1),
+        .sqrt_x    (sqrt_x_2),
+        .sqrt_root (sqrt_root),
+        .recip_m   (recip_m_2),
+        .recip_q   (recip_q),
+        .norm_out  (norm_2),
+        .a_out     (a_2),
+        .label_out (label_2),
+        .att_out   (att_2),
+        .order_out (order_2),
+        .rdone_out (rdone_2),
+        .zero_out  (zero_2),
+        .sat_out   (sat_2),
+        .meta_out  (meta_2)
+    );
+
+    // Shared square root and reciprocal, one step in each cycle
+    reg [37:0] sqrt_x;
+    reg [17:0] recip_m;
+
+    always @* begin
+        case (phase)
+            5'd1: sqrt_x = sqrt_x_0;
+            5'd0: sqrt_x = sqrt_x_1;
+            5'd18: sqrt_x = sqrt_x_2;
+            default: sqrt_x = norm_2;
+        endcase
+        case (phase)
+            5'd8: recip_m = recip_m_0;
+            5'd7: recip_m = recip_m_1;
+            default: recip_m = recip_m_2;
+        endcase
+    end
+
+    lra_isqrt #(.W(38), .LEAD(4)) u_isqrt (
+        .clk  (clk),
+        .en   (run),
+        .x    (sqrt_x),
+        .root (sqrt_root)
+    );
+
+    lra_recip #(.LEAD(4)) u_recip (
+        .clk (clk),
+        .en  (run),
+        .m   (recip_m),
+        .q   (recip_q)
+    );
+
+    // Output stage, step 3
+    // The last norm enters the square root in phase 17 and its root returns
+    // in phase 4, which completes the word.
+    reg [223:0] r_word;
+    reg [7:0] order_word;
+    reg [22:0] meta_word;
+    reg [2:0] zero_count;
+    reg [4:0] sat_count;
+
+    wire [18:0] last_rho = sqrt_root;
+    wire [15:0] last_rounded = ({1'b0, last_rho} + 20'd8) >> 4;
+    wire last_clamped = last_rounded > 16'd8191;
+
+    always @(posedge gated_clk[3]) begin
+        if (load_output) begin
+            r_word[13:0] <= rdone_2[13:0];
+            r_word[27:14] <= rdone_2[27:14];
+            r_word[41:28] <= rdone_2[69:56];
+            r_word[83:56] <= rdone_2[55:28];
+            r_word[111:84] <= rdone_2[97:70];
+            r_word[139:112] <= att_2[27:0];
+            r_word[167:140] <= rdone_2[125:98];
+            r_word[195:168] <= att_2[55:28];
+            r_word[223:196] <= att_2[83:56];
+            order_word <= {label_2, order_2};
+            meta_word <= meta_2;
+            zero_count <= zero_2;
+            sat_count <= sat_2;
+        end else if (phase == 5'd4 && !out_done) begin
+            r_word[55:42] <= last_clamped ? 14'd8191 : last_rounded[13:0];
+            zero_count <= zero_count + (last_rho == 19'd0);
+            sat_count <= sat_count + last_clamped;
+        end
+    end
+
+    assign out_word = {meta_word, order_word, r_word};
+    assign out_zero_pivots = zero_count;
+    assign out_saturations = sat_count;
+
+endmodule

@@ -1,0 +1,457 @@
+// Sorted QR step
+
+module lra_sqrd_step #(
+    parameter K = 0,
+    parameter COLS_A = 4 - K,
+    parameter COLS_B = 3 - K,
+    parameter WA = (K == 0) ? 12 : 17 + K,
+    parameter WB = 18 + K,
+    parameter WY = (K == 2) ? 20 : 19,
+    parameter WN = (K == 0) ? 34 : 32 + 2 * K,
+    parameter WNO = 34 + 2 * K
+) (
+    input  wire                         clk,
+    input  wire [4:0]                   phase,
+
+    input  wire [COLS_A*WN-1:0]         norm_in,
+    input  wire [COLS_A*8*WA-1:0]       a_in,
+    input  wire [COLS_A*2-1:0]          label_in,
+    input  wire [COLS_A*28*K+27:0]      att_in,
+    input  wire [2*K+1:0]               order_in,
+    input  wire [14*K*K+13:0]           rdone_in,
+    input  wire [2:0]                   zero_in,
+    input  wire [4:0]                   sat_in,
+    input  wire [22:0]                  meta_in,
+
+    output wire [37:0]                  sqrt_x,
+    input  wire [18:0]                  sqrt_root,
+    output wire [17:0]                  recip_m,
+    input  wire [18:0]                  recip_q,
+
+    output wire [COLS_B*WNO-1:0]        norm_out,
+    output wire [COLS_B*8*WB-1:0]       a_out,
+    output wire [COLS_B*2-1:0]          label_out,
+    output wire [COLS_B*28*(K+1)-1:0]   att_out,
+    output wire [2*K+1:0]               order_out,
+    output wire [14*(K+1)*(K+1)-1:0]    rdone_out,
+    output wire [2:0]                   zero_out,
+    output wire [4:0]                   sat_out,
+    output wire [22:0]                  meta_out
+);
+
+    localparam WX = WB;
+    localparam WP = WX + WY + 3;
+    localparam WACC = WP + 2;
+    localparam WATT = 28 * K;
+
+    integer c;
+    integer i;
+    integer b;
+
+    // Cycle within the step
+    // The step starts K cycles before the global beat, so that the steps
+    // reach the shared square root and reciprocal in different cycles.
+    wire [4:0] lp = (phase + K >= 19) ? phase + K - 19 : phase + K;
+
+    wire at_select = (lp == 5'd0);
+    wire at_root = (lp == 5'd7);
+    wire at_mant = (lp == 5'd14);
+    wire at_shift = (lp == 5'd18);
+    wire at_attribute = (lp == 5'd7);
+    wire q_issue = (lp >= 5'd15) && (lp <= 5'd18);
+    wire q_post = (lp == 5'd18) || (lp <= 5'd2);
+    wire [1:0] q_issue_row = lp - 5'd15;
+    wire [1:0] q_post_row = (lp == 5'd18) ? 2'd0 : lp + 5'd1;
+    wire rr_issue = (lp <= 5'd3);
+    wire rr_post = (lp >= 5'd3) && (lp <= 5'd6);
+    wire update_issue = (lp >= 5'd7) && (lp <= 5'd10);
+    wire update_post = (lp >= 5'd10) && (lp <= 5'd13);
+    wire norm_issue = (lp >= 5'd11) && (lp <= 5'd14);
+    wire norm_post = (lp >= 5'd14) && (lp <= 5'd17);
+    wire [1:0] rr_row = lp;
+    wire [1:0] update_issue_row = lp - 5'd7;
+    wire [1:0] update_post_row = lp - 5'd10;
+    wire [1:0] norm_row = lp - 5'd11;
+
+    // Slot a, the matrix while its pivot is found
+    reg signed [WA-1:0] a_re [0:COLS_A-1][0:3];
+    reg signed [WA-1:0] a_im [0:COLS_A-1][0:3];
+    reg [22:0] meta_a;
+
+    always @(posedge clk) begin
+        if (at_shift) begin
+            for (c = 0; c < COLS_A; c = c + 1) begin
+                for (i = 0; i < 4; i = i + 1) begin
+                    a_re[c][i] <= a_in[(8 * c + 2 * i) * WA +: WA];
+                    a_im[c][i] <= a_in[(8 * c + 2 * i + 1) * WA +: WA];
+                end
+            end
+            meta_a <= meta_in;
+        end
+    end
+
+    wire [COLS_A*2-1:0] label_a;
+    wire [COLS_A*28*K+27:0] att_a;
+    wire [2*K+1:0] order_a;
+    wire [14*K*K+13:0] rdone_a;
+    wire [2:0] zero_a;
+    wire [4:0] sat_a;
+
+    genvar g;
+    genvar r;
+
+    generate
+        if (K == 0) begin : first
+            for (g = 0; g < COLS_A; g = g + 1) begin : label
+                assign label_a[2*g+1:2*g] = g;
+            end
+            assign att_a = 28'd0;
+            assign order_a = 2'd0;
+            assign rdone_a = 14'd0;
+            assign zero_a = 3'd0;
+            assign sat_a = 5'd0;
+        end else begin : later
+            reg [COLS_A*2-1:0] label_held;
+            reg [COLS_A*28*K-1:0] att_held;
+            reg [2*K-1:0] order_held;
+            reg [14*K*K-1:0] rdone_held;
+            reg [2:0] zero_held;
+            reg [4:0] sat_held;
+
+            always @(posedge clk) begin
+                if (at_shift) begin
+                    label_held <= label_in;
+                    att_held <= att_in[COLS_A*28*K-1:0];
+                    order_held <= order_in[2*K-1:0];
+                    rdone_held <= rdone_in[14*K*K-1:0];
+                    zero_held <= zero_in;
+                    sat_held <= sat_in;
+                end
+            end
+
+            assign label_a = label_held;
+            assign att_a = {28'd0, att_held};
+            assign order_a = {2'd0, order_held};
+            assign rdone_a = {14'd0, rdone_held};
+            assign zero_a = zero_held;
+            assign sat_a = sat_held;
+        end
+    endgenerate
+
+    // Pivot of least norm, ties to the lower column
+    wire [WN-1:0] norm_of [0:3];
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : candidate
+            if (g < COLS_A) begin : present
+                assign norm_of[g] = norm_in[g*WN +: WN];
+            end else begin : absent
+                assign norm_of[g] = {WN{1'b1}};
+            end
+        end
+    endgenerate
+
+    wire [1:0] low_pair = (norm_of[1] < norm_of[0]) ? 2'd1 : 2'd0;
+    wire [1:0] high_pair = (norm_of[3] < norm_of[2]) ? 2'd3 : 2'd2;
+    wire [1:0] best = (norm_of[high_pair] < norm_of[low_pair]) ? high_pair : low_pair;
+
+    reg [1:0] pivot;
+    reg [WN-1:0] pivot_norm;
+
+    always @(posedge clk) begin
+        if (at_select) begin
+            pivot <= best;
+            pivot_norm <= norm_of[best];
+        end
+    end
+
+    assign sqrt_x = {{(38-WN){1'b0}}, pivot_norm};
+
+    // Normalized reciprocal of the root
+    wire [17:0] rho = sqrt_root[17:0];
+    reg [4:0] length;
+
+    always @* begin
+        length = 5'd0;
+        for (b = 0; b < 18; b = b + 1) begin
+            if (rho[b]) begin
+                length = b + 1;
+            end
+        end
+    end
+
+    wire [17:0] rho_scaled = rho << (5'd18 - length);
+    wire [14:0] diag_rounded = ({1'b0, rho} + 19'd8) >> 4;
+    wire diag_clamped = diag_rounded > 15'd8191;
+
+    reg [17:0] scaled;
+    reg [4:0] q_shift;
+    reg [13:0] diag;
+    reg diag_clamp;
+    reg diag_zero;
+
+    always @(posedge clk) begin
+        if (at_root) begin
+            scaled <= rho_scaled;
+            q_shift <= length + 5'd1;
+            diag <= diag_clamped ? 14'd8191 : diag_rounded[13:0];
+            diag_clamp <= diag_clamped;
+            diag_zero <= (rho == 18'd0);
+        end
+    end
+
+    assign recip_m = scaled;
+
+    reg [17:0] mant;
+
+    always @(posedge clk) begin
+        if (at_mant) begin
+            mant <= recip_q[18] ? 18'h3ffff : recip_q[17:0];
+        end
+    end
+
+    // Slot a widened to the working format
+    wire signed [WB-1:0] a_wide_re [0:COLS_A-1][0:3];
+    wire signed [WB-1:0] a_wide_im [0:COLS_A-1][0:3];
+
+    generate
+        for (g = 0; g < COLS_A; g = g + 1) begin : widen
+            for (r = 0; r < 4; r = r + 1) begin : row
+                if (K == 0) begin : scale
+                    assign a_wide_re[g][r] = {{(WB-WA-4){a_re[g][r][WA-1]}}, a_re[g][r], 4'd0};
+                    assign a_wide_im[g][r] = {{(WB-WA-4){a_im[g][r][WA-1]}}, a_im[g][r], 4'd0};
+                end else begin : extend
+                    assign a_wide_re[g][r] = {{(WB-WA){a_re[g][r][WA-1]}}, a_re[g][r]};
+                    assign a_wide_im[g][r] = {{(WB-WA){a_im[g][r][WA-1]}}, a_im[g][r]};
+                end
+            end
+        end
+    endgenerate
+
+    // Unit column q, 16 fraction bits
+    reg signed [17:0] q_re [0:3];
+    reg signed [17:0] q_im [0:3];
+
+    wire signed [WP-1:0] lead_re;
+    wire signed [WP-1:0] lead_im;
+    wire signed [WP-1:0] q_full_re = lead_re >>> q_shift;
+    wire signed [WP-1:0] q_full_im = lead_im >>> q_shift;
+
+    function automatic [17:0] clamp18;
+        input signed [WP-1:0] value;
+        begin
+            if (value > 131071) begin
+                clamp18 = 18'h1ffff;
+            end else if (value < -131072) begin
+                clamp18 = 18'h20000;
+            end else begin
+                clamp18 = value[17:0];
+            end
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (q_post) begin
+            q_re[q_post_row] <= clamp18(q_full_re);
+            q_im[q_post_row] <= clamp18(q_full_im);
+        end
+    end
+
+    // Slot b, the other columns while they are projected
+    reg [2*K+1:0] order_b;
+    reg [14*(K+1)*(K+1)-1:0] rdone_b;
+    reg [2:0] zero_b;
+    reg [4:0] sat_b;
+    reg [22:0] meta_b;
+
+    wire [COLS_B-1:0] rr_clamps_re;
+    wire [COLS_B-1:0] rr_clamps_im;
+    reg [2:0] rr_clamps;
+
+    always @* begin
+        rr_clamps = 3'd0;
+        for (c = 0; c < COLS_B; c = c + 1) begin
+            rr_clamps = rr_clamps + rr_clamps_re[c] + rr_clamps_im[c];
+        end
+    end
+
+    // Column K of R leaves with the pivot
+    wire [28*K+13:0] pivot_column;
+
+    generate
+        if (K == 0) begin : first_column
+            assign pivot_column = diag;
+        end else begin : later_column
+            assign pivot_column = {att_a[28*K*pivot +: 28*K], diag};
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (at_shift) begin
+            order_b <= order_a | ({{(2*K){1'b0}}, label_a[2*pivot +: 2]} << (2 * K));
+            rdone_b <= rdone_a | ({{(14*K*K){1'b0}}, pivot_column} << (14 * K * K));
+            zero_b <= zero_a + diag_zero;
+            sat_b <= sat_a + diag_clamp;
+            meta_b <= meta_a;
+        end else if (at_attribute) begin
+            sat_b <= sat_b + rr_clamps;
+        end
+    end
+
+    generate
+        for (g = 0; g < COLS_B; g = g + 1) begin : column
+            wire [1:0] source = (g >= pivot) ? g + 1 : g;
+
+            // Compaction, then the update in place
+            reg signed [WB-1:0] b_re [0:3];
+            reg signed [WB-1:0] b_im [0:3];
+            wire signed [WP-1:0] p_re;
+            wire signed [WP-1:0] p_im;
+            wire signed [WP-1:0] step_re = p_re >>> 16;
+            wire signed [WP-1:0] step_im = p_im >>> 16;
+
+            always @(posedge clk) begin
+                if (at_shift) begin
+                    for (i = 0; i < 4; i = i + 1) begin
+                        b_re[i] <= a_wide_re[source][i];
+                        b_im[i] <= a_wide_im[source][i];
+                    end
+                end else if (update_post) begin
+                    b_re[update_post_row] <= b_re[update_post_row] - step_re[WB-1:0];
+                    b_im[update_post_row] <= b_im[update_post_row] - step_im[WB-1:0];
+                end
+            end
+
+            for (r = 0; r < 4; r = r + 1) begin : pack
+                assign a_out[(8 * g + 2 * r) * WB +: WB] = b_re[r];
+                assign a_out[(8 * g + 2 * r + 1) * WB +: WB] = b_im[r];
+            end
+
+            // Accumulator, first for the coefficient and then for the norm
+            reg signed [WACC-1:0] acc_re;
+            reg signed [WACC-1:0] acc_im;
+
+            always @(posedge clk) begin
+                if (lp == 5'd3) begin
+                    acc_re <= p_re;
+                    acc_im <= p_im;
+                end else if (rr_post) begin
+                    acc_re <= acc_re + p_re;
+                    acc_im <= acc_im + p_im;
+                end else if (lp == 5'd14) begin
+                    acc_re <= p_re;
+                end else if (norm_post) begin
+                    acc_re <= acc_re + p_re;
+                end
+            end
+
+            wire signed [WACC-1:0] rr_full_re = acc_re >>> 16;
+            wire signed [WACC-1:0] rr_full_im = acc_im >>> 16;
+            wire signed [WB-1:0] rr_re = rr_full_re[WB-1:0];
+            wire signed [WB-1:0] rr_im = rr_full_im[WB-1:0];
+
+            assign norm_out[g*WNO +: WNO] = acc_re[WNO-1:0];
+
+            // Coefficient at the QR scale
+            wire signed [WB-4:0] round_re = (rr_re + 8) >>> 4;
+            wire signed [WB-4:0] round_im = (rr_im + 8) >>> 4;
+            wire clamp_high_re = round_re > 8191;
+            wire clamp_low_re = round_re < -8192;
+            wire clamp_high_im = round_im > 8191;
+            wire clamp_low_im = round_im < -8192;
+            wire [13:0] part_re = clamp_high_re ? 14'h1fff : clamp_low_re ? 14'h2000 : round_re[13:0];
+            wire [13:0] part_im = clamp_high_im ? 14'h1fff : clamp_low_im ? 14'h2000 : round_im[13:0];
+
+            assign rr_clamps_re[g] = clamp_high_re | clamp_low_re;
+            assign rr_clamps_im[g] = clamp_high_im | clamp_low_im;
+
+            // Label and coefficients of earlier steps travel with the column
+            reg [1:0] label;
+            reg [27:0] coefficient;
+
+            always @(posedge clk) begin
+                if (at_shift) begin
+                    label <= label_a[2*source +: 2];
+                end
+                if (at_attribute) begin
+                    coefficient <= {part_im, part_re};
+                end
+            end
+
+            assign label_out[2*g +: 2] = label;
+            assign att_out[28*(K+1)*g+28*K +: 28] = coefficient;
+
+            if (K > 0) begin : carry
+                reg [28*K-1:0] earlier;
+
+                always @(posedge clk) begin
+                    if (at_shift) begin
+                        earlier <= att_a[28*K*source +: 28*K];
+                    end
+                end
+
+                assign att_out[28*(K+1)*g +: 28*K] = earlier;
+            end
+
+            // Operands by cycle
+            reg conj;
+            reg signed [WX-1:0] x_re;
+            reg signed [WX-1:0] x_im;
+            reg signed [WY-1:0] y_re;
+            reg signed [WY-1:0] y_im;
+
+            always @* begin
+                conj = 1'b0;
+                x_re = {WX{1'b0}};
+                x_im = {WX{1'b0}};
+                y_re = {WY{1'b0}};
+                y_im = {WY{1'b0}};
+                if (rr_issue) begin
+                    conj = 1'b1;
+                    x_re = q_re[rr_row];
+                    x_im = q_im[rr_row];
+                    y_re = b_re[rr_row];
+                    y_im = b_im[rr_row];
+                end else if (update_issue) begin
+                    x_re = q_re[update_issue_row];
+                    x_im = q_im[update_issue_row];
+                    y_re = rr_re;
+                    y_im = rr_im;
+                end else if (norm_issue) begin
+                    conj = 1'b1;
+                    x_re = b_re[norm_row];
+                    x_im = b_im[norm_row];
+                    y_re = b_re[norm_row];
+                    y_im = b_im[norm_row];
+                end else if (q_issue && g == 0) begin
+                    x_re = a_wide_re[pivot][q_issue_row];
+                    x_im = a_wide_im[pivot][q_issue_row];
+                    y_re = {{(WY-18){1'b0}}, mant};
+                end
+            end
+
+            lra_sqrd_cmul #(.WX(WX), .WY(WY), .WP(WP)) u_cmul (
+                .clk  (clk),
+                .conj (conj),
+                .x_re (x_re),
+                .x_im (x_im),
+                .y_re (y_re),
+                .y_im (y_im),
+                .p_re (p_re),
+                .p_im (p_im)
+            );
+
+            if (g == 0) begin : lead
+                assign lead_re = p_re;
+                assign lead_im = p_im;
+            end
+        end
+    endgenerate
+
+    assign order_out = order_b;
+    assign rdone_out = rdone_b;
+    assign zero_out = zero_b;
+    assign sat_out = sat_b;
+    assign meta_out = meta_b;
+
+endmodule
