@@ -44,19 +44,20 @@ set_output_delay {*}$fabric_edge -max 1100 [get_ports {hreadyout hresp hrdata[*]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {hreadyout hresp hrdata[*]}]
 
 # Scan chains on the south edge
-# Chains 0 to 15 shift on clk and chain 16 on hclk. They get the budgets of
-# the streams and of AHB-Lite, which hold at the shift clock too.
+# Chains 0 to 15 shift on clk and chain 16 on hclk. A chain carries data only
+# at the shift clock, so 200 ps each way is a budget for the tester, not for
+# the function, and leaves the wires to the far tiles most of a core period.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                              scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core_edge -max 450 $core_scan_in
+set_input_delay {*}$core_edge -max 200 $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max 500 $core_scan_out
+set_output_delay {*}$core_edge -max 200 $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
-set_input_delay {*}$fabric_edge -max 1100 [get_ports {scan_in[16]}]
+set_input_delay {*}$fabric_edge -max 200 [get_ports {scan_in[16]}]
 set_input_delay {*}$fabric_edge -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$fabric_edge -max 1100 [get_ports {scan_out[16]}]
+set_output_delay {*}$fabric_edge -max 200 [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[16]}]
 
 # Crossings between clk and hclk

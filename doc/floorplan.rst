@@ -31,13 +31,13 @@ in um.
      - Pins face
    * - ``lra_tile``, north row
      - ``u_tile_0`` to ``u_tile_3``
-     - 55.488 + 137.088 k
+     - 58.368 + 137.088 k
      - 159.570
      - R0
      - south
    * - ``lra_tile``, south row
      - ``u_tile_4`` to ``u_tile_7``
-     - 55.488 + 137.088 k
+     - 58.368 + 137.088 k
      - 2.160
      - MX
      - north
@@ -154,8 +154,8 @@ Width
    * - Sum
      - 658.7
 
-The die is rounded up to a whole bump pitch, 15 x 45 = 675 um, and the
-spare width goes to the channels: 20.08 um in the west and 25.76 um in the
+The die is rounded up to a whole bump pitch, 15 x 45 = 675 um, and the two
+channels share the spare width: 22.96 um in the west and 22.88 um in the
 east. Each channel holds the registers that drive its SRAMs, with room for
 the five hold buffers that each fakeram input needs at every corner, and
 the wires from the pins to the spine.
@@ -241,15 +241,15 @@ Pins
      - M4, M6
    * - ``clk``
      - south
-     - x = 45.4 um, under the west channel
+     - x = 46.9 um, under the west channel
      - M5
    * - ``hclk``
      - south
-     - x = 324.2 um, under the middle channel of the south row
+     - x = 327.0 um, under the middle channel of the south row
      - M5
    * - ``h*``, ``rst_n``, ``scan_*``, ``test_mode``
      - south
-     - x = 284.2 to 364.2 um
+     - x = 287.0 to 367.0 um
      - M5
 
 The core reset enters on the south edge because it reaches both
@@ -261,9 +261,9 @@ Clock
 
 ``clk`` enters at the southwest corner, under the west channel, which
 carries the trunk north into the spine. The trunk then runs east to the
-spine's middle at x = 324.2 um and branches as an H-tree: to x = 187.1 and
-461.3 um, then to the four tile centres at x = 118.5, 255.6, 392.7 and
-529.8 um, and 47 um north and south to the clock pins of each pair of
+spine's middle at x = 327.0 um and branches as an H-tree: to x = 190.0 and
+464.1 um, then to the four tile centres at x = 121.4, 258.5, 395.6 and
+532.7 um, and 47 um north and south to the clock pins of each pair of
 tiles. The longest branch is about 650 um from the port, and the clock plan
 gives it 300 ps from the port to the tile pins. The top's own registers and
 the SRAM clock pins hang from the same trunk.

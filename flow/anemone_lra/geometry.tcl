@@ -111,9 +111,10 @@ proc geometry::compute {tile_lef platform_dir} {
   set core_x1 [expr {$edge + [snap_down [expr {$die_width - 2 * $edge}] $site]}]
   set core_y1 [expr {$edge + [snap_down [expr {$die_height - 2 * $edge}] $row]}]
 
-  # Columns, west to east
+  # Columns, west to east; the two SRAM channels share the spare width
+  set spare [expr {$die_width - $least}]
   set qr_x [expr {$core_x0 + $macro_margin}]
-  set tile_x0 [snap_up [expr {$qr_x + $wide_width + $west_channel_min}] $tile_grid]
+  set tile_x0 [snap_up [expr {$qr_x + $wide_width + $west_channel_min + $spare / 2}] $tile_grid]
   set bank_x1 [expr {$core_x1 - $macro_margin}]
   set narrow_x [expr {$bank_x1 - $bank_width}]
   set wide_x [expr {$bank_x1 - $wide_width}]
