@@ -115,8 +115,8 @@ ones at odd multiples of 1.08 um, so that every pin lands on a track.
 
 Within a result bank the 256x128 sits west of the 256x256, 4.32 um apart.
 The 256x256's 523 pins leave through that gap and cross the 256x128 on M5 to
-M7. The scratch route in the SRAM trial (see Runs) shows that this works in
-all four orientations.
+M7. A scratch route of a bank in all four orientations came out without a
+marker (run record "Top: SRAM pin access and grid trial").
 
 Tile pitch and channels
 -----------------------
