@@ -18,8 +18,9 @@ module lra_sqrd (
     output wire [4:0]   out_saturations
 );
 
-    // Beat of 19 cycles
+    // Beat of 19 cycles, counted and one-hot
     reg  [4:0] phase;
+    reg  [18:0] beat;
     reg        run;
     reg        started;
     reg  [2:0] valid_a;
@@ -28,8 +29,7 @@ module lra_sqrd (
     reg        out_done;
 
     wire take = out_valid & out_ready;
-    wire accept = run & started & in_valid & (phase == 5'd18);
-    wire load_output = run & valid_b[2] & (phase == 5'd15);
+    wire load_output = run & valid_b[2] & beat[15];
 
     wire [4:0] phase_next = !run ? phase : (phase == 5'd18) ? 5'd0 : phase + 5'd1;
 
@@ -44,16 +44,16 @@ module lra_sqrd (
     // end of phase 15. A slot b is emptied by the step after it.
     always @* begin
         started_next = started;
-        if (run && phase == 5'd0) begin
+        if (run && beat[0]) begin
             started_next = in_valid;
-        end else if (run && phase == 5'd18) begin
+        end else if (run && beat[18]) begin
             started_next = 1'b0;
         end
 
         valid_a_next = valid_a;
         valid_b_next = valid_b;
         for (k = 0; k < 3; k = k + 1) begin
-            if (run && phase == 18 - k) begin
+            if (run && beat[18-k]) begin
                 valid_b_next[k] = valid_a[k];
                 if (k == 0) begin
                     valid_a_next[k] = started & in_valid;
@@ -77,11 +77,13 @@ module lra_sqrd (
 
     // Hold every stage while the output is still full at its boundary
     // The decision is taken a cycle ahead, so that the hold is a register.
-    wire run_next = !((phase_next == 5'd15) && valid_b_next[2] && out_full_next);
+    wire output_next = run ? beat[14] : beat[15];
+    wire run_next = !(output_next && valid_b_next[2] && out_full_next);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             phase <= 5'd0;
+            beat <= 19'd1;
             run <= 1'b1;
             started <= 1'b0;
             valid_a <= 3'd0;
@@ -90,6 +92,9 @@ module lra_sqrd (
             out_done <= 1'b0;
         end else begin
             phase <= phase_next;
+            if (run) begin
+                beat <= {beat[17:0], beat[18]};
+            end
             run <= run_next;
             started <= started_next;
             valid_a <= valid_a_next;
@@ -97,13 +102,13 @@ module lra_sqrd (
             out_full <= out_full_next;
             if (load_output) begin
                 out_done <= 1'b0;
-            end else if (run && out_full && phase == 5'd4) begin
+            end else if (run && out_full && beat[4]) begin
                 out_done <= 1'b1;
             end
         end
     end
 
-    assign in_ready = run & started & (phase == 5'd18);
+    assign in_ready = run & started & beat[18];
     assign out_valid = out_full & out_done;
 
     // Clock gates of the steps and the output stage
@@ -155,7 +160,7 @@ module lra_sqrd (
 
     wire [3:0] post_entry = phase - 5'd3;
     wire [1:0] post_column = post_entry[3:2];
-    wire norm_post = (phase >= 5'd3) && (phase <= 5'd18);
+    wire norm_post = !beat[0] && !beat[1] && !beat[2];
     wire [25:0] entry_norm = square_re + square_im;
     reg  [25:0] input_norm [0:3];
 
@@ -200,7 +205,6 @@ module lra_sqrd (
     wire [22:0] meta_1;
 
     wire [37:0] norm_2;
-    wire [8*20-1:0] a_2;
     wire [1:0] label_2;
     wire [83:0] att_2;
     wire [5:0] order_2;
@@ -211,7 +215,7 @@ module lra_sqrd (
 
     lra_sqrd_step #(.K(0)) u_step_0 (
         .clk       (gated_clk[0]),
-        .phase     (phase),
+        .beat      (beat),
         .norm_in   ({input_norm[3], 8'd0, input_norm[2], 8'd0, input_norm[1], 8'd0, input_norm[0], 8'd0}),
         .a_in      (in_data),
         .label_in  (8'd0),
@@ -238,7 +242,7 @@ module lra_sqrd (
 
     lra_sqrd_step #(.K(1)) u_step_1 (
         .clk       (gated_clk[1]),
-        .phase     (phase),
+        .beat      (beat),
         .norm_in   (norm_0),
         .a_in      (a_0),
         .label_in  (label_0),
@@ -265,7 +269,7 @@ module lra_sqrd (
 
     lra_sqrd_step #(.K(2)) u_step_2 (
         .clk       (gated_clk[2]),
-        .phase     (phase),
+        .beat      (beat),
         .norm_in   (norm_1),
         .a_in      (a_1),
         .label_in  (label_1),
@@ -280,7 +284,7 @@ module lra_sqrd (
         .recip_m   (recip_m_2),
         .recip_q   (recip_q),
         .norm_out  (norm_2),
-        .a_out     (a_2),
+        .a_out     (),
         .label_out (label_2),
         .att_out   (att_2),
         .order_out (order_2),
@@ -295,17 +299,13 @@ module lra_sqrd (
     reg [17:0] recip_m;
 
     always @* begin
-        case (phase)
-            5'd1: sqrt_x = sqrt_x_0;
-            5'd0: sqrt_x = sqrt_x_1;
-            5'd18: sqrt_x = sqrt_x_2;
-            default: sqrt_x = norm_2;
-        endcase
-        case (phase)
-            5'd8: recip_m = recip_m_0;
-            5'd7: recip_m = recip_m_1;
-            default: recip_m = recip_m_2;
-        endcase
+        sqrt_x = ({38{beat[1]}} & sqrt_x_0)
+            | ({38{beat[0]}} & sqrt_x_1)
+            | ({38{beat[18]}} & sqrt_x_2)
+            | ({38{beat[17]}} & norm_2);
+        recip_m = ({18{beat[8]}} & recip_m_0)
+            | ({18{beat[7]}} & recip_m_1)
+            | ({18{beat[6]}} & recip_m_2);
     end
 
     lra_isqrt #(.W(38), .LEAD(4)) u_isqrt (
@@ -350,7 +350,7 @@ module lra_sqrd (
             meta_word <= meta_2;
             zero_count <= zero_2;
             sat_count <= sat_2;
-        end else if (phase == 5'd4 && !out_done) begin
+        end else if (beat[4] && !out_done) begin
             r_word[55:42] <= last_clamped ? 14'd8191 : last_rounded[13:0];
             zero_count <= zero_count + (last_rho == 19'd0);
             sat_count <= sat_count + last_clamped;

@@ -9,40 +9,40 @@ module lra_sqrd_cmul #(
     input  wire                 conj,
     input  wire [WX-1:0]        x_re,
     input  wire [WX-1:0]        x_im,
+    input  wire [WX:0]          x_sum,
     input  wire [WY-1:0]        y_re,
     input  wire [WY-1:0]        y_im,
-    output wire [WP-1:0]        p_re,
-    output wire [WP-1:0]        p_im
+    output wire [WP-1:0]        t1,
+    output wire [WP-1:0]        t2,
+    output wire [WP-1:0]        t3
 );
 
-    // Operands and their sums
-    // The Gauss form needs a sum of each operand. With conj set the product
-    // is conj(x) * y, which takes the difference of y's parts instead.
-    reg  signed [WX-1:0] xr;
-    reg  signed [WX-1:0] xi;
-    reg  signed [WX:0]   xs;
-    reg  signed [WY-1:0] yr;
-    reg  signed [WY-1:0] yi;
-    reg  signed [WY:0]   ys;
-    reg  [2:0]           conj_pipe;
+    // Operands
+    // The Gauss form takes t1 = x_re y_re, t2 = x_im y_im and t3 from the sums
+    // of both operands. With conj set the sum of y is y_re - y_im, so that
+    // the parts of conj(x) y are t1 + t2 and t1 - t2 - t3, against t1 - t2
+    // and t3 - t1 - t2 for x y.
+    reg  [WX-1:0] xr;
+    reg  [WX-1:0] xi;
+    reg  [WX:0]   xs;
+    reg  [WY-1:0] yr;
+    reg  [WY-1:0] yi;
+    reg  [WY:0]   ys;
 
-    wire signed [WX-1:0] x_re_signed = x_re;
-    wire signed [WX-1:0] x_im_signed = x_im;
     wire signed [WY-1:0] y_re_signed = y_re;
     wire signed [WY-1:0] y_im_signed = y_im;
 
     always @(posedge clk) begin
-        xr <= x_re_signed;
-        xi <= x_im_signed;
-        xs <= x_re_signed + x_im_signed;
-        yr <= y_re_signed;
-        yi <= y_im_signed;
+        xr <= x_re;
+        xi <= x_im;
+        xs <= x_sum;
+        yr <= y_re;
+        yi <= y_im;
         if (conj) begin
             ys <= y_re_signed - y_im_signed;
         end else begin
             ys <= y_re_signed + y_im_signed;
         end
-        conj_pipe <= {conj_pipe[1:0], conj};
     end
 
     // Three products
@@ -74,12 +74,8 @@ module lra_sqrd_cmul #(
         .p   (t3_bits)
     );
 
-    // Real and imaginary parts
-    wire signed [WP-1:0] t1 = {{(WP-WX-WY){t1_bits[WX+WY-1]}}, t1_bits};
-    wire signed [WP-1:0] t2 = {{(WP-WX-WY){t2_bits[WX+WY-1]}}, t2_bits};
-    wire signed [WP-1:0] t3 = {{(WP-WX-WY-2){t3_bits[WX+WY+1]}}, t3_bits};
-
-    assign p_re = conj_pipe[2] ? t1 + t2 : t1 - t2;
-    assign p_im = conj_pipe[2] ? t1 - t2 - t3 : t3 - t1 - t2;
+    assign t1 = {{(WP-WX-WY){t1_bits[WX+WY-1]}}, t1_bits};
+    assign t2 = {{(WP-WX-WY){t2_bits[WX+WY-1]}}, t2_bits};
+    assign t3 = {{(WP-WX-WY-2){t3_bits[WX+WY+1]}}, t3_bits};
 
 endmodule

@@ -11,7 +11,7 @@ module lra_sqrd_step #(
     parameter WNO = 34 + 2 * K
 ) (
     input  wire                         clk,
-    input  wire [4:0]                   phase,
+    input  wire [18:0]                  beat,
 
     input  wire [COLS_A*WN-1:0]         norm_in,
     input  wire [COLS_A*8*WA-1:0]       a_in,
@@ -51,27 +51,37 @@ module lra_sqrd_step #(
     // Cycle within the step
     // The step starts K cycles before the global beat, so that the steps
     // reach the shared square root and reciprocal in different cycles.
-    wire [4:0] lp = (phase + K >= 19) ? phase + K - 19 : phase + K;
+    wire [18:0] at;
 
-    wire at_select = (lp == 5'd0);
-    wire at_root = (lp == 5'd7);
-    wire at_mant = (lp == 5'd14);
-    wire at_shift = (lp == 5'd18);
-    wire at_attribute = (lp == 5'd7);
-    wire q_issue = (lp >= 5'd15) && (lp <= 5'd18);
-    wire q_post = (lp == 5'd18) || (lp <= 5'd2);
-    wire [1:0] q_issue_row = lp - 5'd15;
-    wire [1:0] q_post_row = (lp == 5'd18) ? 2'd0 : lp + 5'd1;
-    wire rr_issue = (lp <= 5'd3);
-    wire rr_post = (lp >= 5'd3) && (lp <= 5'd6);
-    wire update_issue = (lp >= 5'd7) && (lp <= 5'd10);
-    wire update_post = (lp >= 5'd10) && (lp <= 5'd13);
-    wire norm_issue = (lp >= 5'd11) && (lp <= 5'd14);
-    wire norm_post = (lp >= 5'd14) && (lp <= 5'd17);
-    wire [1:0] rr_row = lp;
-    wire [1:0] update_issue_row = lp - 5'd7;
-    wire [1:0] update_post_row = lp - 5'd10;
-    wire [1:0] norm_row = lp - 5'd11;
+    genvar g;
+    genvar r;
+
+    generate
+        for (g = 0; g < 19; g = g + 1) begin : cycle
+            assign at[g] = beat[(g + 19 - K) % 19];
+        end
+    endgenerate
+
+    wire at_select = at[0];
+    wire at_root = at[7];
+    wire at_mant = at[14];
+    wire at_shift = at[18];
+    wire at_attribute = at[7];
+    wire q_issue = at[15] | at[16] | at[17] | at[18];
+    wire q_post = at[18] | at[0] | at[1] | at[2];
+    wire rr_issue = at[0] | at[1] | at[2] | at[3];
+    wire rr_post = at[3] | at[4] | at[5] | at[6];
+    wire update_issue = at[7] | at[8] | at[9] | at[10];
+    wire update_post = at[10] | at[11] | at[12] | at[13];
+    wire norm_issue = at[11] | at[12] | at[13] | at[14];
+    wire norm_post = at[14] | at[15] | at[16] | at[17];
+    wire acc_first = at[3] | at[14];
+    wire [1:0] q_issue_row = {at[17] | at[18], at[16] | at[18]};
+    wire [1:0] q_post_row = {at[1] | at[2], at[0] | at[2]};
+    wire [1:0] rr_row = {at[2] | at[3], at[1] | at[3]};
+    wire [1:0] update_issue_row = {at[9] | at[10], at[8] | at[10]};
+    wire [1:0] update_post_row = {at[12] | at[13], at[11] | at[13]};
+    wire [1:0] norm_row = {at[13] | at[14], at[12] | at[14]};
 
     // Slot a, the matrix while its pivot is found
     reg signed [WA-1:0] a_re [0:COLS_A-1][0:3];
@@ -96,9 +106,6 @@ module lra_sqrd_step #(
     wire [14*K*K+13:0] rdone_a;
     wire [2:0] zero_a;
     wire [4:0] sat_a;
-
-    genvar g;
-    genvar r;
 
     generate
         if (K == 0) begin : first
@@ -228,9 +235,10 @@ module lra_sqrd_step #(
         end
     endgenerate
 
-    // Unit column q, 16 fraction bits
+    // Unit column q, 16 fraction bits, and the sum of its parts
     reg signed [17:0] q_re [0:3];
     reg signed [17:0] q_im [0:3];
+    reg signed [18:0] q_sum [0:3];
 
     wire signed [WP-1:0] lead_re;
     wire signed [WP-1:0] lead_im;
@@ -250,10 +258,14 @@ module lra_sqrd_step #(
         end
     endfunction
 
+    wire signed [17:0] q_new_re = clamp18(q_full_re);
+    wire signed [17:0] q_new_im = clamp18(q_full_im);
+
     always @(posedge clk) begin
         if (q_post) begin
-            q_re[q_post_row] <= clamp18(q_full_re);
-            q_im[q_post_row] <= clamp18(q_full_im);
+            q_re[q_post_row] <= q_new_re;
+            q_im[q_post_row] <= q_new_im;
+            q_sum[q_post_row] <= q_new_re + q_new_im;
         end
     end
 
@@ -303,12 +315,19 @@ module lra_sqrd_step #(
             wire [1:0] source = (g >= pivot) ? g + 1 : g;
 
             // Compaction, then the update in place
+            // The update a - (p >> 16) is formed in one sum as
+            // ((a << 16) + 0xffff - p) >> 16, which rounds the same way.
             reg signed [WB-1:0] b_re [0:3];
             reg signed [WB-1:0] b_im [0:3];
-            wire signed [WP-1:0] p_re;
-            wire signed [WP-1:0] p_im;
-            wire signed [WP-1:0] step_re = p_re >>> 16;
-            wire signed [WP-1:0] step_im = p_im >>> 16;
+            wire signed [WP-1:0] t1;
+            wire signed [WP-1:0] t2;
+            wire signed [WP-1:0] t3;
+            wire signed [WB-1:0] b_row_re = b_re[update_post_row];
+            wire signed [WB-1:0] b_row_im = b_im[update_post_row];
+            wire signed [WP-1:0] b_shifted_re = {{(WP-WB-16){b_row_re[WB-1]}}, b_row_re, 16'hffff};
+            wire signed [WP-1:0] b_shifted_im = {{(WP-WB-16){b_row_im[WB-1]}}, b_row_im, 16'hffff};
+            wire signed [WP-1:0] update_re = (b_shifted_re - t1 + t2) >>> 16;
+            wire signed [WP-1:0] update_im = (b_shifted_im - t3 + t1 + t2) >>> 16;
 
             always @(posedge clk) begin
                 if (at_shift) begin
@@ -317,8 +336,8 @@ module lra_sqrd_step #(
                         b_im[i] <= a_wide_im[source][i];
                     end
                 end else if (update_post) begin
-                    b_re[update_post_row] <= b_re[update_post_row] - step_re[WB-1:0];
-                    b_im[update_post_row] <= b_im[update_post_row] - step_im[WB-1:0];
+                    b_re[update_post_row] <= update_re[WB-1:0];
+                    b_im[update_post_row] <= update_im[WB-1:0];
                 end
             end
 
@@ -328,20 +347,19 @@ module lra_sqrd_step #(
             end
 
             // Accumulator, first for the coefficient and then for the norm
+            // Both sums are of conj(x) y, whose parts are t1 + t2 and
+            // t1 - t2 - t3.
             reg signed [WACC-1:0] acc_re;
             reg signed [WACC-1:0] acc_im;
+            wire signed [WACC-1:0] acc_base_re = acc_first ? {WACC{1'b0}} : acc_re;
+            wire signed [WACC-1:0] acc_base_im = acc_first ? {WACC{1'b0}} : acc_im;
 
             always @(posedge clk) begin
-                if (lp == 5'd3) begin
-                    acc_re <= p_re;
-                    acc_im <= p_im;
-                end else if (rr_post) begin
-                    acc_re <= acc_re + p_re;
-                    acc_im <= acc_im + p_im;
-                end else if (lp == 5'd14) begin
-                    acc_re <= p_re;
-                end else if (norm_post) begin
-                    acc_re <= acc_re + p_re;
+                if (rr_post || norm_post) begin
+                    acc_re <= acc_base_re + t1 + t2;
+                end
+                if (rr_post) begin
+                    acc_im <= acc_base_im + t1 - t2 - t3;
                 end
             end
 
@@ -397,6 +415,7 @@ module lra_sqrd_step #(
             reg conj;
             reg signed [WX-1:0] x_re;
             reg signed [WX-1:0] x_im;
+            reg signed [WX:0] x_sum;
             reg signed [WY-1:0] y_re;
             reg signed [WY-1:0] y_im;
 
@@ -404,17 +423,20 @@ module lra_sqrd_step #(
                 conj = 1'b0;
                 x_re = {WX{1'b0}};
                 x_im = {WX{1'b0}};
+                x_sum = {(WX+1){1'b0}};
                 y_re = {WY{1'b0}};
                 y_im = {WY{1'b0}};
                 if (rr_issue) begin
                     conj = 1'b1;
                     x_re = q_re[rr_row];
                     x_im = q_im[rr_row];
+                    x_sum = q_sum[rr_row];
                     y_re = b_re[rr_row];
                     y_im = b_im[rr_row];
                 end else if (update_issue) begin
                     x_re = q_re[update_issue_row];
                     x_im = q_im[update_issue_row];
+                    x_sum = q_sum[update_issue_row];
                     y_re = rr_re;
                     y_im = rr_im;
                 end else if (norm_issue) begin
@@ -427,23 +449,26 @@ module lra_sqrd_step #(
                     x_re = a_wide_re[pivot][q_issue_row];
                     x_im = a_wide_im[pivot][q_issue_row];
                     y_re = {{(WY-18){1'b0}}, mant};
+                    y_im = {{(WY-18){1'b0}}, mant};
                 end
             end
 
             lra_sqrd_cmul #(.WX(WX), .WY(WY), .WP(WP)) u_cmul (
-                .clk  (clk),
-                .conj (conj),
-                .x_re (x_re),
-                .x_im (x_im),
-                .y_re (y_re),
-                .y_im (y_im),
-                .p_re (p_re),
-                .p_im (p_im)
+                .clk   (clk),
+                .conj  (conj),
+                .x_re  (x_re),
+                .x_im  (x_im),
+                .x_sum (x_sum),
+                .y_re  (y_re),
+                .y_im  (y_im),
+                .t1    (t1),
+                .t2    (t2),
+                .t3    (t3)
             );
 
             if (g == 0) begin : lead
-                assign lead_re = p_re;
-                assign lead_im = p_im;
+                assign lead_re = t1;
+                assign lead_im = t2;
             end
         end
     endgenerate
