@@ -42,7 +42,9 @@ module lra_qr_buffer (
             wr_bank <= 1'b0;
             wr_addr <= 8'd0;
             rd_bank <= 1'b0;
+            data_bank <= 4'd0;
         end else begin
+            data_bank <= {4{rd_bank}};
             if (write) begin
                 if (block_end) begin
                     wr_addr <= 8'd0;
@@ -74,7 +76,6 @@ module lra_qr_buffer (
         if (write & block_end & wr_bank) begin
             last_addr_1 <= wr_addr;
         end
-        data_bank <= {4{rd_bank}};
     end
 
     assign rd_full = full[rd_bank];

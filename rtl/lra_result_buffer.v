@@ -47,7 +47,9 @@ module lra_result_buffer (
             wr_bank <= 1'b0;
             wr_addr <= 8'd0;
             rd_bank <= 1'b0;
+            data_bank <= 4'd0;
         end else begin
+            data_bank <= {4{rd_bank}};
             if (wr_valid) begin
                 if (block_end) begin
                     wr_addr <= 8'd0;
@@ -79,7 +81,6 @@ module lra_result_buffer (
         if (wr_valid & block_end & wr_bank) begin
             last_addr_1 <= wr_addr;
         end
-        data_bank <= {4{rd_bank}};
     end
 
     assign rd_full = full[rd_bank];
