@@ -184,10 +184,11 @@ Core ready
 
 After a core reset, ``core_ready`` rises once two conditions hold: 16 ``clk``
 cycles have passed since the core left reset, and the fabric side
-acknowledges, through ``ready_seen``, that it sees ``core_ready`` low. The 16
-cycles outlast any acknowledge left over from the previous rise, so a reset
-shortly after a rise is still seen by the fabric side. With ``hclk`` at
-400 MHz, ``core_ready`` rises about 19 ns after ``rst_n`` is released.
+acknowledges, through ``ready_seen``, that it sees ``core_ready`` low. For
+any ``hclk`` of 200 MHz or more, the 16 cycles outlast an acknowledge left
+over from the previous rise, so a reset shortly after a rise is still seen by
+the fabric side. With ``hclk`` at 400 MHz, ``core_ready`` rises about 19 ns
+after ``rst_n`` is released.
 
 Resets
 ------
