@@ -75,7 +75,7 @@ module lra_sqrd_step #(
     wire update_post = at[10] | at[11] | at[12] | at[13];
     wire norm_issue = at[11] | at[12] | at[13] | at[14];
     wire norm_post = at[14] | at[15] | at[16] | at[17];
-    wire acc_first = at[3] | at[14];
+    wire acc_clear = at[2] | at[13];
     wire [1:0] q_issue_row = {at[17] | at[18], at[16] | at[18]};
     wire [1:0] q_post_row = {at[1] | at[2], at[0] | at[2]};
     wire [1:0] rr_row = {at[2] | at[3], at[1] | at[3]};
@@ -245,21 +245,11 @@ module lra_sqrd_step #(
     wire signed [WP-1:0] q_full_re = lead_re >>> q_shift;
     wire signed [WP-1:0] q_full_im = lead_im >>> q_shift;
 
-    function automatic [17:0] clamp18;
-        input signed [WP-1:0] value;
-        begin
-            if (value > 131071) begin
-                clamp18 = 18'h1ffff;
-            end else if (value < -131072) begin
-                clamp18 = 18'h20000;
-            end else begin
-                clamp18 = value[17:0];
-            end
-        end
-    endfunction
-
-    wire signed [17:0] q_new_re = clamp18(q_full_re);
-    wire signed [17:0] q_new_im = clamp18(q_full_im);
+    // Take q without its 18-bit saturation
+    // A part of q is at most 2^16 sqrt(n) / isqrt(n) < 2^16 sqrt(3) in
+    // magnitude, so the saturation of the arithmetic chapter never clamps.
+    wire signed [17:0] q_new_re = q_full_re[17:0];
+    wire signed [17:0] q_new_im = q_full_im[17:0];
 
     always @(posedge clk) begin
         if (q_post) begin
@@ -351,15 +341,14 @@ module lra_sqrd_step #(
             // t1 - t2 - t3.
             reg signed [WACC-1:0] acc_re;
             reg signed [WACC-1:0] acc_im;
-            wire signed [WACC-1:0] acc_base_re = acc_first ? {WACC{1'b0}} : acc_re;
-            wire signed [WACC-1:0] acc_base_im = acc_first ? {WACC{1'b0}} : acc_im;
 
             always @(posedge clk) begin
-                if (rr_post || norm_post) begin
-                    acc_re <= acc_base_re + t1 + t2;
-                end
-                if (rr_post) begin
-                    acc_im <= acc_base_im + t1 - t2 - t3;
+                if (acc_clear) begin
+                    acc_re <= {WACC{1'b0}};
+                    acc_im <= {WACC{1'b0}};
+                end else if (rr_post || norm_post) begin
+                    acc_re <= acc_re + t1 + t2;
+                    acc_im <= acc_im + t1 - t2 - t3;
                 end
             end
 
