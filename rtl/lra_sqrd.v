@@ -18,7 +18,7 @@ module lra_sqrd (
     output wire [4:0]   out_saturations
 );
 
-    // Beat of 19 cycles, counted and one-hot
+    // Count the beat of 19 cycles
     reg  [4:0] phase;
     reg  [18:0] beat;
     reg        run;
@@ -39,7 +39,7 @@ module lra_sqrd (
     reg        out_full_next;
     integer k;
 
-    // Matrices move at the boundary of each step
+    // Move the matrices at the boundaries
     // Step k moves at the end of phase 18 - k and the output stage at the
     // end of phase 15. A slot b is emptied by the step after it.
     always @* begin
@@ -76,7 +76,8 @@ module lra_sqrd (
     end
 
     // Hold every stage while the output is still full at its boundary
-    // The decision is taken a cycle ahead, so that the hold is a register.
+    // The hold is decided a cycle ahead, so that out_ready reaches only this
+    // register and not the enables of the whole unit.
     wire output_next = run ? beat[14] : beat[15];
     wire run_next = !(output_next && valid_b_next[2] && out_full_next);
 
@@ -111,7 +112,7 @@ module lra_sqrd (
     assign in_ready = run & started & beat[18];
     assign out_valid = out_full & out_done;
 
-    // Clock gates of the steps and the output stage
+    // Gate the clocks of the steps and the output stage
     wire test_enable = scan_en | test_mode;
     wire [3:0] gate_enable;
     wire [3:0] gated_clk;
@@ -133,10 +134,10 @@ module lra_sqrd (
         end
     endgenerate
 
-    // Column norms of the input, read while it waits
-    // Row e = phase - 1 is squared in phases 1 to 16, and the norms are
-    // complete when step 0 chooses its pivot in phase 0. The input word is
-    // held by the stream until it is taken in phase 18.
+    // Square the input while it waits
+    // Entry e = phase - 1 is squared in phases 1 to 16, and the norms are
+    // complete when step 0 chooses its pivot in phase 0. The stream holds
+    // the word unchanged until it is taken in phase 18.
     wire [3:0] issue_entry = phase - 5'd1;
     wire [23:0] entry = in_data[24*issue_entry +: 24];
     wire [23:0] square_re;
@@ -174,7 +175,7 @@ module lra_sqrd (
         end
     end
 
-    // Steps 0 to 2
+    // Connect steps 0 to 2
     wire [37:0] sqrt_x_0;
     wire [37:0] sqrt_x_1;
     wire [37:0] sqrt_x_2;
@@ -294,7 +295,7 @@ module lra_sqrd (
         .meta_out  (meta_2)
     );
 
-    // Shared square root and reciprocal, one step in each cycle
+    // Share the square root and the reciprocal, one step in each phase
     reg [37:0] sqrt_x;
     reg [17:0] recip_m;
 
@@ -322,9 +323,9 @@ module lra_sqrd (
         .q   (recip_q)
     );
 
-    // Output stage, step 3
+    // Complete the word with step 3
     // The last norm enters the square root in phase 17 and its root returns
-    // in phase 4, which completes the word.
+    // in phase 4.
     reg [223:0] r_word;
     reg [7:0] order_word;
     reg [22:0] meta_word;

@@ -17,7 +17,7 @@ module lra_sqrd_cmul #(
     output wire [WP-1:0]        t3
 );
 
-    // Operands
+    // Register the operands
     // The Gauss form takes t1 = x_re y_re, t2 = x_im y_im and t3 from the sums
     // of both operands. With conj set the sum of y is y_re - y_im, so that
     // the parts of conj(x) y are t1 + t2 and t1 - t2 - t3, against t1 - t2
@@ -45,7 +45,7 @@ module lra_sqrd_cmul #(
         end
     end
 
-    // Three products
+    // Form the three products
     wire [WX+WY-1:0] t1_bits;
     wire [WX+WY-1:0] t2_bits;
     wire [WX+WY+1:0] t3_bits;
@@ -74,6 +74,7 @@ module lra_sqrd_cmul #(
         .p   (t3_bits)
     );
 
+    // Extend the products
     assign t1 = {{(WP-WX-WY){t1_bits[WX+WY-1]}}, t1_bits};
     assign t2 = {{(WP-WX-WY){t2_bits[WX+WY-1]}}, t2_bits};
     assign t3 = {{(WP-WX-WY-2){t3_bits[WX+WY+1]}}, t3_bits};

@@ -13,6 +13,8 @@ module lra_sqrd_step #(
     input  wire                         clk,
     input  wire [18:0]                  beat,
 
+    // Fields of earlier steps are one unit wider, so that step 0, which has
+    // none, still has ports.
     input  wire [COLS_A*WN-1:0]         norm_in,
     input  wire [COLS_A*8*WA-1:0]       a_in,
     input  wire [COLS_A*2-1:0]          label_in,
@@ -42,13 +44,12 @@ module lra_sqrd_step #(
     localparam WX = WB;
     localparam WP = WX + WY + 3;
     localparam WACC = WP + 2;
-    localparam WATT = 28 * K;
 
     integer c;
     integer i;
     integer b;
 
-    // Cycle within the step
+    // Decode the cycle of the step
     // The step starts K cycles before the global beat, so that the steps
     // reach the shared square root and reciprocal in different cycles.
     wire [18:0] at;
@@ -83,7 +84,7 @@ module lra_sqrd_step #(
     wire [1:0] update_post_row = {at[12] | at[13], at[11] | at[13]};
     wire [1:0] norm_row = {at[13] | at[14], at[12] | at[14]};
 
-    // Slot a, the matrix while its pivot is found
+    // Hold the matrix in slot a while its pivot is found
     reg signed [WA-1:0] a_re [0:COLS_A-1][0:3];
     reg signed [WA-1:0] a_im [0:COLS_A-1][0:3];
     reg [22:0] meta_a;
@@ -145,7 +146,7 @@ module lra_sqrd_step #(
         end
     endgenerate
 
-    // Pivot of least norm, ties to the lower column
+    // Choose the least norm, ties to the lower column
     wire [WN-1:0] norm_of [0:3];
 
     generate
@@ -174,7 +175,7 @@ module lra_sqrd_step #(
 
     assign sqrt_x = {{(38-WN){1'b0}}, pivot_norm};
 
-    // Normalized reciprocal of the root
+    // Scale the root for the reciprocal
     wire [17:0] rho = sqrt_root[17:0];
     reg [4:0] length;
 
@@ -209,6 +210,7 @@ module lra_sqrd_step #(
 
     assign recip_m = scaled;
 
+    // Take the mantissa
     reg [17:0] mant;
 
     always @(posedge clk) begin
@@ -217,7 +219,7 @@ module lra_sqrd_step #(
         end
     end
 
-    // Slot a widened to the working format
+    // Widen slot a to the working format
     wire signed [WB-1:0] a_wide_re [0:COLS_A-1][0:3];
     wire signed [WB-1:0] a_wide_im [0:COLS_A-1][0:3];
 
@@ -235,7 +237,7 @@ module lra_sqrd_step #(
         end
     endgenerate
 
-    // Unit column q, 16 fraction bits, and the sum of its parts
+    // Form the unit column q and the sums of its parts
     reg signed [17:0] q_re [0:3];
     reg signed [17:0] q_im [0:3];
     reg signed [18:0] q_sum [0:3];
@@ -245,9 +247,9 @@ module lra_sqrd_step #(
     wire signed [WP-1:0] q_full_re = lead_re >>> q_shift;
     wire signed [WP-1:0] q_full_im = lead_im >>> q_shift;
 
-    // Take q without its 18-bit saturation
     // A part of q is at most 2^16 sqrt(n) / isqrt(n) < 2^16 sqrt(3) in
-    // magnitude, so the saturation of the arithmetic chapter never clamps.
+    // magnitude, so the 18-bit saturation of the arithmetic chapter is left
+    // out, because it never clamps.
     wire signed [17:0] q_new_re = q_full_re[17:0];
     wire signed [17:0] q_new_im = q_full_im[17:0];
 
@@ -259,7 +261,7 @@ module lra_sqrd_step #(
         end
     end
 
-    // Slot b, the other columns while they are projected
+    // Hold the other columns in slot b while they are projected
     reg [2*K+1:0] order_b;
     reg [14*(K+1)*(K+1)-1:0] rdone_b;
     reg [2:0] zero_b;
@@ -277,21 +279,27 @@ module lra_sqrd_step #(
         end
     end
 
-    // Column K of R leaves with the pivot
-    wire [28*K+13:0] pivot_column;
-
+    // Complete column K of R from the pivot
     generate
         if (K == 0) begin : first_column
-            assign pivot_column = diag;
+            always @(posedge clk) begin
+                if (at_shift) begin
+                    order_b <= pivot;
+                    rdone_b <= diag;
+                end
+            end
         end else begin : later_column
-            assign pivot_column = {att_a[28*K*pivot +: 28*K], diag};
+            always @(posedge clk) begin
+                if (at_shift) begin
+                    order_b <= {label_a[2*pivot +: 2], order_a[2*K-1:0]};
+                    rdone_b <= {att_a[28*K*pivot +: 28*K], diag, rdone_a[14*K*K-1:0]};
+                end
+            end
         end
     endgenerate
 
     always @(posedge clk) begin
         if (at_shift) begin
-            order_b <= order_a | ({{(2*K){1'b0}}, label_a[2*pivot +: 2]} << (2 * K));
-            rdone_b <= rdone_a | ({{(14*K*K){1'b0}}, pivot_column} << (14 * K * K));
             zero_b <= zero_a + diag_zero;
             sat_b <= sat_a + diag_clamp;
             meta_b <= meta_a;
@@ -304,7 +312,7 @@ module lra_sqrd_step #(
         for (g = 0; g < COLS_B; g = g + 1) begin : column
             wire [1:0] source = (g >= pivot) ? g + 1 : g;
 
-            // Compaction, then the update in place
+            // Move the column from slot a, then update it in place
             // The update a - (p >> 16) is formed in one sum as
             // ((a << 16) + 0xffff - p) >> 16, which rounds the same way.
             reg signed [WB-1:0] b_re [0:3];
@@ -336,7 +344,7 @@ module lra_sqrd_step #(
                 assign a_out[(8 * g + 2 * r + 1) * WB +: WB] = b_im[r];
             end
 
-            // Accumulator, first for the coefficient and then for the norm
+            // Accumulate the coefficient, then the norm
             // Both sums are of conj(x) y, whose parts are t1 + t2 and
             // t1 - t2 - t3.
             reg signed [WACC-1:0] acc_re;
@@ -359,7 +367,7 @@ module lra_sqrd_step #(
 
             assign norm_out[g*WNO +: WNO] = acc_re[WNO-1:0];
 
-            // Coefficient at the QR scale
+            // Round the coefficient to the QR scale
             wire signed [WB-4:0] round_re = (rr_re + 8) >>> 4;
             wire signed [WB-4:0] round_im = (rr_im + 8) >>> 4;
             wire clamp_high_re = round_re > 8191;
@@ -372,7 +380,7 @@ module lra_sqrd_step #(
             assign rr_clamps_re[g] = clamp_high_re | clamp_low_re;
             assign rr_clamps_im[g] = clamp_high_im | clamp_low_im;
 
-            // Label and coefficients of earlier steps travel with the column
+            // Carry the label and the coefficients with the column
             reg [1:0] label;
             reg [27:0] coefficient;
 
@@ -400,7 +408,7 @@ module lra_sqrd_step #(
                 assign att_out[28*(K+1)*g +: 28*K] = earlier;
             end
 
-            // Operands by cycle
+            // Choose the operands of the cycle
             reg conj;
             reg signed [WX-1:0] x_re;
             reg signed [WX-1:0] x_im;
