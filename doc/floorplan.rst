@@ -14,6 +14,13 @@ You can print the numbers for the tile in use with::
 
     make DESIGN=anemone_lra anemone_lra-geometry
 
+.. figure:: images/anemone_lra_placed.png
+   :width: 100%
+
+   The placed top with the stand-in tiles: sorted QR fills the west part of
+   the spine, the AHB registers the channel under the middle of the south
+   row, and the stream registers the two mouths.
+
 Placement
 ---------
 

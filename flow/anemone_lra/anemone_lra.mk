@@ -66,7 +66,7 @@ anemone_lra-picture:
 	PICTURE_PNG=$(OUT)/images/$(TOP).placed_full.png PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -exit -no_splash flow/anemone_lra/picture.tcl > $(OUT)/picture.log 2>&1 || \
 		{ tail -20 $(OUT)/picture.log; exit 1; }
-	convert $(OUT)/images/$(TOP).placed_full.png -resize 1350x $(OUT)/images/$(TOP).placed.png
+	convert $(OUT)/images/$(TOP).placed_full.png -resize 1350x -colors 16 $(OUT)/images/$(TOP).placed.png
 	@ls -l $(OUT)/images/$(TOP).placed.png
 
 # Floorplan check of the placed top
