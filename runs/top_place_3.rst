@@ -22,8 +22,8 @@ files yet, so the run named them). The tile was still the stand-in of
    * - Worst register to register
      - +3.3 ps, the square root of sorted QR (``u_isqrt.stage[3]``)
    * - Total negative slack
-     - -1,317 ps, 47 endpoints, all but three of them scan-enable pins in
-       ``u_res_out``
+     - -1,317 ps; besides ``res_valid`` in both groups, 46 scan-enable pins
+       in ``u_res_out`` and ``u_mat_in``
    * - Global route, usage of all layers
      - 22.4%
    * - Global route overflow after 30 rounds
