@@ -304,6 +304,13 @@ Clock gates
      - the QR word and its counts
      - ``run`` and a matrix is in slot b of step 2 or in the output stage
 
+Beneath these gates each register group that is written in only a few
+cycles of the beat has a gate of its own, which takes the place of the hold
+paths of its registers. A step has 15 of them (slot a and the fields that
+move with it, the count of saturations, the pivot, the root, the mantissa,
+the coefficients, the accumulators, and each row of q and of slot b), and the
+input norms and the output word have five more, 54 gates in all.
+
 The test enable of every gate is ``scan_en | test_mode``. The beat, the valid
 bits of the slots and the shared square root and reciprocal run on the clock
 itself. Only these control registers are reset.

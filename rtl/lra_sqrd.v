@@ -159,21 +159,33 @@ module lra_sqrd (
         .p   (square_im)
     );
 
-    wire [3:0] post_entry = phase - 5'd3;
-    wire [1:0] post_column = post_entry[3:2];
-    wire norm_post = !beat[0] && !beat[1] && !beat[2];
     wire [25:0] entry_norm = square_re + square_im;
-    reg  [25:0] input_norm [0:3];
+    wire [25:0] input_norm [0:3];
 
-    always @(posedge gated_clk[0]) begin
-        if (norm_post) begin
-            if (post_entry[1:0] == 2'd0) begin
-                input_norm[post_column] <= entry_norm;
-            end else begin
-                input_norm[post_column] <= input_norm[post_column] + entry_norm;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : input_column
+            wire clk_norm;
+
+            lra_clock_gate u_gate_norm (
+                .clk         (gated_clk[0]),
+                .enable      (beat[3+4*g] | beat[4+4*g] | beat[5+4*g] | beat[6+4*g]),
+                .test_enable (test_enable),
+                .gated_clk   (clk_norm)
+            );
+
+            reg [25:0] norm;
+
+            always @(posedge clk_norm) begin
+                if (beat[3+4*g]) begin
+                    norm <= entry_norm;
+                end else begin
+                    norm <= norm + entry_norm;
+                end
             end
+
+            assign input_norm[g] = norm;
         end
-    end
+    endgenerate
 
     // Connect steps 0 to 2
     wire [37:0] sqrt_x_0;
@@ -215,8 +227,9 @@ module lra_sqrd (
     wire [22:0] meta_2;
 
     lra_sqrd_step #(.K(0)) u_step_0 (
-        .clk       (gated_clk[0]),
-        .beat      (beat),
+        .clk         (gated_clk[0]),
+        .test_enable (test_enable),
+        .beat        (beat),
         .norm_in   ({input_norm[3], 8'd0, input_norm[2], 8'd0, input_norm[1], 8'd0, input_norm[0], 8'd0}),
         .a_in      (in_data),
         .label_in  (8'd0),
@@ -242,8 +255,9 @@ module lra_sqrd (
     );
 
     lra_sqrd_step #(.K(1)) u_step_1 (
-        .clk       (gated_clk[1]),
-        .beat      (beat),
+        .clk         (gated_clk[1]),
+        .test_enable (test_enable),
+        .beat        (beat),
         .norm_in   (norm_0),
         .a_in      (a_0),
         .label_in  (label_0),
@@ -269,8 +283,9 @@ module lra_sqrd (
     );
 
     lra_sqrd_step #(.K(2)) u_step_2 (
-        .clk       (gated_clk[2]),
-        .beat      (beat),
+        .clk         (gated_clk[2]),
+        .test_enable (test_enable),
+        .beat        (beat),
         .norm_in   (norm_1),
         .a_in      (a_1),
         .label_in  (label_1),
@@ -336,7 +351,16 @@ module lra_sqrd (
     wire [15:0] last_rounded = ({1'b0, last_rho} + 20'd8) >> 4;
     wire last_clamped = last_rounded > 16'd8191;
 
-    always @(posedge gated_clk[3]) begin
+    wire clk_word;
+
+    lra_clock_gate u_gate_word (
+        .clk         (gated_clk[3]),
+        .enable      (load_output | (out_full & beat[4] & !out_done)),
+        .test_enable (test_enable),
+        .gated_clk   (clk_word)
+    );
+
+    always @(posedge clk_word) begin
         if (load_output) begin
             r_word[13:0] <= rdone_2[13:0];
             r_word[27:14] <= rdone_2[27:14];
@@ -351,7 +375,7 @@ module lra_sqrd (
             meta_word <= meta_2;
             zero_count <= zero_2;
             sat_count <= sat_2;
-        end else if (beat[4] && !out_done) begin
+        end else begin
             r_word[55:42] <= last_clamped ? 14'd8191 : last_rounded[13:0];
             zero_count <= zero_count + (last_rho == 19'd0);
             sat_count <= sat_count + last_clamped;

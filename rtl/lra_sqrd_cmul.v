@@ -6,22 +6,22 @@ module lra_sqrd_cmul #(
     parameter WP = WX + WY + 3
 ) (
     input  wire                 clk,
-    input  wire                 conj,
     input  wire [WX-1:0]        x_re,
     input  wire [WX-1:0]        x_im,
     input  wire [WX:0]          x_sum,
     input  wire [WY-1:0]        y_re,
     input  wire [WY-1:0]        y_im,
+    input  wire [WY:0]          y_sum,
     output wire [WP-1:0]        t1,
     output wire [WP-1:0]        t2,
     output wire [WP-1:0]        t3
 );
 
     // Register the operands
-    // The Gauss form takes t1 = x_re y_re, t2 = x_im y_im and t3 from the sums
-    // of both operands. With conj set the sum of y is y_re - y_im, so that
-    // the parts of conj(x) y are t1 + t2 and t1 - t2 - t3, against t1 - t2
-    // and t3 - t1 - t2 for x y.
+    // The Gauss form takes t1 = x_re y_re, t2 = x_im y_im and t3 = x_sum
+    // y_sum. With y_sum = y_re + y_im the parts of x y are t1 - t2 and
+    // t3 - t1 - t2, and with y_sum = y_re - y_im the parts of conj(x) y are
+    // t1 + t2 and t1 - t2 - t3.
     reg  [WX-1:0] xr;
     reg  [WX-1:0] xi;
     reg  [WX:0]   xs;
@@ -29,20 +29,13 @@ module lra_sqrd_cmul #(
     reg  [WY-1:0] yi;
     reg  [WY:0]   ys;
 
-    wire signed [WY-1:0] y_re_signed = y_re;
-    wire signed [WY-1:0] y_im_signed = y_im;
-
     always @(posedge clk) begin
         xr <= x_re;
         xi <= x_im;
         xs <= x_sum;
         yr <= y_re;
         yi <= y_im;
-        if (conj) begin
-            ys <= y_re_signed - y_im_signed;
-        end else begin
-            ys <= y_re_signed + y_im_signed;
-        end
+        ys <= y_sum;
     end
 
     // Form the three products

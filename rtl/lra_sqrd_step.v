@@ -11,6 +11,7 @@ module lra_sqrd_step #(
     parameter WNO = 34 + 2 * K
 ) (
     input  wire                         clk,
+    input  wire                         test_enable,
     input  wire [18:0]                  beat,
 
     // Fields of earlier steps are one unit wider, so that step 0, which has
@@ -69,36 +70,107 @@ module lra_sqrd_step #(
     wire at_shift = at[18];
     wire at_attribute = at[7];
     wire q_issue = at[15] | at[16] | at[17] | at[18];
-    wire q_post = at[18] | at[0] | at[1] | at[2];
-    wire rr_issue = at[0] | at[1] | at[2] | at[3];
     wire rr_post = at[3] | at[4] | at[5] | at[6];
     wire update_issue = at[7] | at[8] | at[9] | at[10];
-    wire update_post = at[10] | at[11] | at[12] | at[13];
     wire norm_issue = at[11] | at[12] | at[13] | at[14];
     wire norm_post = at[14] | at[15] | at[16] | at[17];
     wire acc_clear = at[2] | at[13];
     wire [1:0] q_issue_row = {at[17] | at[18], at[16] | at[18]};
-    wire [1:0] q_post_row = {at[1] | at[2], at[0] | at[2]};
-    wire [1:0] rr_row = {at[2] | at[3], at[1] | at[3]};
-    wire [1:0] update_issue_row = {at[9] | at[10], at[8] | at[10]};
     wire [1:0] update_post_row = {at[12] | at[13], at[11] | at[13]};
-    wire [1:0] norm_row = {at[13] | at[14], at[12] | at[14]};
+
+    // Gate the clock of each register group
+    // Each group is written in a few cycles of the beat, and its gate takes
+    // the place of the hold paths of its registers.
+    wire clk_shift;
+    wire clk_count;
+    wire clk_select;
+    wire clk_root;
+    wire clk_mant;
+    wire clk_attribute;
+    wire clk_acc;
+    wire [3:0] clk_q;
+    wire [3:0] clk_row;
+
+    lra_clock_gate u_gate_shift (
+        .clk         (clk),
+        .enable      (at_shift),
+        .test_enable (test_enable),
+        .gated_clk   (clk_shift)
+    );
+
+    lra_clock_gate u_gate_count (
+        .clk         (clk),
+        .enable      (at_shift | at_attribute),
+        .test_enable (test_enable),
+        .gated_clk   (clk_count)
+    );
+
+    lra_clock_gate u_gate_select (
+        .clk         (clk),
+        .enable      (at_select),
+        .test_enable (test_enable),
+        .gated_clk   (clk_select)
+    );
+
+    lra_clock_gate u_gate_root (
+        .clk         (clk),
+        .enable      (at_root),
+        .test_enable (test_enable),
+        .gated_clk   (clk_root)
+    );
+
+    lra_clock_gate u_gate_mant (
+        .clk         (clk),
+        .enable      (at_mant),
+        .test_enable (test_enable),
+        .gated_clk   (clk_mant)
+    );
+
+    lra_clock_gate u_gate_attribute (
+        .clk         (clk),
+        .enable      (at_attribute),
+        .test_enable (test_enable),
+        .gated_clk   (clk_attribute)
+    );
+
+    lra_clock_gate u_gate_acc (
+        .clk         (clk),
+        .enable      (acc_clear | rr_post | norm_post),
+        .test_enable (test_enable),
+        .gated_clk   (clk_acc)
+    );
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : row_gate
+            lra_clock_gate u_gate_q (
+                .clk         (clk),
+                .enable      (at[(18 + g) % 19]),
+                .test_enable (test_enable),
+                .gated_clk   (clk_q[g])
+            );
+
+            lra_clock_gate u_gate_row (
+                .clk         (clk),
+                .enable      (at_shift | at[10 + g]),
+                .test_enable (test_enable),
+                .gated_clk   (clk_row[g])
+            );
+        end
+    endgenerate
 
     // Hold the matrix in slot a while its pivot is found
     reg signed [WA-1:0] a_re [0:COLS_A-1][0:3];
     reg signed [WA-1:0] a_im [0:COLS_A-1][0:3];
     reg [22:0] meta_a;
 
-    always @(posedge clk) begin
-        if (at_shift) begin
-            for (c = 0; c < COLS_A; c = c + 1) begin
-                for (i = 0; i < 4; i = i + 1) begin
-                    a_re[c][i] <= a_in[(8 * c + 2 * i) * WA +: WA];
-                    a_im[c][i] <= a_in[(8 * c + 2 * i + 1) * WA +: WA];
-                end
+    always @(posedge clk_shift) begin
+        for (c = 0; c < COLS_A; c = c + 1) begin
+            for (i = 0; i < 4; i = i + 1) begin
+                a_re[c][i] <= a_in[(8 * c + 2 * i) * WA +: WA];
+                a_im[c][i] <= a_in[(8 * c + 2 * i + 1) * WA +: WA];
             end
-            meta_a <= meta_in;
         end
+        meta_a <= meta_in;
     end
 
     wire [COLS_A*2-1:0] label_a;
@@ -126,15 +198,13 @@ module lra_sqrd_step #(
             reg [2:0] zero_held;
             reg [4:0] sat_held;
 
-            always @(posedge clk) begin
-                if (at_shift) begin
-                    label_held <= label_in;
-                    att_held <= att_in[COLS_A*28*K-1:0];
-                    order_held <= order_in[2*K-1:0];
-                    rdone_held <= rdone_in[14*K*K-1:0];
-                    zero_held <= zero_in;
-                    sat_held <= sat_in;
-                end
+            always @(posedge clk_shift) begin
+                label_held <= label_in;
+                att_held <= att_in[COLS_A*28*K-1:0];
+                order_held <= order_in[2*K-1:0];
+                rdone_held <= rdone_in[14*K*K-1:0];
+                zero_held <= zero_in;
+                sat_held <= sat_in;
             end
 
             assign label_a = label_held;
@@ -166,11 +236,9 @@ module lra_sqrd_step #(
     reg [1:0] pivot;
     reg [WN-1:0] pivot_norm;
 
-    always @(posedge clk) begin
-        if (at_select) begin
-            pivot <= best;
-            pivot_norm <= norm_of[best];
-        end
+    always @(posedge clk_select) begin
+        pivot <= best;
+        pivot_norm <= norm_of[best];
     end
 
     assign sqrt_x = {{(38-WN){1'b0}}, pivot_norm};
@@ -198,14 +266,12 @@ module lra_sqrd_step #(
     reg diag_clamp;
     reg diag_zero;
 
-    always @(posedge clk) begin
-        if (at_root) begin
-            scaled <= rho_scaled;
-            q_shift <= length + 5'd1;
-            diag <= diag_clamped ? 14'd8191 : diag_rounded[13:0];
-            diag_clamp <= diag_clamped;
-            diag_zero <= (rho == 18'd0);
-        end
+    always @(posedge clk_root) begin
+        scaled <= rho_scaled;
+        q_shift <= length + 5'd1;
+        diag <= diag_clamped ? 14'd8191 : diag_rounded[13:0];
+        diag_clamp <= diag_clamped;
+        diag_zero <= (rho == 18'd0);
     end
 
     assign recip_m = scaled;
@@ -213,10 +279,8 @@ module lra_sqrd_step #(
     // Take the mantissa
     reg [17:0] mant;
 
-    always @(posedge clk) begin
-        if (at_mant) begin
-            mant <= recip_q[18] ? 18'h3ffff : recip_q[17:0];
-        end
+    always @(posedge clk_mant) begin
+        mant <= recip_q[18] ? 18'h3ffff : recip_q[17:0];
     end
 
     // Widen slot a to the working format
@@ -238,9 +302,9 @@ module lra_sqrd_step #(
     endgenerate
 
     // Form the unit column q and the sums of its parts
-    reg signed [17:0] q_re [0:3];
-    reg signed [17:0] q_im [0:3];
-    reg signed [18:0] q_sum [0:3];
+    wire signed [17:0] q_re [0:3];
+    wire signed [17:0] q_im [0:3];
+    wire signed [18:0] q_sum [0:3];
 
     wire signed [WP-1:0] lead_re;
     wire signed [WP-1:0] lead_im;
@@ -253,13 +317,25 @@ module lra_sqrd_step #(
     wire signed [17:0] q_new_re = q_full_re[17:0];
     wire signed [17:0] q_new_im = q_full_im[17:0];
 
-    always @(posedge clk) begin
-        if (q_post) begin
-            q_re[q_post_row] <= q_new_re;
-            q_im[q_post_row] <= q_new_im;
-            q_sum[q_post_row] <= q_new_re + q_new_im;
+    wire signed [18:0] q_new_sum = q_new_re + q_new_im;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : q_row
+            reg signed [17:0] held_re;
+            reg signed [17:0] held_im;
+            reg signed [18:0] held_sum;
+
+            always @(posedge clk_q[g]) begin
+                held_re <= q_new_re;
+                held_im <= q_new_im;
+                held_sum <= q_new_sum;
+            end
+
+            assign q_re[g] = held_re;
+            assign q_im[g] = held_im;
+            assign q_sum[g] = held_sum;
         end
-    end
+    endgenerate
 
     // Hold the other columns in slot b while they are projected
     reg [2*K+1:0] order_b;
@@ -282,28 +358,27 @@ module lra_sqrd_step #(
     // Complete column K of R from the pivot
     generate
         if (K == 0) begin : first_column
-            always @(posedge clk) begin
-                if (at_shift) begin
-                    order_b <= pivot;
-                    rdone_b <= diag;
-                end
+            always @(posedge clk_shift) begin
+                order_b <= pivot;
+                rdone_b <= diag;
             end
         end else begin : later_column
-            always @(posedge clk) begin
-                if (at_shift) begin
-                    order_b <= {label_a[2*pivot +: 2], order_a[2*K-1:0]};
-                    rdone_b <= {att_a[28*K*pivot +: 28*K], diag, rdone_a[14*K*K-1:0]};
-                end
+            always @(posedge clk_shift) begin
+                order_b <= {label_a[2*pivot +: 2], order_a[2*K-1:0]};
+                rdone_b <= {att_a[28*K*pivot +: 28*K], diag, rdone_a[14*K*K-1:0]};
             end
         end
     endgenerate
 
-    always @(posedge clk) begin
+    always @(posedge clk_shift) begin
+        zero_b <= zero_a + diag_zero;
+        meta_b <= meta_a;
+    end
+
+    always @(posedge clk_count) begin
         if (at_shift) begin
-            zero_b <= zero_a + diag_zero;
             sat_b <= sat_a + diag_clamp;
-            meta_b <= meta_a;
-        end else if (at_attribute) begin
+        end else begin
             sat_b <= sat_b + rr_clamps;
         end
     end
@@ -315,8 +390,8 @@ module lra_sqrd_step #(
             // Move the column from slot a, then update it in place
             // The update a - (p >> 16) is formed in one sum as
             // ((a << 16) + 0xffff - p) >> 16, which rounds the same way.
-            reg signed [WB-1:0] b_re [0:3];
-            reg signed [WB-1:0] b_im [0:3];
+            wire signed [WB-1:0] b_re [0:3];
+            wire signed [WB-1:0] b_im [0:3];
             wire signed [WP-1:0] t1;
             wire signed [WP-1:0] t2;
             wire signed [WP-1:0] t3;
@@ -327,19 +402,23 @@ module lra_sqrd_step #(
             wire signed [WP-1:0] update_re = (b_shifted_re - t1 + t2) >>> 16;
             wire signed [WP-1:0] update_im = (b_shifted_im - t3 + t1 + t2) >>> 16;
 
-            always @(posedge clk) begin
-                if (at_shift) begin
-                    for (i = 0; i < 4; i = i + 1) begin
-                        b_re[i] <= a_wide_re[source][i];
-                        b_im[i] <= a_wide_im[source][i];
-                    end
-                end else if (update_post) begin
-                    b_re[update_post_row] <= update_re[WB-1:0];
-                    b_im[update_post_row] <= update_im[WB-1:0];
-                end
-            end
+            for (r = 0; r < 4; r = r + 1) begin : row
+                reg signed [WB-1:0] held_re;
+                reg signed [WB-1:0] held_im;
 
-            for (r = 0; r < 4; r = r + 1) begin : pack
+                always @(posedge clk_row[r]) begin
+                    if (at_shift) begin
+                        held_re <= a_wide_re[source][r];
+                        held_im <= a_wide_im[source][r];
+                    end else begin
+                        held_re <= update_re[WB-1:0];
+                        held_im <= update_im[WB-1:0];
+                    end
+                end
+
+                assign b_re[r] = held_re;
+                assign b_im[r] = held_im;
+
                 assign a_out[(8 * g + 2 * r) * WB +: WB] = b_re[r];
                 assign a_out[(8 * g + 2 * r + 1) * WB +: WB] = b_im[r];
             end
@@ -350,11 +429,11 @@ module lra_sqrd_step #(
             reg signed [WACC-1:0] acc_re;
             reg signed [WACC-1:0] acc_im;
 
-            always @(posedge clk) begin
+            always @(posedge clk_acc) begin
                 if (acc_clear) begin
                     acc_re <= {WACC{1'b0}};
                     acc_im <= {WACC{1'b0}};
-                end else if (rr_post || norm_post) begin
+                end else begin
                     acc_re <= acc_re + t1 + t2;
                     acc_im <= acc_im + t1 - t2 - t3;
                 end
@@ -384,13 +463,12 @@ module lra_sqrd_step #(
             reg [1:0] label;
             reg [27:0] coefficient;
 
-            always @(posedge clk) begin
-                if (at_shift) begin
-                    label <= label_a[2*source +: 2];
-                end
-                if (at_attribute) begin
-                    coefficient <= {part_im, part_re};
-                end
+            always @(posedge clk_shift) begin
+                label <= label_a[2*source +: 2];
+            end
+
+            always @(posedge clk_attribute) begin
+                coefficient <= {part_im, part_re};
             end
 
             assign label_out[2*g +: 2] = label;
@@ -399,65 +477,85 @@ module lra_sqrd_step #(
             if (K > 0) begin : carry
                 reg [28*K-1:0] earlier;
 
-                always @(posedge clk) begin
-                    if (at_shift) begin
-                        earlier <= att_a[28*K*source +: 28*K];
-                    end
+                always @(posedge clk_shift) begin
+                    earlier <= att_a[28*K*source +: 28*K];
                 end
 
                 assign att_out[28*(K+1)*g +: 28*K] = earlier;
             end
 
             // Choose the operands of the cycle
-            reg conj;
+            // Coefficient and norm read one row of slot b, coefficient and
+            // update one row of q. The sum of y is only needed for the
+            // coefficient, which takes conj(q), and for the update.
+            wire [3:0] b_read = {at[3] | at[14], at[2] | at[13], at[1] | at[12], at[0] | at[11]};
+            wire [3:0] q_read = {at[3] | at[10], at[2] | at[9], at[1] | at[8], at[0] | at[7]};
+            reg signed [WB-1:0] b_read_re;
+            reg signed [WB-1:0] b_read_im;
+            reg signed [17:0] q_read_re;
+            reg signed [17:0] q_read_im;
+            reg signed [18:0] q_read_sum;
+
+            always @* begin
+                b_read_re = {WB{1'b0}};
+                b_read_im = {WB{1'b0}};
+                q_read_re = 18'd0;
+                q_read_im = 18'd0;
+                q_read_sum = 19'd0;
+                for (i = 0; i < 4; i = i + 1) begin
+                    b_read_re = b_read_re | ({WB{b_read[i]}} & b_re[i]);
+                    b_read_im = b_read_im | ({WB{b_read[i]}} & b_im[i]);
+                    q_read_re = q_read_re | ({18{q_read[i]}} & q_re[i]);
+                    q_read_im = q_read_im | ({18{q_read[i]}} & q_im[i]);
+                    q_read_sum = q_read_sum | ({19{q_read[i]}} & q_sum[i]);
+                end
+            end
+
+            wire signed [WB:0] b_read_difference = b_read_re - b_read_im;
+            wire signed [WB:0] rr_sum = rr_re + rr_im;
+
             reg signed [WX-1:0] x_re;
             reg signed [WX-1:0] x_im;
             reg signed [WX:0] x_sum;
             reg signed [WY-1:0] y_re;
             reg signed [WY-1:0] y_im;
+            reg signed [WY:0] y_sum;
 
             always @* begin
-                conj = 1'b0;
-                x_re = {WX{1'b0}};
-                x_im = {WX{1'b0}};
-                x_sum = {(WX+1){1'b0}};
-                y_re = {WY{1'b0}};
-                y_im = {WY{1'b0}};
-                if (rr_issue) begin
-                    conj = 1'b1;
-                    x_re = q_re[rr_row];
-                    x_im = q_im[rr_row];
-                    x_sum = q_sum[rr_row];
-                    y_re = b_re[rr_row];
-                    y_im = b_im[rr_row];
-                end else if (update_issue) begin
-                    x_re = q_re[update_issue_row];
-                    x_im = q_im[update_issue_row];
-                    x_sum = q_sum[update_issue_row];
-                    y_re = rr_re;
-                    y_im = rr_im;
-                end else if (norm_issue) begin
-                    conj = 1'b1;
-                    x_re = b_re[norm_row];
-                    x_im = b_im[norm_row];
-                    y_re = b_re[norm_row];
-                    y_im = b_im[norm_row];
+                if (norm_issue) begin
+                    x_re = b_read_re;
+                    x_im = b_read_im;
                 end else if (q_issue && g == 0) begin
                     x_re = a_wide_re[pivot][q_issue_row];
                     x_im = a_wide_im[pivot][q_issue_row];
+                end else begin
+                    x_re = q_read_re;
+                    x_im = q_read_im;
+                end
+                x_sum = q_read_sum;
+                if (update_issue) begin
+                    y_re = rr_re;
+                    y_im = rr_im;
+                    y_sum = rr_sum;
+                end else if (q_issue && g == 0) begin
                     y_re = {{(WY-18){1'b0}}, mant};
                     y_im = {{(WY-18){1'b0}}, mant};
+                    y_sum = b_read_difference;
+                end else begin
+                    y_re = b_read_re;
+                    y_im = b_read_im;
+                    y_sum = b_read_difference;
                 end
             end
 
             lra_sqrd_cmul #(.WX(WX), .WY(WY), .WP(WP)) u_cmul (
                 .clk   (clk),
-                .conj  (conj),
                 .x_re  (x_re),
                 .x_im  (x_im),
                 .x_sum (x_sum),
                 .y_re  (y_re),
                 .y_im  (y_im),
+                .y_sum (y_sum),
                 .t1    (t1),
                 .t2    (t2),
                 .t3    (t3)
