@@ -109,8 +109,9 @@ module lra_sqrd (
         end
     end
 
-    assign in_ready = run & started & beat[18];
-    assign out_valid = out_full & out_done;
+    // Offer nothing in reset, including the cycle in which rst_n falls
+    assign in_ready = rst_n & run & started & beat[18];
+    assign out_valid = rst_n & out_full & out_done;
 
     // Gate the clocks of the steps and the output stage
     wire test_enable = scan_en | test_mode;
