@@ -281,6 +281,8 @@ not been taken, every stage and the shared units hold until it is. The hold is
 one register (``run``), decided a cycle ahead, so that ``out_ready`` reaches
 no enable in the same cycle. At full rate the unit takes a matrix every 19
 cycles and returns each word 120 cycles after it took the matrix.
+``in_ready`` and ``out_valid`` are low while ``rst_n`` is low, and the
+matrices in flight are lost.
 
 Clock gates
 -----------
