@@ -201,114 +201,114 @@ module lra_sqrd (
     wire [3*34-1:0] norm_0;
     wire [3*8*18-1:0] a_0;
     wire [3*2-1:0] label_0;
-    wire [3*28-1:0] att_0;
+    wire [3*28-1:0] coefficients_0;
     wire [1:0] order_0;
-    wire [13:0] rdone_0;
-    wire [2:0] zero_0;
-    wire [4:0] sat_0;
+    wire [13:0] r_columns_0;
+    wire [2:0] zero_pivots_0;
+    wire [4:0] saturations_0;
     wire [22:0] meta_0;
 
     wire [2*36-1:0] norm_1;
     wire [2*8*19-1:0] a_1;
     wire [2*2-1:0] label_1;
-    wire [2*56-1:0] att_1;
+    wire [2*56-1:0] coefficients_1;
     wire [3:0] order_1;
-    wire [55:0] rdone_1;
-    wire [2:0] zero_1;
-    wire [4:0] sat_1;
+    wire [55:0] r_columns_1;
+    wire [2:0] zero_pivots_1;
+    wire [4:0] saturations_1;
     wire [22:0] meta_1;
 
     wire [37:0] norm_2;
     wire [1:0] label_2;
-    wire [83:0] att_2;
+    wire [83:0] coefficients_2;
     wire [5:0] order_2;
-    wire [125:0] rdone_2;
-    wire [2:0] zero_2;
-    wire [4:0] sat_2;
+    wire [125:0] r_columns_2;
+    wire [2:0] zero_pivots_2;
+    wire [4:0] saturations_2;
     wire [22:0] meta_2;
 
     lra_sqrd_step #(.K(0)) u_step_0 (
-        .clk         (gated_clk[0]),
-        .test_enable (test_enable),
-        .beat        (beat),
-        .norm_in   ({input_norm[3], 8'd0, input_norm[2], 8'd0, input_norm[1], 8'd0, input_norm[0], 8'd0}),
-        .a_in      (in_data),
-        .label_in  (8'd0),
-        .att_in    (28'd0),
-        .order_in  (2'd0),
-        .rdone_in  (14'd0),
-        .zero_in   (3'd0),
-        .sat_in    (5'd0),
-        .meta_in   ({in_delta, in_last, in_tag}),
-        .sqrt_x    (sqrt_x_0),
-        .sqrt_root (sqrt_root),
-        .recip_m   (recip_m_0),
-        .recip_q   (recip_q),
-        .norm_out  (norm_0),
-        .a_out     (a_0),
-        .label_out (label_0),
-        .att_out   (att_0),
-        .order_out (order_0),
-        .rdone_out (rdone_0),
-        .zero_out  (zero_0),
-        .sat_out   (sat_0),
-        .meta_out  (meta_0)
+        .clk              (gated_clk[0]),
+        .test_enable      (test_enable),
+        .beat             (beat),
+        .norm_in          ({input_norm[3], 8'd0, input_norm[2], 8'd0, input_norm[1], 8'd0, input_norm[0], 8'd0}),
+        .a_in             (in_data),
+        .label_in         (8'd0),
+        .coefficients_in  (28'd0),
+        .order_in         (2'd0),
+        .r_columns_in     (14'd0),
+        .zero_pivots_in   (3'd0),
+        .saturations_in   (5'd0),
+        .meta_in          ({in_delta, in_last, in_tag}),
+        .sqrt_x           (sqrt_x_0),
+        .sqrt_root        (sqrt_root),
+        .recip_m          (recip_m_0),
+        .recip_q          (recip_q),
+        .norm_out         (norm_0),
+        .a_out            (a_0),
+        .label_out        (label_0),
+        .coefficients_out (coefficients_0),
+        .order_out        (order_0),
+        .r_columns_out    (r_columns_0),
+        .zero_pivots_out  (zero_pivots_0),
+        .saturations_out  (saturations_0),
+        .meta_out         (meta_0)
     );
 
     lra_sqrd_step #(.K(1)) u_step_1 (
-        .clk         (gated_clk[1]),
-        .test_enable (test_enable),
-        .beat        (beat),
-        .norm_in   (norm_0),
-        .a_in      (a_0),
-        .label_in  (label_0),
-        .att_in    ({28'd0, att_0}),
-        .order_in  ({2'd0, order_0}),
-        .rdone_in  ({14'd0, rdone_0}),
-        .zero_in   (zero_0),
-        .sat_in    (sat_0),
-        .meta_in   (meta_0),
-        .sqrt_x    (sqrt_x_1),
-        .sqrt_root (sqrt_root),
-        .recip_m   (recip_m_1),
-        .recip_q   (recip_q),
-        .norm_out  (norm_1),
-        .a_out     (a_1),
-        .label_out (label_1),
-        .att_out   (att_1),
-        .order_out (order_1),
-        .rdone_out (rdone_1),
-        .zero_out  (zero_1),
-        .sat_out   (sat_1),
-        .meta_out  (meta_1)
+        .clk              (gated_clk[1]),
+        .test_enable      (test_enable),
+        .beat             (beat),
+        .norm_in          (norm_0),
+        .a_in             (a_0),
+        .label_in         (label_0),
+        .coefficients_in  ({28'd0, coefficients_0}),
+        .order_in         ({2'd0, order_0}),
+        .r_columns_in     ({14'd0, r_columns_0}),
+        .zero_pivots_in   (zero_pivots_0),
+        .saturations_in   (saturations_0),
+        .meta_in          (meta_0),
+        .sqrt_x           (sqrt_x_1),
+        .sqrt_root        (sqrt_root),
+        .recip_m          (recip_m_1),
+        .recip_q          (recip_q),
+        .norm_out         (norm_1),
+        .a_out            (a_1),
+        .label_out        (label_1),
+        .coefficients_out (coefficients_1),
+        .order_out        (order_1),
+        .r_columns_out    (r_columns_1),
+        .zero_pivots_out  (zero_pivots_1),
+        .saturations_out  (saturations_1),
+        .meta_out         (meta_1)
     );
 
     lra_sqrd_step #(.K(2)) u_step_2 (
-        .clk         (gated_clk[2]),
-        .test_enable (test_enable),
-        .beat        (beat),
-        .norm_in   (norm_1),
-        .a_in      (a_1),
-        .label_in  (label_1),
-        .att_in    ({28'd0, att_1}),
-        .order_in  ({2'd0, order_1}),
-        .rdone_in  ({14'd0, rdone_1}),
-        .zero_in   (zero_1),
-        .sat_in    (sat_1),
-        .meta_in   (meta_1),
-        .sqrt_x    (sqrt_x_2),
-        .sqrt_root (sqrt_root),
-        .recip_m   (recip_m_2),
-        .recip_q   (recip_q),
-        .norm_out  (norm_2),
-        .a_out     (),
-        .label_out (label_2),
-        .att_out   (att_2),
-        .order_out (order_2),
-        .rdone_out (rdone_2),
-        .zero_out  (zero_2),
-        .sat_out   (sat_2),
-        .meta_out  (meta_2)
+        .clk              (gated_clk[2]),
+        .test_enable      (test_enable),
+        .beat             (beat),
+        .norm_in          (norm_1),
+        .a_in             (a_1),
+        .label_in         (label_1),
+        .coefficients_in  ({28'd0, coefficients_1}),
+        .order_in         ({2'd0, order_1}),
+        .r_columns_in     ({14'd0, r_columns_1}),
+        .zero_pivots_in   (zero_pivots_1),
+        .saturations_in   (saturations_1),
+        .meta_in          (meta_1),
+        .sqrt_x           (sqrt_x_2),
+        .sqrt_root        (sqrt_root),
+        .recip_m          (recip_m_2),
+        .recip_q          (recip_q),
+        .norm_out         (norm_2),
+        .a_out            (),
+        .label_out        (label_2),
+        .coefficients_out (coefficients_2),
+        .order_out        (order_2),
+        .r_columns_out    (r_columns_2),
+        .zero_pivots_out  (zero_pivots_2),
+        .saturations_out  (saturations_2),
+        .meta_out         (meta_2)
     );
 
     // Share the square root and the reciprocal, one step in each phase
@@ -345,8 +345,8 @@ module lra_sqrd (
     reg [223:0] r_word;
     reg [7:0] order_word;
     reg [22:0] meta_word;
-    reg [2:0] zero_count;
-    reg [4:0] sat_count;
+    reg [2:0] zero_pivot_count;
+    reg [4:0] saturation_count;
 
     wire [18:0] last_rho = sqrt_root;
     wire [15:0] last_rounded = ({1'b0, last_rho} + 20'd8) >> 4;
@@ -361,30 +361,31 @@ module lra_sqrd (
         .gated_clk   (clk_word)
     );
 
+    // Place the columns of R in the word, then add r[3][3]
     always @(posedge clk_word) begin
         if (load_output) begin
-            r_word[13:0] <= rdone_2[13:0];
-            r_word[27:14] <= rdone_2[27:14];
-            r_word[41:28] <= rdone_2[69:56];
-            r_word[83:56] <= rdone_2[55:28];
-            r_word[111:84] <= rdone_2[97:70];
-            r_word[139:112] <= att_2[27:0];
-            r_word[167:140] <= rdone_2[125:98];
-            r_word[195:168] <= att_2[55:28];
-            r_word[223:196] <= att_2[83:56];
+            r_word[13:0] <= r_columns_2[13:0];
+            r_word[27:14] <= r_columns_2[27:14];
+            r_word[41:28] <= r_columns_2[69:56];
+            r_word[83:56] <= r_columns_2[55:28];
+            r_word[111:84] <= r_columns_2[97:70];
+            r_word[139:112] <= coefficients_2[27:0];
+            r_word[167:140] <= r_columns_2[125:98];
+            r_word[195:168] <= coefficients_2[55:28];
+            r_word[223:196] <= coefficients_2[83:56];
             order_word <= {label_2, order_2};
             meta_word <= meta_2;
-            zero_count <= zero_2;
-            sat_count <= sat_2;
+            zero_pivot_count <= zero_pivots_2;
+            saturation_count <= saturations_2;
         end else begin
             r_word[55:42] <= last_clamped ? 14'd8191 : last_rounded[13:0];
-            zero_count <= zero_count + (last_rho == 19'd0);
-            sat_count <= sat_count + last_clamped;
+            zero_pivot_count <= zero_pivot_count + (last_rho == 19'd0);
+            saturation_count <= saturation_count + last_clamped;
         end
     end
 
     assign out_word = {meta_word, order_word, r_word};
-    assign out_zero_pivots = zero_count;
-    assign out_saturations = sat_count;
+    assign out_zero_pivots = zero_pivot_count;
+    assign out_saturations = saturation_count;
 
 endmodule

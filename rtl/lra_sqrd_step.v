@@ -19,11 +19,11 @@ module lra_sqrd_step #(
     input  wire [COLS_A*WN-1:0]         norm_in,
     input  wire [COLS_A*8*WA-1:0]       a_in,
     input  wire [COLS_A*2-1:0]          label_in,
-    input  wire [COLS_A*28*K+27:0]      att_in,
+    input  wire [COLS_A*28*K+27:0]      coefficients_in,
     input  wire [2*K+1:0]               order_in,
-    input  wire [14*K*K+13:0]           rdone_in,
-    input  wire [2:0]                   zero_in,
-    input  wire [4:0]                   sat_in,
+    input  wire [14*K*K+13:0]           r_columns_in,
+    input  wire [2:0]                   zero_pivots_in,
+    input  wire [4:0]                   saturations_in,
     input  wire [22:0]                  meta_in,
 
     output wire [37:0]                  sqrt_x,
@@ -34,11 +34,11 @@ module lra_sqrd_step #(
     output wire [COLS_B*WNO-1:0]        norm_out,
     output wire [COLS_B*8*WB-1:0]       a_out,
     output wire [COLS_B*2-1:0]          label_out,
-    output wire [COLS_B*28*(K+1)-1:0]   att_out,
+    output wire [COLS_B*28*(K+1)-1:0]   coefficients_out,
     output wire [2*K+1:0]               order_out,
-    output wire [14*(K+1)*(K+1)-1:0]    rdone_out,
-    output wire [2:0]                   zero_out,
-    output wire [4:0]                   sat_out,
+    output wire [14*(K+1)*(K+1)-1:0]    r_columns_out,
+    output wire [2:0]                   zero_pivots_out,
+    output wire [4:0]                   saturations_out,
     output wire [22:0]                  meta_out
 );
 
@@ -174,45 +174,45 @@ module lra_sqrd_step #(
     end
 
     wire [COLS_A*2-1:0] label_a;
-    wire [COLS_A*28*K+27:0] att_a;
+    wire [COLS_A*28*K+27:0] coefficients_a;
     wire [2*K+1:0] order_a;
-    wire [14*K*K+13:0] rdone_a;
-    wire [2:0] zero_a;
-    wire [4:0] sat_a;
+    wire [14*K*K+13:0] r_columns_a;
+    wire [2:0] zero_pivots_a;
+    wire [4:0] saturations_a;
 
     generate
         if (K == 0) begin : first
             for (g = 0; g < COLS_A; g = g + 1) begin : label
                 assign label_a[2*g+1:2*g] = g;
             end
-            assign att_a = 28'd0;
+            assign coefficients_a = 28'd0;
             assign order_a = 2'd0;
-            assign rdone_a = 14'd0;
-            assign zero_a = 3'd0;
-            assign sat_a = 5'd0;
+            assign r_columns_a = 14'd0;
+            assign zero_pivots_a = 3'd0;
+            assign saturations_a = 5'd0;
         end else begin : later
             reg [COLS_A*2-1:0] label_held;
-            reg [COLS_A*28*K-1:0] att_held;
+            reg [COLS_A*28*K-1:0] coefficients_held;
             reg [2*K-1:0] order_held;
-            reg [14*K*K-1:0] rdone_held;
-            reg [2:0] zero_held;
-            reg [4:0] sat_held;
+            reg [14*K*K-1:0] r_columns_held;
+            reg [2:0] zero_pivots_held;
+            reg [4:0] saturations_held;
 
             always @(posedge clk_shift) begin
                 label_held <= label_in;
-                att_held <= att_in[COLS_A*28*K-1:0];
+                coefficients_held <= coefficients_in[COLS_A*28*K-1:0];
                 order_held <= order_in[2*K-1:0];
-                rdone_held <= rdone_in[14*K*K-1:0];
-                zero_held <= zero_in;
-                sat_held <= sat_in;
+                r_columns_held <= r_columns_in[14*K*K-1:0];
+                zero_pivots_held <= zero_pivots_in;
+                saturations_held <= saturations_in;
             end
 
             assign label_a = label_held;
-            assign att_a = {28'd0, att_held};
+            assign coefficients_a = {28'd0, coefficients_held};
             assign order_a = {2'd0, order_held};
-            assign rdone_a = {14'd0, rdone_held};
-            assign zero_a = zero_held;
-            assign sat_a = sat_held;
+            assign r_columns_a = {14'd0, r_columns_held};
+            assign zero_pivots_a = zero_pivots_held;
+            assign saturations_a = saturations_held;
         end
     endgenerate
 
@@ -339,9 +339,9 @@ module lra_sqrd_step #(
 
     // Hold the other columns in slot b while they are projected
     reg [2*K+1:0] order_b;
-    reg [14*(K+1)*(K+1)-1:0] rdone_b;
-    reg [2:0] zero_b;
-    reg [4:0] sat_b;
+    reg [14*(K+1)*(K+1)-1:0] r_columns_b;
+    reg [2:0] zero_pivots_b;
+    reg [4:0] saturations_b;
     reg [22:0] meta_b;
 
     wire [COLS_B-1:0] rr_clamps_re;
@@ -360,26 +360,26 @@ module lra_sqrd_step #(
         if (K == 0) begin : first_column
             always @(posedge clk_shift) begin
                 order_b <= pivot;
-                rdone_b <= diag;
+                r_columns_b <= diag;
             end
         end else begin : later_column
             always @(posedge clk_shift) begin
                 order_b <= {label_a[2*pivot +: 2], order_a[2*K-1:0]};
-                rdone_b <= {att_a[28*K*pivot +: 28*K], diag, rdone_a[14*K*K-1:0]};
+                r_columns_b <= {coefficients_a[28*K*pivot +: 28*K], diag, r_columns_a[14*K*K-1:0]};
             end
         end
     endgenerate
 
     always @(posedge clk_shift) begin
-        zero_b <= zero_a + diag_zero;
+        zero_pivots_b <= zero_pivots_a + diag_zero;
         meta_b <= meta_a;
     end
 
     always @(posedge clk_count) begin
         if (at_shift) begin
-            sat_b <= sat_a + diag_clamp;
+            saturations_b <= saturations_a + diag_clamp;
         end else begin
-            sat_b <= sat_b + rr_clamps;
+            saturations_b <= saturations_b + rr_clamps;
         end
     end
 
@@ -472,16 +472,16 @@ module lra_sqrd_step #(
             end
 
             assign label_out[2*g +: 2] = label;
-            assign att_out[28*(K+1)*g+28*K +: 28] = coefficient;
+            assign coefficients_out[28*(K+1)*g+28*K +: 28] = coefficient;
 
             if (K > 0) begin : carry
                 reg [28*K-1:0] earlier;
 
                 always @(posedge clk_shift) begin
-                    earlier <= att_a[28*K*source +: 28*K];
+                    earlier <= coefficients_a[28*K*source +: 28*K];
                 end
 
-                assign att_out[28*(K+1)*g +: 28*K] = earlier;
+                assign coefficients_out[28*(K+1)*g +: 28*K] = earlier;
             end
 
             // Choose the operands of the cycle
@@ -569,9 +569,9 @@ module lra_sqrd_step #(
     endgenerate
 
     assign order_out = order_b;
-    assign rdone_out = rdone_b;
-    assign zero_out = zero_b;
-    assign sat_out = sat_b;
+    assign r_columns_out = r_columns_b;
+    assign zero_pivots_out = zero_pivots_b;
+    assign saturations_out = saturations_b;
     assign meta_out = meta_b;
 
 endmodule
