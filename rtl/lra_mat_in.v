@@ -39,7 +39,7 @@ module lra_mat_in (
     wire out_clk;
     wire skid_clk;
 
-    // Accept only between configuration changes
+    // Accept while enabled, except in the cycle that applies a configuration
     assign mat_ready = rst_n & cfg_valid & cfg_enable & ~cfg_taking & ~skid_valid;
     assign accepted = mat_valid & mat_ready;
 
