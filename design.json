@@ -23,6 +23,8 @@
     "rtl/lra_reset_sync.v",
     "rtl/lra_sram_256x256.v",
     "rtl/lra_sram_256x128.v",
+    "rtl/lra_sqrd_cmul.v",
+    "rtl/lra_sqrd_step.v",
     "rtl/lra_sqrd.v",
     "rtl/lra_mat_in.v",
     "rtl/lra_qr_buffer.v",

@@ -29,12 +29,15 @@ Sorted QR is a modified Gram-Schmidt decomposition that takes, at each of four
 steps, the remaining column of least norm.
 
 Working columns ``a[j]`` hold signed integers in units of 2^-4, so that
-``a[i][j] = h[i][j] << 4`` at the start. Their parts fit in 18 bits.
+``a[i][j] = h[i][j] << 4`` at the start, when their parts fit in 18 bits.
+A step whose pivot is only a few LSBs long can nearly double the remaining
+columns, so the parts need 19 bits after step 0 and 20 bits after step 1
+(three equal small columns beside a full-scale one reach 163,096).
 
 For step ``k = 0 .. 3`` with the set S of columns not yet taken:
 
 1. Form ``n[j] = sum_i (re(a[i][j])**2 + im(a[i][j])**2)`` exactly for every
-   ``j`` in S (units 2^-8, at most 35 bits).
+   ``j`` in S (units 2^-8; 34, 34, 36 and 38 bits at steps 0 to 3).
 2. Take ``s``, the ``j`` in S with the least ``n[j]``. Ties go to the lowest
    original column index. ``order[k] = s``.
 3. Form ``rho = isqrt(n[s])``, the exact integer square root rounded down
