@@ -27,6 +27,16 @@ module lra_tile #(
 
     wire test_enable = test_mode | scan_en;
 
+    // Reset the tile from a register, so that rst_n drives only this register,
+    // the input register's flag and the two handshake gates, which take it
+    // within the port budgets. The input register takes a word in the first
+    // cycle after the reset, while the rest of the tile is still in reset.
+    reg reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     // Chains are stitched after synthesis
     assign scan_out = 2'b00;
 
@@ -70,6 +80,18 @@ module lra_tile #(
     always @(posedge clk) begin
         if (!rst_n) begin
             input_full <= 1'b0;
+        end else if (in_valid && in_ready) begin
+            input_full <= 1'b1;
+        end else if (load_done) begin
+            input_full <= 1'b0;
+        end
+        if (in_valid && in_ready) begin
+            input_word <= in_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
             output_full <= 1'b0;
             load_bank <= 1'b0;
             reduce_bank <= 1'b0;
@@ -77,16 +99,9 @@ module lra_tile #(
             state[0] <= FREE;
             state[1] <= FREE;
         end else begin
-            if (in_valid && in_ready) begin
-                input_full <= 1'b1;
-                input_word <= in_data;
-            end else if (load_done) begin
-                input_full <= 1'b0;
-            end
-
             if (unload_done) begin
                 output_full <= 1'b1;
-            end else if (out_ready) begin
+            end else if (out_valid && out_ready) begin
                 output_full <= 1'b0;
             end
 
@@ -122,7 +137,7 @@ module lra_tile #(
     wire [311:0] engine_u_wd;
     wire [3:0]   engine_d_we;
     wire [111:0] engine_d_wd;
-    wire [15:0]  engine_t_we;
+    wire [3:0]   engine_t_we;
     wire [319:0] engine_t_wd;
     wire         engine_zero_pivots_we;
     wire [3:0]   engine_zero_pivots_wd;
@@ -139,7 +154,7 @@ module lra_tile #(
     wire [311:0] load_u_wd;
     wire [3:0]   load_d_we;
     wire [111:0] load_d_wd;
-    wire [15:0]  load_t_we;
+    wire [3:0]   load_t_we;
     wire [319:0] load_t_wd;
     wire         load_side_we;
     wire [30:0]  load_side_wd;
@@ -198,14 +213,21 @@ module lra_tile #(
         .unload_saturations    (unload_saturations)
     );
 
-    // Load
+    // Load, with the reciprocal of the boundary cell
+    wire        share_busy;
+    wire [17:0] share_m;
+    wire [18:0] share_q;
+
     lra_tile_load u_load (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (reset_n),
         .start          (load_start),
         .qr             (input_word),
         .busy           (load_busy),
         .done           (load_done),
+        .share_busy     (share_busy),
+        .share_m        (share_m),
+        .share_q        (share_q),
         .u_we           (load_u_we),
         .u_wd           (load_u_wd),
         .d_we           (load_d_we),
@@ -223,10 +245,14 @@ module lra_tile #(
     // Phase engine with size reduction and the Givens array
     lra_tile_phase #(.MULTIPLIERS(MULTIPLIERS)) u_phase (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (reset_n),
         .test_enable    (test_enable),
         .start          (engine_start),
         .start_bank     (reduce_bank),
+        .share_active   (load_busy),
+        .share_busy     (share_busy),
+        .share_m        (share_m),
+        .share_q        (share_q),
         .busy           (engine_busy),
         .bank           (engine_bank),
         .last           (engine_last),
@@ -251,7 +277,7 @@ module lra_tile #(
     // Unload into the output register
     lra_tile_unload u_unload (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .start       (unload_start),
         .busy        (unload_busy),
         .done        (unload_done),

@@ -8,7 +8,7 @@ module lra_tile_bank (
     input  wire [311:0] u_wd,
     input  wire [3:0]   d_we,
     input  wire [111:0] d_wd,
-    input  wire [15:0]  t_we,
+    input  wire [3:0]   t_we,
     input  wire [319:0] t_wd,
     input  wire         side_we,
     input  wire [30:0]  side_wd,
@@ -25,44 +25,75 @@ module lra_tile_bank (
     output reg  [5:0]   saturations
 );
 
-    wire gated_clk;
-    wire write = (|u_we) | (|d_we) | (|t_we) | side_we | zero_pivots_we | saturations_we;
+    // One clock gate for each group of fields that is written together:
+    // six entries of U, four weights, four columns of T, side fields and
+    // counts. The gated clock stands in for a write enable on every flop.
+    wire [5:0]  u_clk;
+    wire [3:0]  d_clk;
+    wire [3:0]  t_clk;
+    wire        side_clk;
+    wire        zero_pivots_clk;
+    wire        saturations_clk;
 
-    // Clock only in cycles with a write
-    lra_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (write),
-        .test_enable (test_enable),
-        .gated_clk   (gated_clk)
+    genvar g;
+    generate
+        for (g = 0; g < 6; g = g + 1) begin : u_gate
+            lra_clock_gate u_gate (
+                .clk (clk), .enable (u_we[g]), .test_enable (test_enable), .gated_clk (u_clk[g])
+            );
+
+            always @(posedge u_clk[g]) begin
+                u[52*g +: 52] <= u_wd[52*g +: 52];
+            end
+        end
+
+        for (g = 0; g < 4; g = g + 1) begin : d_gate
+            lra_clock_gate u_gate (
+                .clk (clk), .enable (d_we[g]), .test_enable (test_enable), .gated_clk (d_clk[g])
+            );
+
+            always @(posedge d_clk[g]) begin
+                d[28*g +: 28] <= d_wd[28*g +: 28];
+            end
+        end
+
+        // T is written a whole column at a time
+        for (g = 0; g < 4; g = g + 1) begin : t_gate
+            lra_clock_gate u_gate (
+                .clk (clk), .enable (t_we[g]), .test_enable (test_enable), .gated_clk (t_clk[g])
+            );
+
+            always @(posedge t_clk[g]) begin
+                t[20*g +: 20] <= t_wd[20*g +: 20];
+                t[20*(g + 4) +: 20] <= t_wd[20*(g + 4) +: 20];
+                t[20*(g + 8) +: 20] <= t_wd[20*(g + 8) +: 20];
+                t[20*(g + 12) +: 20] <= t_wd[20*(g + 12) +: 20];
+            end
+        end
+    endgenerate
+
+    lra_clock_gate u_side_gate (
+        .clk (clk), .enable (side_we), .test_enable (test_enable), .gated_clk (side_clk)
     );
 
-    integer n;
+    lra_clock_gate u_zero_pivots_gate (
+        .clk (clk), .enable (zero_pivots_we), .test_enable (test_enable), .gated_clk (zero_pivots_clk)
+    );
 
-    always @(posedge gated_clk) begin
-        for (n = 0; n < 6; n = n + 1) begin
-            if (u_we[n]) begin
-                u[52*n +: 52] <= u_wd[52*n +: 52];
-            end
-        end
-        for (n = 0; n < 4; n = n + 1) begin
-            if (d_we[n]) begin
-                d[28*n +: 28] <= d_wd[28*n +: 28];
-            end
-        end
-        for (n = 0; n < 16; n = n + 1) begin
-            if (t_we[n]) begin
-                t[20*n +: 20] <= t_wd[20*n +: 20];
-            end
-        end
-        if (side_we) begin
-            side <= side_wd;
-        end
-        if (zero_pivots_we) begin
-            zero_pivots <= zero_pivots_wd;
-        end
-        if (saturations_we) begin
-            saturations <= saturations_wd;
-        end
+    lra_clock_gate u_saturations_gate (
+        .clk (clk), .enable (saturations_we), .test_enable (test_enable), .gated_clk (saturations_clk)
+    );
+
+    always @(posedge side_clk) begin
+        side <= side_wd;
+    end
+
+    always @(posedge zero_pivots_clk) begin
+        zero_pivots <= zero_pivots_wd;
+    end
+
+    always @(posedge saturations_clk) begin
+        saturations <= saturations_wd;
     end
 
 endmodule

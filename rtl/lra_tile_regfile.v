@@ -11,7 +11,7 @@ module lra_tile_regfile (
     input  wire [311:0] engine_u_wd,
     input  wire [3:0]   engine_d_we,
     input  wire [111:0] engine_d_wd,
-    input  wire [15:0]  engine_t_we,
+    input  wire [3:0]   engine_t_we,
     input  wire [319:0] engine_t_wd,
     input  wire         engine_zero_pivots_we,
     input  wire [3:0]   engine_zero_pivots_wd,
@@ -30,7 +30,7 @@ module lra_tile_regfile (
     input  wire [311:0] load_u_wd,
     input  wire [3:0]   load_d_we,
     input  wire [111:0] load_d_wd,
-    input  wire [15:0]  load_t_we,
+    input  wire [3:0]   load_t_we,
     input  wire [319:0] load_t_wd,
     input  wire         load_side_we,
     input  wire [30:0]  load_side_wd,
@@ -65,7 +65,7 @@ module lra_tile_regfile (
 
             wire [5:0]  u_we = (by_engine ? engine_u_we : 6'd0) | (by_load ? load_u_we : 6'd0);
             wire [3:0]  d_we = (by_engine ? engine_d_we : 4'd0) | (by_load ? load_d_we : 4'd0);
-            wire [15:0] t_we = (by_engine ? engine_t_we : 16'd0) | (by_load ? load_t_we : 16'd0);
+            wire [3:0]  t_we = (by_engine ? engine_t_we : 4'd0) | (by_load ? load_t_we : 4'd0);
             wire        side_we = by_load & load_side_we;
             wire        zero_pivots_we = (by_engine & engine_zero_pivots_we) | (by_load & load_zero_pivots_we);
             wire        saturations_we = (by_engine & engine_saturations_we) | (by_load & load_saturations_we);
