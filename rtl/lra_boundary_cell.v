@@ -20,7 +20,7 @@ module lra_boundary_cell (
     output reg         decide_epoch,
     output reg  [1:0]  swap,
 
-    // New weights, in cycle e + 16
+    // New weights, in cycle e + 17
     output wire        weight,
     output wire        weight_slot,
     output wire        weight_epoch,
@@ -30,7 +30,12 @@ module lra_boundary_cell (
 
     // Parameter words, in cycles e + 16 to e + 18
     output reg  [35:0] word,
-    output reg  [4:0]  word_tag
+    output reg  [4:0]  word_tag,
+
+    // Reciprocal lent to the load unit in cycles in which no pair takes it
+    output wire        share_busy,
+    input  wire [17:0] share_m,
+    output wire [18:0] share_q
 );
 
     // The reciprocal takes RECIP_LATENCY cycles from stage 6
@@ -61,12 +66,34 @@ module lra_boundary_cell (
     reg [29:0] product_kept [0:1];
     reg [29:0] bound_kept [0:1];
 
-    // Stage 0: squares of mu, d[p] d[q], delta normalized
+    wire [17:0] p_m [0:1];
+    wire [17:0] q_m [0:1];
+    wire signed [11:0] p_e [0:1];
+    wire signed [11:0] q_e [0:1];
+
+    genvar g;
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : kept
+            assign p_m[g] = p_kept[g][17:0];
+            assign q_m[g] = q_kept[g][17:0];
+            assign p_e[g] = {{2{p_kept[g][27]}}, p_kept[g][27:18]};
+            assign q_e[g] = {{2{q_kept[g][27]}}, q_kept[g][27:18]};
+        end
+    endgenerate
+
+    // Normalize an unsigned product of two F18 mantissas (35 or 36 bits)
+    function [18:0] product_mantissa;
+        input [37:0] product;
+        begin
+            product_mantissa = product[35] ? {1'b1, product[35:18]} : {1'b0, product[34:17]};
+        end
+    endfunction
+
+    // Stage 0: squares of mu, delta normalized
     wire signed [11:0] mu_re = mu[11:0];
     wire signed [11:0] mu_im = mu[23:12];
     wire [23:0] square_re;
     wire [23:0] square_im;
-    wire [37:0] pq_product;
 
     lra_mul2 #(.WA(12), .WB(12)) u_square_re (
         .clk (clk), .en (1'b1), .a (mu_re), .b (mu_re), .p (square_re)
@@ -74,11 +101,6 @@ module lra_boundary_cell (
 
     lra_mul2 #(.WA(12), .WB(12)) u_square_im (
         .clk (clk), .en (1'b1), .a (mu_im), .b (mu_im), .p (square_im)
-    );
-
-    lra_mul2 #(.WA(19), .WB(19)) u_mul_pq (
-        .clk (clk), .en (1'b1),
-        .a ({1'b0, weight_p[17:0]}), .b ({1'b0, weight_q[17:0]}), .p (pq_product)
     );
 
     wire [17:0] delta_mantissa;
@@ -104,31 +126,51 @@ module lra_boundary_cell (
         end
     end
 
-    // Fields of the kept values
-    wire [17:0] p_m [0:1];
-    wire [17:0] q_m [0:1];
-    wire signed [11:0] p_e [0:1];
-    wire signed [11:0] q_e [0:1];
+    // Multipliers
+    // Multiplier G takes delta d[p] in stage 1, |mu|^2 d[p] in 3, d[p] v in 13
+    // and re(mu) ga in 15. Multiplier H takes d[p] d[q] in stage 2, d[p] d[q] v
+    // in 14, d[q] v in 13 and -im(mu) ga in 15. Pairs enter three cycles apart,
+    // so no two pairs meet on a multiplier.
+    reg  [17:0] musq_m;
+    reg  [17:0] v_kept;
+    reg         ga_known_zero;
+    wire [23:0] mu_words = mu_kept[slot[WORDS]];
+    wire [17:0] ga_m;
 
-    genvar g;
-    generate
-        for (g = 0; g < 2; g = g + 1) begin : kept
-            assign p_m[g] = p_kept[g][17:0];
-            assign q_m[g] = q_kept[g][17:0];
-            assign p_e[g] = {{2{p_kept[g][27]}}, p_kept[g][27:18]};
-            assign q_e[g] = {{2{q_kept[g][27]}}, q_kept[g][27:18]};
-        end
-    endgenerate
+    // v = frecip(B): the quotient is 2^18 only where B.m = 2^17
+    wire [18:0] recip_q;
+    wire [17:0] v_m = {recip_q[18] | recip_q[17], recip_q[16:0]};
 
-    // Stage 1: delta d[p]
-    wire [37:0] y_product;
+    // One-hot selects, so that v and ga, which arrive late, pass a single AND-OR
+    wire [18:0] g_left = ({19{valid[1]}} & {1'b0, delta_m})
+                       | ({19{valid[3]}} & {1'b0, musq_m})
+                       | ({19{valid[GAINS]}} & {1'b0, p_m[slot[GAINS]]})
+                       | ({19{valid[WORDS]}} & {{7{mu_words[11]}}, mu_words[11:0]});
+    wire [18:0] g_right = ({19{valid[1]}} & {1'b0, p_m[slot[1]]})
+                        | ({19{valid[3]}} & {1'b0, p_m[slot[3]]})
+                        | ({19{valid[GAINS]}} & {1'b0, v_m})
+                        | ({19{valid[WORDS]}} & {1'b0, ga_m});
+    wire [18:0] h_left = ({19{valid[2]}} & {1'b0, p_m[slot[2]]})
+                       | ({19{valid[GAINS]}} & {1'b0, q_m[slot[GAINS]]})
+                       | ({19{valid[GAINS+1]}} & {1'b0, product_kept[slot[GAINS+1]][17:0]})
+                       | ({19{valid[WORDS]}} & -{{7{mu_words[23]}}, mu_words[23:12]});
+    wire [18:0] h_right = ({19{valid[2]}} & {1'b0, q_m[slot[2]]})
+                        | ({19{valid[GAINS]}} & {1'b0, v_m})
+                        | ({19{valid[GAINS+1]}} & {1'b0, v_kept})
+                        | ({19{valid[WORDS]}} & {1'b0, ga_m});
 
-    lra_mul2 #(.WA(19), .WB(19)) u_mul_y (
-        .clk (clk), .en (1'b1),
-        .a ({1'b0, delta_m}), .b ({1'b0, p_m[slot[1]]}), .p (y_product)
+    wire [37:0] product_g;
+    wire [37:0] product_h;
+
+    lra_mul2 #(.WA(19), .WB(19)) u_mul_g (
+        .clk (clk), .en (1'b1), .a (g_left), .b (g_right), .p (product_g)
     );
 
-    // Stage 2: |mu|^2 normalized, d[p] d[q] normalized
+    lra_mul2 #(.WA(19), .WB(19)) u_mul_h (
+        .clk (clk), .en (1'b1), .a (h_left), .b (h_right), .p (product_h)
+    );
+
+    // Stage 2: |mu|^2 normalized
     wire [23:0] mu_square = square_re + square_im;
     wire [17:0] musq_mantissa;
     wire signed [5:0] musq_offset;
@@ -141,63 +183,68 @@ module lra_boundary_cell (
         .zero     (musq_zero)
     );
 
-    reg [17:0] musq_m;
     reg        musq_z;
     reg signed [11:0] musq_e;
-
-    wire pq_top = pq_product[35];
-    wire pq_zero = (p_m[slot[2]] == 18'd0) || (q_m[slot[2]] == 18'd0);
-    wire [17:0] pq_m = pq_zero ? 18'd0 : pq_top ? pq_product[35:18] : pq_product[34:17];
-    wire signed [11:0] pq_e = pq_zero ? 12'sd0 : p_e[slot[2]] + q_e[slot[2]] + 12'sd17 + {11'd0, pq_top};
 
     always @(posedge clk) begin
         if (valid[2]) begin
             musq_m <= musq_mantissa;
             musq_z <= musq_zero;
             musq_e <= {{6{musq_offset[5]}}, musq_offset} - 12'sd24;
-            product_kept[slot[2]] <= {pq_e, pq_m};
         end
     end
 
-    // Stage 3: |mu|^2 d[p], delta d[p] normalized
-    wire [37:0] x_product;
-
-    lra_mul2 #(.WA(19), .WB(19)) u_mul_x (
-        .clk (clk), .en (1'b1),
-        .a ({1'b0, musq_m}), .b ({1'b0, p_m[slot[3]]}), .p (x_product)
-    );
-
-    wire y_top = y_product[35];
+    // Stage 3: delta d[p] normalized, alignment of B prepared
+    wire [18:0] y_norm = product_mantissa(product_g);
     wire y_zero = (delta_m == 18'd0) || (p_m[slot[3]] == 18'd0);
+    wire signed [11:0] x_base_now = musq_e + p_e[slot[3]] + 12'sd17;
+    wire signed [12:0] gap_now = {q_e[slot[3]][11], q_e[slot[3]]} - {x_base_now[11], x_base_now};
 
     reg [17:0] y_m;
     reg signed [11:0] y_e;
     reg        x_z;
     reg signed [11:0] x_base;
+    reg signed [12:0] gap;
 
     always @(posedge clk) begin
         if (valid[3]) begin
-            y_m <= y_zero ? 18'd0 : y_top ? y_product[35:18] : y_product[34:17];
-            y_e <= delta_e + p_e[slot[3]] + 12'sd17 + {11'd0, y_top};
+            y_m <= y_zero ? 18'd0 : y_norm[17:0];
+            y_e <= delta_e + p_e[slot[3]] + 12'sd17 + {11'd0, y_norm[18]};
             x_z <= musq_z || (p_m[slot[3]] == 18'd0);
-            x_base <= musq_e + p_e[slot[3]] + 12'sd17;
+            x_base <= x_base_now;
+            gap <= gap_now;
+        end
+    end
+
+    // Stage 4: d[p] d[q] normalized
+    wire [18:0] pq_norm = product_mantissa(product_h);
+    wire pq_zero = (p_m[slot[4]] == 18'd0) || (q_m[slot[4]] == 18'd0);
+    wire [17:0] pq_m = pq_zero ? 18'd0 : pq_norm[17:0];
+    wire signed [11:0] pq_e = pq_zero ? 12'sd0 : p_e[slot[4]] + q_e[slot[4]] + 12'sd17 + {11'd0, pq_norm[18]};
+
+    always @(posedge clk) begin
+        if (valid[4]) begin
+            product_kept[slot[4]] <= {pq_e, pq_m};
         end
     end
 
     // Stage 5: B = fadd(d[q], X)
-    wire x_top = x_product[35];
-    wire [17:0] x_m = x_top ? x_product[35:18] : x_product[34:17];
+    // With gap = q.e - (x.e - top), X shifted right by its distance to d[q] is
+    // the product shifted by 17 + gap whatever its top bit, and d[q] shifted
+    // by the distance to X is d[q] shifted by -gap or -gap + 1.
+    wire [18:0] x_norm = product_mantissa(product_g);
+    wire        x_top = x_norm[18];
+    wire [17:0] x_m = x_norm[17:0];
     wire signed [11:0] x_e = x_base + {11'd0, x_top};
     wire [17:0] b_q_m = q_m[slot[5]];
     wire signed [11:0] b_q_e = q_e[slot[5]];
     wire b_q_zero = (b_q_m == 18'd0);
-    wire signed [12:0] exponent_gap = {b_q_e[11], b_q_e} - {x_e[11], x_e};
-    wire q_larger = !exponent_gap[12];
-    wire [12:0] gap = q_larger ? exponent_gap : -exponent_gap;
-    wire [17:0] larger_m = q_larger ? b_q_m : x_m;
-    wire [17:0] smaller_m = q_larger ? x_m : b_q_m;
-    wire [17:0] aligned_m = (gap >= 13'd18) ? 18'd0 : smaller_m >> gap[4:0];
-    wire [18:0] sum_m = {1'b0, larger_m} + {1'b0, aligned_m};
+    wire q_larger = !gap[12] && (gap != 13'sd0 || !x_top);
+    wire [12:0] q_distance = -gap + {12'd0, x_top};
+    wire [35:0] x_shifted = product_g[35:0] >> (gap[5:0] + 6'd17);
+    wire [17:0] x_aligned = (gap >= 13'sd19) ? 18'd0 : x_shifted[17:0];
+    wire [17:0] q_aligned = (q_distance >= 13'd18) ? 18'd0 : b_q_m >> q_distance[4:0];
+    wire [18:0] sum_m = q_larger ? {1'b0, b_q_m} + {1'b0, x_aligned} : {1'b0, x_m} + {1'b0, q_aligned};
     wire signed [11:0] sum_e = (q_larger ? b_q_e : x_e) + {11'd0, sum_m[18]};
 
     reg [17:0] bound_m;
@@ -244,59 +291,48 @@ module lra_boundary_cell (
         end
     end
 
-    wire [18:0] recip_q;
+    // The reciprocal takes B in the cycle after its sum, and the load's
+    // mantissa in any other cycle
+    reg [17:0] recip_in;
+
+    always @(posedge clk) begin
+        recip_in <= valid[5] ? bound_m : share_m;
+    end
+
+    assign share_busy = valid[5];
+    assign share_q = recip_q;
 
     lra_recip u_recip (
-        .clk (clk), .en (1'b1), .m (b_m), .q (recip_q)
+        .clk (clk), .en (1'b1), .m (recip_in), .q (recip_q)
     );
 
-    // Stage 13: v normalized, gains and new d[q]
-    wire [17:0] v_m = recip_q[18] ? 18'h20000 : recip_q[17:0];
+    // Stage 13: v normalized, products d[p] v and d[q] v
     wire signed [11:0] bound_gains_e = bound_kept[slot[GAINS]][29:18];
-    wire signed [11:0] v_e = -12'sd35 - bound_gains_e + {11'd0, recip_q[18]};
-    wire [17:0] product_gains_m = product_kept[slot[GAINS]][17:0];
-    wire [37:0] ga_product;
-    wire [37:0] gb_product;
-    wire [37:0] dq_product;
+    wire [29:0] bound_gains = bound_kept[slot[GAINS]];
 
-    lra_mul2 #(.WA(19), .WB(19)) u_mul_ga (
-        .clk (clk), .en (1'b1),
-        .a ({1'b0, p_m[slot[GAINS]]}), .b ({1'b0, v_m}), .p (ga_product)
-    );
-
-    lra_mul2 #(.WA(19), .WB(19)) u_mul_gb (
-        .clk (clk), .en (1'b1),
-        .a ({1'b0, q_m[slot[GAINS]]}), .b ({1'b0, v_m}), .p (gb_product)
-    );
-
-    lra_mul2 #(.WA(19), .WB(19)) u_mul_dq (
-        .clk (clk), .en (1'b1),
-        .a ({1'b0, product_gains_m}), .b ({1'b0, v_m}), .p (dq_product)
-    );
-
-    reg signed [11:0] v_e_kept;
+    reg signed [11:0] v_e;
+    reg        zero_bound;
 
     always @(posedge clk) begin
         if (valid[GAINS]) begin
-            v_e_kept <= v_e;
+            v_kept <= v_m;
+            v_e <= -12'sd35 - bound_gains_e + {11'd0, recip_q[18]};
+            ga_known_zero <= (p_m[slot[GAINS]] == 18'd0) || (bound_gains[17:0] == 18'd0) || (bound_gains_e < -12'sd17);
+            zero_bound <= (bound_gains[17:0] == 18'd0) || (bound_gains_e < -12'sd17);
         end
     end
 
     // Stage 15: gains normalized, gb flushed, products of mu and ga
+    // A pivot below one QR unit squared is taken as zero; ga is zero there or
+    // where d[p] is zero, and v is never zero otherwise
+    wire [18:0] ga_norm = product_mantissa(product_g);
+    wire signed [11:0] ga_e = ga_known_zero ? 12'sd0 : p_e[slot[WORDS]] + v_e + 12'sd17 + {11'd0, ga_norm[18]};
 
-    // A pivot below one QR unit squared is taken as zero
-    wire [29:0] bound_words = bound_kept[slot[WORDS]];
-    wire signed [11:0] bound_words_e = bound_words[29:18];
-    wire zero_bound = (bound_words[17:0] == 18'd0) || (bound_words_e < -12'sd17);
+    assign ga_m = ga_known_zero ? 18'd0 : ga_norm[17:0];
 
-    wire ga_top = ga_product[35];
-    wire ga_zero = (ga_product[35:0] == 36'd0) || zero_bound;
-    wire [17:0] ga_m = ga_zero ? 18'd0 : ga_top ? ga_product[35:18] : ga_product[34:17];
-    wire signed [11:0] ga_e = ga_zero ? 12'sd0 : p_e[slot[WORDS]] + v_e_kept + 12'sd17 + {11'd0, ga_top};
-
-    wire gb_top = gb_product[35];
-    wire gb_zero = (gb_product[35:0] == 36'd0);
-    wire signed [11:0] gb_raw_e = q_e[slot[WORDS]] + v_e_kept + 12'sd17 + {11'd0, gb_top};
+    wire [18:0] gb_norm = product_mantissa(product_h);
+    wire gb_zero = (q_m[slot[WORDS]] == 18'd0);
+    wire signed [11:0] gb_raw_e = q_e[slot[WORDS]] + v_e + 12'sd17 + {11'd0, gb_norm[18]};
     reg  [17:0] gb_m;
     reg  signed [11:0] gb_e;
 
@@ -308,57 +344,53 @@ module lra_boundary_cell (
             gb_m = 18'd0;
             gb_e = 12'sd0;
         end else begin
-            gb_m = gb_top ? gb_product[35:18] : gb_product[34:17];
+            gb_m = gb_norm[17:0];
             gb_e = gb_raw_e;
         end
     end
-
-    wire dq_top = dq_product[35];
-    wire dq_zero = (dq_product[35:0] == 36'd0);
-    wire [17:0] dq_m = dq_zero ? 18'd0 : dq_top ? dq_product[35:18] : dq_product[34:17];
-    wire signed [11:0] dq_e = dq_zero ? 12'sd0 : product_kept[slot[WORDS]][29:18] + v_e_kept + 12'sd17 + {11'd0, dq_top};
-
-    wire [23:0] mu_words = mu_kept[slot[WORDS]];
-    wire signed [12:0] gain_re_in = {mu_words[11], mu_words[11:0]};
-    wire signed [12:0] gain_im_in = -{mu_words[23], mu_words[23:12]};
-    wire [31:0] gain_re;
-    wire [31:0] gain_im;
-
-    lra_mul2 #(.WA(13), .WB(19)) u_mul_gain_re (
-        .clk (clk), .en (1'b1), .a (gain_re_in), .b ({1'b0, ga_m}), .p (gain_re)
-    );
-
-    lra_mul2 #(.WA(13), .WB(19)) u_mul_gain_im (
-        .clk (clk), .en (1'b1), .a (gain_im_in), .b ({1'b0, ga_m}), .p (gain_im)
-    );
 
     wire [5:0] ga_field = ga_e[5:0] + 6'd17;
     wire [5:0] gb_field = gb_e[5:0] + 6'd50;
     reg  [35:0] word0;
     reg  [17:0] gb_kept;
+    reg  signed [11:0] v_e_late;
 
     always @(posedge clk) begin
         if (valid[WORDS]) begin
             word0 <= {mu_words, ga_field, gb_field};
             gb_kept <= gb_m;
-            zero_pivot <= zero_bound;
-            if (zero_bound) begin
-                new_p <= q_kept[slot[WORDS]];
-                new_q <= p_kept[slot[WORDS]];
+            v_e_late <= v_e;
+        end
+    end
+
+    // Stage 16: new weights
+    wire [29:0] bound_late = bound_kept[slot[WORDS+1]];
+    wire signed [11:0] bound_late_e = bound_late[29:18];
+    wire zero_late = (bound_late[17:0] == 18'd0) || (bound_late_e < -12'sd17);
+    wire [18:0] dq_norm = product_mantissa(product_h);
+    wire dq_zero = (product_h[35:0] == 36'd0);
+    wire signed [11:0] dq_e = product_kept[slot[WORDS+1]][29:18] + v_e_late + 12'sd17 + {11'd0, dq_norm[18]};
+
+    always @(posedge clk) begin
+        if (valid[WORDS+1]) begin
+            zero_pivot <= zero_late;
+            if (zero_late) begin
+                new_p <= q_kept[slot[WORDS+1]];
+                new_q <= p_kept[slot[WORDS+1]];
             end else begin
-                new_p <= {bound_words[27:18], bound_words[17:0]};
-                new_q <= {dq_e[9:0], dq_m};
+                new_p <= {bound_late[27:18], bound_late[17:0]};
+                new_q <= dq_zero ? 28'd0 : {dq_e[9:0], dq_norm[17:0]};
             end
         end
     end
 
-    assign weight = valid[WORDS+1];
-    assign weight_slot = slot[WORDS+1];
-    assign weight_epoch = epoch[WORDS+1];
+    assign weight = valid[WORDS+2];
+    assign weight_slot = slot[WORDS+2];
+    assign weight_epoch = epoch[WORDS+2];
 
     // Stages 16 to 18: words 0, 1 and 2
-    wire [17:0] gain_re_part = gain_re[29:12];
-    wire [17:0] gain_im_part = gain_im[29:12];
+    wire [17:0] gain_re_part = product_g[29:12];
+    wire [17:0] gain_im_part = product_h[29:12];
 
     always @* begin
         word = 36'd0;

@@ -18,11 +18,21 @@ module lra_givens_array #(
     input  wire [9:0]  delta,
 
     // Column operands of rotation cells 2 and 3
-    input  wire        load,
     input  wire [51:0] a2,
     input  wire [51:0] b2,
     input  wire [51:0] a3,
     input  wire [51:0] b3,
+
+    // Size reduction products on rotation cell 2
+    input  wire        borrow,
+    input  wire [51:0] borrow_x,
+    input  wire [29:0] borrow_m,
+    output wire [137:0] borrow_products,
+
+    // Reciprocal lent to the load unit
+    output wire        share_busy,
+    input  wire [17:0] share_m,
+    output wire [18:0] share_q,
 
     // Lovász decision
     output wire        decide,
@@ -50,7 +60,8 @@ module lra_givens_array #(
 
     wire gated_clk;
 
-    // Clock only while a phase runs, and in reset so that the tags clear
+    // Clock only while a phase runs or the load unit takes the reciprocal,
+    // and in reset so that the tags clear
     lra_clock_gate u_gate (
         .clk         (clk),
         .enable      (active | ~rst_n),
@@ -83,7 +94,10 @@ module lra_givens_array #(
         .new_q        (new_q),
         .zero_pivot   (zero_pivot),
         .word         (word[0]),
-        .word_tag     (tag[0])
+        .word_tag     (tag[0]),
+        .share_busy   (share_busy),
+        .share_m      (share_m),
+        .share_q      (share_q)
     );
 
     // Rotation cell 1 holds column q, whose entries are constants
@@ -92,9 +106,12 @@ module lra_givens_array #(
         .rst_n        (rst_n),
         .word_in      (word[0]),
         .tag_in       (tag[0]),
-        .load         (1'b0),
         .a_in         (52'd0),
         .b_in         (52'd0),
+        .borrow       (1'b0),
+        .borrow_x     (52'd0),
+        .borrow_m     (30'd0),
+        .borrow_products (),
         .word_out     (word[1]),
         .tag_out      (tag[1]),
         .result       (result[0]),
@@ -110,9 +127,12 @@ module lra_givens_array #(
         .rst_n        (rst_n),
         .word_in      (word[1]),
         .tag_in       (tag[1]),
-        .load         (load),
         .a_in         (a2),
         .b_in         (b2),
+        .borrow       (borrow),
+        .borrow_x     (borrow_x),
+        .borrow_m     (borrow_m),
+        .borrow_products (borrow_products),
         .word_out     (word[2]),
         .tag_out      (tag[2]),
         .result       (result[1]),
@@ -128,9 +148,12 @@ module lra_givens_array #(
         .rst_n        (rst_n),
         .word_in      (word[2]),
         .tag_in       (tag[2]),
-        .load         (load),
         .a_in         (a3),
         .b_in         (b3),
+        .borrow       (1'b0),
+        .borrow_x     (52'd0),
+        .borrow_m     (30'd0),
+        .borrow_products (),
         .word_out     (word[3]),
         .tag_out      (tag[3]),
         .result       (result[2]),

@@ -10,6 +10,12 @@ module lra_tile_phase #(
     // Matrix start and end
     input  wire         start,
     input  wire         start_bank,
+
+    // Reciprocal lent to the load unit
+    input  wire         share_active,
+    output wire         share_busy,
+    input  wire [17:0]  share_m,
+    output wire [18:0]  share_q,
     output reg          busy,
     output reg          bank,
     output wire         last,
@@ -25,7 +31,7 @@ module lra_tile_phase #(
     output reg  [311:0] u_wd,
     output reg  [3:0]   d_we,
     output reg  [111:0] d_wd,
-    output wire [15:0]  t_we,
+    output wire [3:0]   t_we,
     output wire [319:0] t_wd,
     output wire         zero_pivots_we,
     output wire [3:0]   zero_pivots_wd,
@@ -96,8 +102,7 @@ module lra_tile_phase #(
     wire [27:0] entry_weight_p = d[28*entry_p +: 28];
     wire [27:0] entry_weight_q = d[28*(entry_p + 2'd1) +: 28];
 
-    // Rotation cells 2 and 3 take their columns after the size reduction of pair (2, 3)
-    wire operand_load = busy && (cycle == 5'd11);
+    // Columns of rotation cells 2 and 3
     wire [51:0] a2 = odd ? entry(u, U02) : entry(u, U13);
     wire [51:0] b2 = odd ? entry(u, U12) : entry(u, U23);
     wire [51:0] a3 = entry(u, U03);
@@ -120,11 +125,15 @@ module lra_tile_phase #(
     wire [155:0] result_p;
     wire [155:0] result_q;
     wire [8:0]  result_saturations;
+    wire        borrow;
+    wire [51:0] borrow_x;
+    wire [29:0] borrow_m;
+    wire [137:0] borrow_products;
 
     lra_givens_array #(.MULTIPLIERS(MULTIPLIERS)) u_givens (
         .clk                (clk),
         .rst_n              (rst_n),
-        .active             (busy),
+        .active             (busy || share_active),
         .test_enable        (test_enable),
         .entry              (entry_low || entry_high),
         .entry_slot         (entry_slot),
@@ -133,11 +142,17 @@ module lra_tile_phase #(
         .weight_p           (entry_weight_p),
         .weight_q           (entry_weight_q),
         .delta              (side[30:21]),
-        .load               (operand_load),
         .a2                 (a2),
         .b2                 (b2),
         .a3                 (a3),
         .b3                 (b3),
+        .share_busy         (share_busy),
+        .share_m            (share_m),
+        .share_q            (share_q),
+        .borrow             (borrow),
+        .borrow_x           (borrow_x),
+        .borrow_m           (borrow_m),
+        .borrow_products    (borrow_products),
         .decide             (decide),
         .decide_slot        (decide_slot),
         .decide_swap        (decide_swap),
@@ -158,20 +173,22 @@ module lra_tile_phase #(
     );
 
     // Size reduction and exchange
-    wire        reduce_write = busy && decide && (decide_epoch == epoch);
     wire [5:0]  reduce_u_we;
     wire [311:0] reduce_u_wd;
     wire [4:0]  reduce_saturations;
 
     lra_tile_size_reduce u_size_reduce (
         .clk         (clk),
+        .busy        (busy),
         .odd         (odd),
         .cycle       (cycle),
         .u           (u),
         .t           (t),
-        .decide      (reduce_write),
-        .decide_slot (decide_slot),
-        .decide_swap (decide_swap),
+        .swap        (swap),
+        .borrow      (borrow),
+        .borrow_x    (borrow_x),
+        .borrow_m    (borrow_m),
+        .borrow_products (borrow_products),
         .u_we        (reduce_u_we),
         .u_wd        (reduce_u_wd),
         .t_we        (t_we),
@@ -241,10 +258,20 @@ module lra_tile_phase #(
     end
 
     // Counts, saturating in the bank
-    wire [5:0] added = {1'b0, reduce_saturations} + {2'd0, cell_saturations};
+    // Saturations are added to the bank a cycle after their write, which the
+    // last write of a matrix leaves room for.
+    reg  [5:0] added;
     wire [6:0] saturation_sum = {1'b0, saturations} + {1'b0, added};
 
-    assign saturations_we = (added != 6'd0);
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            added <= 6'd0;
+        end else begin
+            added <= {1'b0, reduce_saturations} + {2'd0, cell_saturations};
+        end
+    end
+
+    assign saturations_we = busy && (added != 6'd0);
     assign saturations_wd = (saturation_sum > 7'd63) ? 6'd63 : saturation_sum[5:0];
     assign zero_pivots_we = weight_write && zero_pivot;
     assign zero_pivots_wd = (zero_pivots == 4'd15) ? 4'd15 : zero_pivots + 4'd1;

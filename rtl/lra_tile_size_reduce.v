@@ -2,23 +2,33 @@
 
 module lra_tile_size_reduce (
     input  wire         clk,
+    input  wire         busy,
     input  wire         odd,
     input  wire [4:0]   cycle,
 
     input  wire [311:0] u,
     input  wire [319:0] t,
 
-    // Lovász decision of each pair
-    input  wire         decide,
-    input  wire         decide_slot,
-    input  wire         decide_swap,
+    // Swap decision of each pair, held by the boundary cell
+    input  wire [1:0]   swap,
+
+    // Products on the multipliers of rotation cell 2
+    output wire         borrow,
+    output wire [51:0]  borrow_x,
+    output wire [29:0]  borrow_m,
+    input  wire [137:0] borrow_products,
 
     output reg  [5:0]   u_we,
     output reg  [311:0] u_wd,
-    output reg  [15:0]  t_we,
+    output reg  [3:0]   t_we,
     output reg  [319:0] t_wd,
     output reg  [4:0]   saturations
 );
+
+    // Writes of the low pair (0, 1) or (1, 2) and of the high pair (2, 3)
+    localparam WRITE_ODD = 8;
+    localparam WRITE_EVEN = 9;
+    localparam WRITE_HIGH = 14;
 
     // Entries of U: u01 u02 u03 u12 u13 u23
     localparam U01 = 0;
@@ -65,122 +75,144 @@ module lra_tile_size_reduce (
         end
     endfunction
 
-    // Coefficients: low pair (0, 1) or (1, 2) and high pair (2, 3)
+    // Sign-extend a T entry to the width of U
+    function [51:0] widen;
+        input [19:0] value;
+        begin
+            widen = {{16{value[19]}}, value[19:10], {16{value[9]}}, value[9:0]};
+        end
+    endfunction
+
+    // Coefficients of the low and the high pair
+    wire [29:0] m_low_now = round_mu(odd ? entry(u, U01) : entry(u, U12));
+    wire [29:0] m_high_now = round_mu(entry(u, U23));
+
     reg [29:0] m_low;
     reg [29:0] m_high;
 
     always @(posedge clk) begin
-        if (cycle == 5'd0) begin
-            m_low <= round_mu(odd ? entry(u, U01) : entry(u, U12));
-            m_high <= round_mu(entry(u, U23));
+        if (busy && cycle == 5'd0) begin
+            m_low <= m_low_now;
+            m_high <= m_high_now;
         end
     end
 
-    // U products: m23 u[0][2] and m23 u[1][2], or m12 u[0][1]
-    reg  [51:0] u_operand;
-    reg  [29:0] u_coefficient;
+    // One complex product a cycle, its operands taken from the bank a cycle
+    // before they go to rotation cell 2, whose multipliers are idle until
+    // cycle 17. Odd phase: T rows of the low pair in cycles 0 to 3, u[0][2]
+    // and u[1][2] in 4 and 5, T rows of the high pair in 6 to 9. Even phase:
+    // T rows in cycles 0 to 3, u[0][1] in 4. Each result is clamped four
+    // cycles after its operands are taken.
+    wire [1:0] p_low = odd ? 2'd0 : 2'd1;
+    wire [1:0] row_high = cycle[1:0] - 2'd2;
+    reg  [51:0] operand_next;
+    reg  [29:0] coefficient_next;
 
     always @* begin
-        if (!odd) begin
-            u_operand = entry(u, U01);
-            u_coefficient = m_low;
-        end else if (cycle == 5'd1) begin
-            u_operand = entry(u, U02);
-            u_coefficient = m_high;
+        operand_next = 52'd0;
+        coefficient_next = m_low;
+        if (odd) begin
+            if (cycle < 5'd4) begin
+                operand_next = widen(t_entry(t, cycle[1:0], 0));
+                coefficient_next = (cycle == 5'd0) ? m_low_now : m_low;
+            end else if (cycle < 5'd6) begin
+                operand_next = (cycle == 5'd4) ? entry(u, U02) : entry(u, U12);
+                coefficient_next = m_high;
+            end else begin
+                operand_next = widen(t_entry(t, row_high, 2));
+                coefficient_next = m_high;
+            end
         end else begin
-            u_operand = entry(u, U12);
-            u_coefficient = m_high;
+            if (cycle < 5'd4) begin
+                operand_next = widen(t_entry(t, cycle[1:0], 1));
+                coefficient_next = (cycle == 5'd0) ? m_low_now : m_low;
+            end else begin
+                operand_next = entry(u, U01);
+            end
         end
     end
 
-    wire [83:0] u_product;
+    reg [51:0] operand;
+    reg [29:0] coefficient;
+    reg        operand_valid;
 
-    lra_tile_cmul #(.WX(26), .WM(15)) u_cmul_u (
-        .clk     (clk),
-        .x       (u_operand),
-        .m       (u_coefficient),
-        .product (u_product)
+    always @(posedge clk) begin
+        operand <= operand_next;
+        coefficient <= coefficient_next;
+        operand_valid <= busy && (odd ? cycle < 5'd10 : cycle < 5'd5);
+    end
+
+    assign borrow = operand_valid;
+    assign borrow_x = operand;
+    assign borrow_m = coefficient;
+
+    // Complex product from the three real ones
+    wire [93:0] product;
+
+    lra_tile_cmul #(.WK(46)) u_cmul (
+        .products (borrow_products),
+        .product  (product)
     );
 
-    // New u[i][q] = u[i][q] - m u[i][p], in cycles 3 and 4
-    wire [51:0] u_minuend = (!odd) ? entry(u, U02) : (cycle == 5'd3) ? entry(u, U03) : entry(u, U13);
+    wire [46:0] product_re = product[46:0];
+    wire [46:0] product_im = product[93:47];
+
+    // Minuends of the result in hand, four cycles after its operand
+    wire [4:0] done = cycle - 5'd4;
+    wire       done_u = odd ? (done == 5'd4 || done == 5'd5) : (done == 5'd4);
+    wire       done_t_low = (done < 5'd4);
+    wire       done_t_high = odd && (done >= 5'd6) && (done < 5'd10);
+    wire [1:0] done_row = done_t_high ? done[1:0] - 2'd2 : done[1:0];
+    wire [1:0] done_column = done_t_high ? 2'd3 : p_low + 2'd1;
+
+    wire [51:0] u_minuend = !odd ? entry(u, U02) : (done == 5'd4) ? entry(u, U03) : entry(u, U13);
     wire [51:0] u_difference;
     wire [1:0]  u_clamp;
 
-    lra_tile_subtract #(.W(26), .WP(42)) u_subtract_u (
+    lra_tile_subtract #(.W(26), .WP(47)) u_subtract_u (
         .minuend    (u_minuend),
-        .product    (u_product),
+        .product    (product),
         .difference (u_difference),
         .clamp      (u_clamp)
+    );
+
+    wire [19:0] t_difference;
+    wire [1:0]  t_clamp;
+
+    // A product with T stays below 2^24, so its low 27 bits are exact
+    lra_tile_subtract #(.W(10), .WP(27)) u_subtract_t (
+        .minuend    (t_entry(t, done_row, done_column)),
+        .product    ({product_im[26:0], product_re[26:0]}),
+        .difference (t_difference),
+        .clamp      (t_clamp)
     );
 
     reg [51:0] u_row0;
     reg [51:0] u_row1;
     reg [1:0]  u_row0_clamp;
     reg [1:0]  u_row1_clamp;
-
-    always @(posedge clk) begin
-        if (cycle == 5'd3) begin
-            u_row0 <= u_difference;
-            u_row0_clamp <= u_clamp;
-        end
-        if (cycle == 5'd4) begin
-            u_row1 <= u_difference;
-            u_row1_clamp <= u_clamp;
-        end
-    end
-
-    // T products, two rows a cycle: low pair in cycles 1 and 2, high pair in 3 and 4
-    wire       t_high = (cycle == 5'd3) || (cycle == 5'd4);
-    wire       t_upper_rows = (cycle == 5'd2) || (cycle == 5'd4);
-    wire [1:0] p_low = odd ? 2'd0 : 2'd1;
-    wire [1:0] t_column = t_high ? 2'd2 : p_low;
-    wire [29:0] t_coefficient = t_high ? m_high : m_low;
-
-    wire [51:0] t_product [0:1];
-    wire [1:0]  t_clamp [0:1];
-    wire [19:0] t_difference [0:1];
-
-    // Products are on hand two cycles after issue
-    wire       t_done_high = (cycle == 5'd5) || (cycle == 5'd6);
-    wire       t_done_upper = (cycle == 5'd4) || (cycle == 5'd6);
-    wire [1:0] q_done = t_done_high ? 2'd3 : p_low + 2'd1;
-
-    genvar g;
-    generate
-        for (g = 0; g < 2; g = g + 1) begin : t_lane
-            wire [1:0] row = {t_upper_rows, g[0]};
-            wire [1:0] done_row = {t_done_upper, g[0]};
-
-            lra_tile_cmul #(.WX(10), .WM(15)) u_cmul_t (
-                .clk     (clk),
-                .x       (t_entry(t, row, t_column)),
-                .m       (t_coefficient),
-                .product (t_product[g])
-            );
-
-            lra_tile_subtract #(.W(10), .WP(26)) u_subtract_t (
-                .minuend    (t_entry(t, done_row, q_done)),
-                .product    (t_product[g]),
-                .difference (t_difference[g]),
-                .clamp      (t_clamp[g])
-            );
-        end
-    endgenerate
-
     reg [79:0] t_new_low;
     reg [79:0] t_new_high;
     reg [7:0]  t_clamp_low;
     reg [7:0]  t_clamp_high;
 
     always @(posedge clk) begin
-        if (cycle == 5'd3 || cycle == 5'd4) begin
-            t_new_low[40*t_done_upper +: 40] <= {t_difference[1], t_difference[0]};
-            t_clamp_low[4*t_done_upper +: 4] <= {t_clamp[1], t_clamp[0]};
+        if (busy && done_u) begin
+            if (done == 5'd4) begin
+                u_row0 <= u_difference;
+                u_row0_clamp <= u_clamp;
+            end else begin
+                u_row1 <= u_difference;
+                u_row1_clamp <= u_clamp;
+            end
         end
-        if (cycle == 5'd5 || cycle == 5'd6) begin
-            t_new_high[40*t_done_upper +: 40] <= {t_difference[1], t_difference[0]};
-            t_clamp_high[4*t_done_upper +: 4] <= {t_clamp[1], t_clamp[0]};
+        if (busy && done_t_low) begin
+            t_new_low[20*done_row +: 20] <= t_difference;
+            t_clamp_low[2*done_row +: 2] <= t_clamp;
+        end
+        if (busy && done_t_high) begin
+            t_new_high[20*done_row +: 20] <= t_difference;
+            t_clamp_high[2*done_row +: 2] <= t_clamp;
         end
     end
 
@@ -196,62 +228,60 @@ module lra_tile_size_reduce (
     endfunction
 
     // Write the reduced pair, exchanged on a swap
+    wire write_low = busy && (cycle == (odd ? WRITE_ODD : WRITE_EVEN));
+    wire write_high = busy && odd && (cycle == WRITE_HIGH);
+
     integer i;
     reg [1:0] p;
     reg [1:0] q;
     reg [79:0] t_new;
+    reg exchange;
 
     always @* begin
         u_we = 6'd0;
         u_wd = 312'd0;
-        t_we = 16'd0;
+        t_we = 4'd0;
         t_wd = 320'd0;
         saturations = 5'd0;
-        p = 2'd0;
-        q = 2'd1;
-        t_new = t_new_low;
-        if (decide) begin
-            if (decide_slot) begin
-                p = 2'd2;
-                t_new = t_new_high;
-            end else if (!odd) begin
-                p = 2'd1;
-            end
-            q = p + 2'd1;
+        p = write_high ? 2'd2 : p_low;
+        q = p + 2'd1;
+        t_new = write_high ? t_new_high : t_new_low;
+        exchange = write_high ? swap[1] : swap[0];
 
+        if (write_low || write_high) begin
+            t_we[p] = 1'b1;
+            t_we[q] = 1'b1;
             for (i = 0; i < 4; i = i + 1) begin
-                t_we[4*i + p] = 1'b1;
-                t_we[4*i + q] = 1'b1;
-                t_wd[20*(4*i + p) +: 20] = decide_swap ? t_new[20*i +: 20] : t_entry(t, i, p);
-                t_wd[20*(4*i + q) +: 20] = decide_swap ? t_entry(t, i, p) : t_new[20*i +: 20];
+                t_wd[20*(4*i + p) +: 20] = exchange ? t_new[20*i +: 20] : t_entry(t, i, p);
+                t_wd[20*(4*i + q) +: 20] = exchange ? t_entry(t, i, p) : t_new[20*i +: 20];
             end
+        end
 
-            if (decide_slot) begin
-                u_we[U02] = 1'b1;
-                u_we[U03] = 1'b1;
-                u_we[U12] = 1'b1;
-                u_we[U13] = 1'b1;
-                u_we[U23] = 1'b1;
-                u_wd[52*U02 +: 52] = decide_swap ? u_row0 : entry(u, U02);
-                u_wd[52*U03 +: 52] = decide_swap ? entry(u, U02) : u_row0;
-                u_wd[52*U12 +: 52] = decide_swap ? u_row1 : entry(u, U12);
-                u_wd[52*U13 +: 52] = decide_swap ? entry(u, U12) : u_row1;
-                u_wd[52*U23 +: 52] = reduced(entry(u, U23));
-                saturations = {1'b0, count(t_clamp_high)} + {3'd0, u_row0_clamp[0]} + {3'd0, u_row0_clamp[1]}
-                            + {3'd0, u_row1_clamp[0]} + {3'd0, u_row1_clamp[1]};
-            end else if (odd) begin
-                u_we[U01] = 1'b1;
-                u_wd[52*U01 +: 52] = reduced(entry(u, U01));
-                saturations = {1'b0, count(t_clamp_low)};
-            end else begin
-                u_we[U01] = 1'b1;
-                u_we[U02] = 1'b1;
-                u_we[U12] = 1'b1;
-                u_wd[52*U01 +: 52] = decide_swap ? u_row0 : entry(u, U01);
-                u_wd[52*U02 +: 52] = decide_swap ? entry(u, U01) : u_row0;
-                u_wd[52*U12 +: 52] = reduced(entry(u, U12));
-                saturations = {1'b0, count(t_clamp_low)} + {3'd0, u_row0_clamp[0]} + {3'd0, u_row0_clamp[1]};
-            end
+        if (write_high) begin
+            u_we[U02] = 1'b1;
+            u_we[U03] = 1'b1;
+            u_we[U12] = 1'b1;
+            u_we[U13] = 1'b1;
+            u_we[U23] = 1'b1;
+            u_wd[52*U02 +: 52] = exchange ? u_row0 : entry(u, U02);
+            u_wd[52*U03 +: 52] = exchange ? entry(u, U02) : u_row0;
+            u_wd[52*U12 +: 52] = exchange ? u_row1 : entry(u, U12);
+            u_wd[52*U13 +: 52] = exchange ? entry(u, U12) : u_row1;
+            u_wd[52*U23 +: 52] = reduced(entry(u, U23));
+            saturations = {1'b0, count(t_clamp_high)} + {3'd0, u_row0_clamp[0]} + {3'd0, u_row0_clamp[1]}
+                        + {3'd0, u_row1_clamp[0]} + {3'd0, u_row1_clamp[1]};
+        end else if (write_low && odd) begin
+            u_we[U01] = 1'b1;
+            u_wd[52*U01 +: 52] = reduced(entry(u, U01));
+            saturations = {1'b0, count(t_clamp_low)};
+        end else if (write_low) begin
+            u_we[U01] = 1'b1;
+            u_we[U02] = 1'b1;
+            u_we[U12] = 1'b1;
+            u_wd[52*U01 +: 52] = exchange ? u_row0 : entry(u, U01);
+            u_wd[52*U02 +: 52] = exchange ? entry(u, U01) : u_row0;
+            u_wd[52*U12 +: 52] = reduced(entry(u, U12));
+            saturations = {1'b0, count(t_clamp_low)} + {3'd0, u_row0_clamp[0]} + {3'd0, u_row0_clamp[1]};
         end
     end
 
