@@ -26,7 +26,7 @@ Units
    * - Register file
      - ``lra_tile_regfile``, ``lra_tile_bank`` (2)
      - port edge
-     - two banks, each behind its own clock gate
+     - two banks, each field group behind its own clock gate
    * - Load
      - ``lra_tile_load``
      - port edge
@@ -36,7 +36,7 @@ Units
      - port edge
      - converts a reduced bank into the output register
    * - Output register
-     - ``lra_tile``
+     - ``lra_tile_unload``
      - port edge
      - holds one result for ``out_data``
    * - Phase engine
@@ -60,13 +60,19 @@ Units
      - north
      - updates rows p and q of one column
 
+Two units lend their arithmetic while it is idle. Size reduction runs its
+products on the multipliers of rotation cell 2, which the rotation needs only
+from cycle 17 of a phase. The load unit takes the reciprocal of the boundary
+cell in every cycle in which no pair hands it a B.
+
 Register file
 -------------
 
 Each bank holds the fields below. The phase engine reads and writes the bank
 that it reduces, the load unit writes the other bank and the unload unit reads
-it. A bank's clock is enabled only in the cycles in which one of the units
-writes it.
+it. Each group of fields that is written together has its own clock gate, so
+the flip-flops need no enable: one gate for each entry of U, each weight,
+each column of T, the side fields and each count, 17 to a bank.
 
 .. list-table::
    :header-rows: 1
@@ -90,20 +96,19 @@ writes it.
      - 4 + 6
      - counts of load and phases, both saturating
 
-A weight only falls below the least weight of the load where a swap meets
-``d[q] = 0``, and then by at most 2^-25. Nine pairs per matrix keep every
-exponent above -260, so the 10-bit exponent cannot wrap. The boundary cell
+A loaded weight is a square of at least one. A swap sets ``d[p] = B`` with
+``B >= 1`` and raises ``d[q]`` by ``d[p] / B``, so every nonzero weight stays
+between 2^-18 and 2^27 and the 10-bit exponent cannot wrap. The boundary cell
 forms its intermediate exponents with 12 bits.
 
 Phase schedule
 --------------
 
 A phase occupies 24 cycles. Cycle 0 is the cycle in which the phase engine
-reads R from the bank, and every write-back of the phase has completed by the
-end of cycle 23. Writes land at the end of the cycle named in the tables, so
-the next phase reads the new values. The schedule is the same whether a pair
-swaps or not. A rejected swap only clears the write enables of the
-boundary cell and the rotation cells for that pair.
+reads R from the bank, and every write of the phase has landed by the end of
+cycle 23. Writes land at the end of the cycle named in the tables. The
+schedule is the same whether a pair swaps or not. A rejected swap only clears
+the write enables of the boundary cell and the rotation cells for that pair.
 
 The boundary cell is a pipeline that takes one pair per cycle. The stages of a
 pair that enters in cycle ``e`` are:
@@ -114,32 +119,42 @@ pair that enters in cycle ``e`` are:
    * - Cycle
      - Operation
    * - e
-     - squares of re(mu) and im(mu), product d[p] d[q], delta normalized
+     - squares of re(mu) and im(mu), delta normalized
    * - e + 1
      - product delta d[p]
    * - e + 2
-     - ``|mu|^2`` summed and normalized, d[p] d[q] normalized
+     - ``|mu|^2`` summed and normalized, product d[p] d[q]
    * - e + 3
-     - product ``|mu|^2 d[p]``, delta d[p] normalized
+     - product ``|mu|^2 d[p]``, delta d[p] normalized, exponent gap of B
+   * - e + 4
+     - d[p] d[q] normalized
    * - e + 5
-     - B summed and normalized
+     - B summed and normalized into the reciprocal's input register
    * - e + 6
      - Lovász compare gives the swap, reciprocal of B starts
-   * - e + 11
-     - v normalized, products d[p] v, d[q] v and d[p] d[q] v
    * - e + 13
-     - ga, gb and new d[q] normalized, gb flushed, products of mu and ga,
-       word 0 formed
-   * - e + 14, e + 15, e + 16
-     - words 0, 1 and 2 leave the boundary cell
+     - v normalized, products d[p] v and d[q] v
+   * - e + 14
+     - product d[p] d[q] v
+   * - e + 15
+     - ga and gb normalized, gb flushed, products of mu and ga, word 0 formed
+   * - e + 16
+     - word 0 leaves, new d[q] normalized
+   * - e + 17
+     - word 1 leaves, d[p] and d[q] written
+   * - e + 18
+     - word 2 leaves
 
-The reciprocal takes five cycles and each product two. The Lovász compare and
-the reciprocal both start from the registered B, so the check costs no cycle
-of its own.
+The reciprocal takes seven cycles and each product two. The Lovász compare
+and the reciprocal both start from the registered B, so the check costs no
+cycle of its own. Two multipliers (G and H) take all products from e + 1 on,
+and a pair that enters three cycles after another never meets it on one.
 
 A word that leaves the boundary cell in cycle ``W`` is in the word register of
-rotation cell k in cycle ``W + k``. Rotation cells 2 and 3 take the stages
-below, counted from the cycle ``a`` in which word 0 is in the cell.
+rotation cell k in cycle ``W + k``. Rotation cells 2 and 3 register the
+operands of each product in the cycle before its word arrives, from the word
+on its way in and from the column in the bank. The stages, counted from the
+cycle ``a`` in which word 0 is in the cell, are:
 
 .. list-table:: Rotation cell, word 0 in cycle a
    :header-rows: 1
@@ -155,14 +170,17 @@ below, counted from the cycle ``a`` in which word 0 is in the cell.
    * - a + 3
      - gA term shifted by ga.e and clamped to 28 bits
    * - a + 4
-     - gb term shifted by gb.e
-   * - a + 5
-     - new u[p][j] summed, clamped and written with new u[q][j]
+     - gb term shifted, new u[p][j] summed and clamped, both entries written
 
 Rotation cell 1 always holds column q, whose entries are the constants
 ``a = 1 << 12`` and ``b = 0``. Its result is gA shifted by ``ga.e + 12`` and
 clamped, so it needs no multiplier. It forms the result in cycle ``a + 1``
 and writes it in cycle ``a + 2``.
+
+Size reduction takes one complex product a cycle. It reads the operands from
+the bank in cycle ``c``, runs the three real products on multipliers 0 to 2 of
+rotation cell 2 and clamps the result into a register in cycle ``c + 4``.
+The exchanges are written when both the results and the swap are on hand.
 
 In the odd phase pair (0, 1) enters the boundary cell in cycle 0 and pair
 (2, 3) in cycle 3, so that the six words leave on consecutive cycles. Pair
@@ -176,53 +194,53 @@ take their columns from the bank.
      - Unit
      - Operation
    * - 0
-     - register file, size reduction
-     - R read, m01 and m23 rounded, reduced mu kept
-   * - 0
-     - boundary cell
-     - pair (0, 1) enters
-   * - 1, 2
+     - register file, size reduction, boundary cell
+     - R read, m01 and m23 rounded, pair (0, 1) enters
+   * - 0 to 3
      - size reduction
-     - m23 u[0][2], then m23 u[1][2], and m01 t[i][0] two rows a cycle
+     - m01 t[i][0], one row a cycle
    * - 3
      - boundary cell
      - pair (2, 3) enters
-   * - 3, 4
+   * - 4, 5
      - size reduction
-     - m23 t[i][2] two rows a cycle, new u[0][3] and u[1][3] clamped
+     - m23 u[0][2], m23 u[1][2]
+   * - 6 to 9
+     - size reduction
+     - m23 t[i][2], one row a cycle
    * - 6
      - boundary cell
      - swap of (0, 1)
-   * - 7
+   * - 8
      - size reduction
      - T columns 0 and 1 written, exchanged on a swap, reduced u[0][1]
        written
    * - 9
      - boundary cell
      - swap of (2, 3)
-   * - 10
+   * - 14
      - size reduction
      - T columns 2 and 3, u[0][2], u[0][3], u[1][2] and u[1][3] written,
        exchanged on a swap, reduced u[2][3] written
-   * - 11
-     - rotation cells 2 and 3
-     - a = u[0][j] and b = u[1][j] taken from the bank
-   * - 14 to 16
+   * - 16 to 18
      - boundary cell
-     - words of (0, 1), d[0] and d[1] written
+     - words of (0, 1)
    * - 17
+     - boundary cell
+     - d[0] and d[1] written
+   * - 19
      - rotation cell 1
      - u[0][1] written
-   * - 17 to 19
+   * - 19 to 21
      - boundary cell
-     - words of (2, 3), d[2] and d[3] written in cycle 17
+     - words of (2, 3)
    * - 20
-     - rotation cell 1
-     - u[2][3] written
-   * - 21
-     - rotation cell 2
-     - u[0][2] and u[1][2] written
+     - boundary cell
+     - d[2] and d[3] written
    * - 22
+     - rotation cells 1 and 2
+     - u[2][3], u[0][2] and u[1][2] written
+   * - 23
      - rotation cell 3
      - u[0][3] and u[1][3] written, last write of the phase
 
@@ -233,41 +251,38 @@ take their columns from the bank.
      - Unit
      - Operation
    * - 0
-     - register file, size reduction
-     - R read, m12 rounded, reduced mu kept
-   * - 0
-     - boundary cell
-     - pair (1, 2) enters
-   * - 1
+     - register file, size reduction, boundary cell
+     - R read, m12 rounded, pair (1, 2) enters
+   * - 0 to 3
      - size reduction
-     - m12 u[0][1], and m12 t[i][1] two rows a cycle in cycles 1 and 2
-   * - 3
+     - m12 t[i][1], one row a cycle
+   * - 4
      - size reduction
-     - new u[0][2] clamped
+     - m12 u[0][1]
    * - 6
      - boundary cell
      - swap of (1, 2)
-   * - 7
+   * - 9
      - size reduction
-     - T columns 1 and 2 and u[0][1] and u[0][2] written, exchanged on a swap,
-       reduced u[1][2] written
-   * - 11
-     - rotation cell 2
-     - a = u[1][3] and b = u[2][3] taken from the bank
-   * - 14 to 16
+     - T columns 1 and 2 and u[0][1] and u[0][2] written, exchanged on a
+       swap, reduced u[1][2] written
+   * - 16 to 18
      - boundary cell
-     - words of (1, 2), d[1] and d[2] written in cycle 14
+     - words of (1, 2)
    * - 17
+     - boundary cell
+     - d[1] and d[2] written
+   * - 19
      - rotation cell 1
      - u[1][2] written
-   * - 21
+   * - 22
      - rotation cell 2
      - u[1][3] and u[2][3] written, last write of the phase
 
-The odd phase has its last write in cycle 22 and the even phase in cycle 21,
-so each leaves one or two cycles of the 24 unused. An assertion in
-``lra_tile_phase`` fails if any write of a phase lands more than 23 cycles
-after its read.
+The odd phase has its last write in cycle 23 and the even phase in cycle 22.
+The saturations of a write are added to the bank's count one cycle later. An
+assertion in ``lra_tile_phase`` fails if a write lands more than 23 cycles
+after the read of its phase, or after the next phase has begun.
 
 Matrix timing
 -------------
@@ -288,18 +303,20 @@ The unload and the load of a bank run while the other bank is reduced.
    * - 0 to 3
      - r[i][i] normalized, one row a cycle
    * - 1 to 4
-     - reciprocal of r[i][i] starts, square of r[i][i] starts
-   * - 3 to 6
+     - squares of r[i][i], reciprocal of row i handed to the boundary cell
+   * - 4 to 7
      - d[i] written
-   * - 6 to 9
-     - w of row i ready
-   * - 6 to 11
-     - products of r[i][j] and w, two parts a cycle (row 0 from cycle 6, row 1
-       from cycle 9, row 2 in cycle 11)
-   * - 8 to 13
-     - u[i][j] written
-   * - 14
+   * - 9 to 12
+     - gain w of row i on hand
+   * - 10 to 21
+     - products of r[i][j] and w, one part a cycle
+   * - 14 to 24
+     - u[i][j] written, an entry with its imaginary part
+   * - 25
      - bank loaded, input register free
+
+A cycle in which a pair hands B to the reciprocal delays the next row of the
+load by one cycle, so a load takes 25 to 27 cycles.
 
 .. list-table:: Unload, cycles from the start
    :header-rows: 1
@@ -308,28 +325,32 @@ The unload and the load of a bank run while the other bank is reduced.
      - Operation
    * - 0 to 3
      - d[i] aligned to an even exponent, one row a cycle
+   * - 1
+     - T clamped to 5 bits into the output register
    * - 1 to 4
      - square root of row i starts
-   * - 6 to 9
-     - s of row i ready, r[i][i] rounded
-   * - 6 to 11
-     - products of u[i][j] and s, two parts a cycle
-   * - 8 to 13
+   * - 8 to 11
+     - s of row i on hand
+   * - 9 to 12
+     - r[i][i] rounded and clamped into the output register
+   * - 9 to 20
+     - products of u[i][j] and s, one part a cycle
+   * - 13 to 24
      - r[i][j] rounded and clamped into the output register
-   * - 14
+   * - 25
      - bank free, ``out_valid`` high
 
-The load and the unload take 14 cycles each, so both fit easily in the
-144 cycles of the other bank.
+Both fit many times over in the 144 cycles of the other bank.
 
 Multipliers per rotation cell
 -----------------------------
 
 A column update takes eight real products: three for mu b, three for gA a and
 two for gb b, each complex product in its three-multiplier form. Product k
-(counted in that order) runs on multiplier ``k mod MULTIPLIERS``. Each group
-of products issues in the cycle in which its word is in the cell, which is
-the earliest cycle that the word allows.
+(counted in that order) runs on multiplier ``k mod MULTIPLIERS``, and the
+products that size reduction borrows run on multipliers 0 to 2. Each group of
+products issues in the cycle in which its word is in the cell, the earliest
+cycle that the word allows.
 
 .. list-table::
    :header-rows: 1
@@ -341,50 +362,51 @@ the earliest cycle that the word allows.
      - Cycles per matrix
    * - 3
      - 3, 3, 2
-     - 3
+     - 3 or 4
      - 24
      - 144
    * - 4
      - 3, 3, 2
-     - 2
+     - 2 or 3
      - 24
      - 144
    * - 5
      - 3, 3, 2
-     - 2 or 1
+     - 1 or 3
      - 24
      - 144
    * - 6
      - 3, 3, 2
-     - 2 or 1
+     - 1 to 3
      - 24
      - 144
 
 The words arrive one per cycle and each group waits for its own word, so
 three multipliers already keep pace with them. Fewer than three would delay
-the gb b products by a cycle for each missing multiplier. More than three do
-not shorten the schedule. They only narrow the operand multiplexers in front
-of the multipliers, at the cost of area.
+the gb b products. More than three do not shorten the schedule. They only
+narrow the operand multiplexers in front of the multipliers, at the cost of
+area.
 
 Clock gates and reset
 ---------------------
 
-Each bank has its own clock gate (``lra_clock_gate``), enabled in the cycles
-in which the bank is written. The Givens array has one more, enabled while a
-phase runs. The test enable of every gate is ``test_mode | scan_en``, so scan
-shifts through all registers.
+The clock gates are ``lra_clock_gate`` instances: 17 in each bank, one for
+each field group, enabled in the cycles in which the group is written, and
+one for the Givens array, enabled while a phase runs or the load unit has a
+reciprocal in flight. The test enable of every gate is
+``test_mode | scan_en``, so scan shifts through all registers.
 
-``rst_n`` is synchronous. It empties the input register, both banks and the
-output register and stops the phase engine. ``in_ready`` and ``out_valid`` are
-gated with ``rst_n``, so both are low in every cycle in which ``rst_n`` is
-low. ``scan_out`` is tied low in the RTL, because the chains are stitched
-after synthesis.
+``rst_n`` is synchronous. It drives one register, which resets the tile in the
+next cycle, and the gates of ``in_ready`` and ``out_valid``, so both are low in
+every cycle in which ``rst_n`` is low. The reset empties the input register,
+both banks and the output register and stops the phase engine. ``scan_out``
+is tied low in the RTL, because the chains are stitched after synthesis.
 
 Counts
 ------
 
-The load unit writes the zero pivots of the load into the bank. The phase
-engine adds one for each swap with ``B = 0`` and one saturation for each part
-that a size reduction or a written rotation clamps. The unload unit adds the
-parts that it clamps and writes both counts into the result, saturated to 15
-and 63.
+The load unit writes the zero pivots and saturations of the load into the
+bank. The phase engine adds one zero pivot for each swap with ``B < 1`` and
+one saturation for each part that a size reduction or a written rotation
+clamps. The unload unit adds the parts that it clamps and writes both counts
+into the result, saturated to 15 and 63.
