@@ -14,13 +14,14 @@ SYNTH_BLACKBOXES := lra_tile
 
 # Tile views
 # Until the tile's flow writes its abstract and Liberty, a stand-in is made
-# from its port list: a floorplan with its pins on the south edge and
-# full-length M6 supply straps, and a Liberty view whose arcs are those of
+# from its port list: the tile's own floorplan, pin and grid scripts on a
+# netlist with ports only, and a Liberty view whose arcs are those of
 # registers at the pins. Make remakes the included stamp first, so the views
-# exist before any step reads them.
+# exist before any step reads them, and again when the tile's floorplan
+# changes.
 TILE_STUB_DIR := $(BUILD)/anemone_lra/tile_stub
-TILE_WIDTH ?= 126.036
-TILE_HEIGHT ?= 63.18
+TILE_FLOW_DIR := flow/lra_tile
+TILE_DIE := $(shell sed -n 's/^export DIE_AREA *?*= *//p' $(TILE_FLOW_DIR)/config.mk)
 TILE_LEF ?= $(abspath $(TILE_STUB_DIR)/lra_tile.lef)
 TILE_LIB ?= $(abspath $(TILE_STUB_DIR)/lra_tile_stub.lib)
 export TILE_LEF TILE_LIB
@@ -29,14 +30,15 @@ ifeq ($(TILE_LEF),$(abspath $(TILE_STUB_DIR)/lra_tile.lef))
 -include $(TILE_STUB_DIR)/views.mk
 endif
 
-$(TILE_STUB_DIR)/views.mk: flow/anemone_lra/tile_stub.py flow/anemone_lra/tile_stub.tcl
-	@echo "== stand-in views of lra_tile ($(TILE_WIDTH) x $(TILE_HEIGHT) um)"
+$(TILE_STUB_DIR)/views.mk: flow/anemone_lra/tile_stub.py flow/anemone_lra/tile_stub.tcl \
+		$(TILE_FLOW_DIR)/config.mk $(TILE_FLOW_DIR)/pins.tcl $(TILE_FLOW_DIR)/pdn.tcl
+	@echo "== stand-in views of lra_tile, die $(TILE_DIE)"
 	mkdir -p $(TILE_STUB_DIR)
-	python3 flow/anemone_lra/tile_stub.py --out $(TILE_STUB_DIR) --width $(TILE_WIDTH) --height $(TILE_HEIGHT)
-	TILE_STUB_DIR=$(TILE_STUB_DIR) TILE_WIDTH=$(TILE_WIDTH) TILE_HEIGHT=$(TILE_HEIGHT) \
+	python3 flow/anemone_lra/tile_stub.py --out $(TILE_STUB_DIR) --width $(word 3,$(TILE_DIE)) --height $(word 4,$(TILE_DIE))
+	TILE_STUB_DIR=$(TILE_STUB_DIR) TILE_FLOW_DIR=$(TILE_FLOW_DIR) \
 		$(LAYPNR) -exit -no_splash flow/anemone_lra/tile_stub.tcl > $(TILE_STUB_DIR)/stub.log 2>&1 || \
 		{ tail -20 $(TILE_STUB_DIR)/stub.log; exit 1; }
-	echo "TILE_STUB_SIZE := $(TILE_WIDTH) $(TILE_HEIGHT)" > $@
+	echo "TILE_STUB_DIE := $(TILE_DIE)" > $@
 
 endif
 

@@ -26,6 +26,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/anemone_lra/macro_place.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
+# Scan flip-flops, swapped after the floorplan
+export SCAN_SWAP_TCL ?= $(FLOW_COMMON)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/anemone_lra/floorplan_post.tcl
+
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/anemone_lra/pins.tcl
 export IO_PLACER_H = M4 M6
