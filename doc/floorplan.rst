@@ -1,14 +1,15 @@
 Floorplan
 =========
 
-anemone-lra is laid out as a 675 x 225 um die, three times as wide as it is
-tall, with the eight tiles in two rows of four around a spine that holds the
-top's own logic. Matrices enter at the west end, where sorted QR writes the
+anemone-lra is laid out as a 1035 x 360 um die, nearly three times as wide
+as it is tall, with the eight tiles in two rows of four around a spine that
+holds the top's own logic. Matrices enter at the west end, where sorted QR writes the
 two QR banks, and results leave at the east end, after the two result
 banks. Dispatch and collect run along the spine between the ends, and every
 tile's ports face the spine. The numbers below are for a tile of
-126.036 x 63.18 um; the floorplan scripts read the tile's size from its LEF
-and derive everything else again, so you only rebuild when the tile changes.
+208.44 x 104.22 um, the die of the tile's current floorplan; the floorplan
+scripts read the tile's size from its LEF and derive everything else again,
+so you only rebuild when the tile changes.
 
 You can print the numbers for the tile in use with::
 
@@ -17,9 +18,9 @@ You can print the numbers for the tile in use with::
 .. figure:: images/anemone_lra_placed.png
    :width: 100%
 
-   The placed top with the stand-in tiles: sorted QR fills the west part of
-   the spine, the AHB registers the channel under the middle of the south
-   row, and the stream registers the two mouths.
+   The placed top with stand-in tiles: sorted QR fills the west mouth and
+   the west end of the spine, the AHB registers sit at the middle of the
+   spine's south side, and the result registers in the east mouth.
 
 Placement
 ---------
@@ -38,13 +39,13 @@ in um.
      - Pins face
    * - ``lra_tile``, north row
      - ``u_tile_0`` to ``u_tile_3``
-     - 58.368 + 137.088 k
-     - 159.570
+     - 72.192 + 220.416 k
+     - 253.530
      - R0
      - south
    * - ``lra_tile``, south row
      - ``u_tile_4`` to ``u_tile_7``
-     - 58.368 + 137.088 k
+     - 72.192 + 220.416 k
      - 2.160
      - MX
      - north
@@ -57,19 +58,19 @@ in um.
    * - QR bank 1 (256x256)
      - ``u_qr_buffer.u_bank_1``
      - 2.160
-     - 137.160
+     - 273.240
      - R180
      - east
    * - Result bank 0, 256x256 and 256x128
      - ``u_result_buffer.u_bank_0_low``, ``u_bank_0_high``
-     - 639.590, 618.550
+     - 999.554, 978.514
      - 2.160
      - R0
      - west
    * - Result bank 1, 256x256 and 256x128
      - ``u_result_buffer.u_bank_1_low``, ``u_bank_1_high``
-     - 639.590, 618.550
-     - 137.160
+     - 999.554, 978.514
+     - 273.240
      - MX
      - west
 
@@ -133,8 +134,8 @@ straps cross them. Every tile sees the same crossings if the tile pitch is a
 whole number of M7 power pairs, each a whole number of M7 tracks (0.064 um),
 and if the pitch is also a multiple of 0.192 um, so that the tile's M5 pins
 fall on the top's M5 tracks. The widest channel up to 12 um that meets both
-is 11.052 um, with 21 pairs of 6.528 um (102 tracks) in a pitch of
-137.088 um. A row of four tiles is then 3 x 137.088 + 126.036 = 537.3 um.
+is 11.976 um, with 28 pairs of 7.872 um (123 tracks) in a pitch of
+220.416 um. A row of four tiles is then 3 x 220.416 + 208.44 = 869.69 um.
 
 Width
 -----
@@ -153,16 +154,16 @@ Width
    * - West channel, at least
      - 20
    * - Row of four tiles
-     - 537.30
+     - 869.69
    * - East channel, at least
      - 20
    * - Result bank: 256x128, gap, 256x256
      - 16.72 + 4.32 + 33.25
    * - Sum
-     - 658.7
+     - 1001.6
 
-The die is rounded up to a whole bump pitch, 15 x 45 = 675 um, and the two
-channels share the spare width: 22.96 um in the west and 22.88 um in the
+The die is rounded up to a whole bump pitch, 23 x 45 = 1035 um, and the two
+channels share the spare width: 36.78 um in the west and 36.63 um in the
 east. Each channel holds the registers that drive its SRAMs, with room for
 the five hold buffers that each fakeram input needs at every corner, and
 the wires from the pins to the spine.
@@ -178,16 +179,18 @@ Three bounds set the height, and the largest wins:
    * - Bound
      - um
    * - Two tile rows and a spine of at least 40 um, with margins
-     - 2 x 63.18 + 40 + 4.32 = 170.7
+     - 2 x 104.22 + 40 + 4.32 = 252.8
    * - Two SRAMs and a mouth of at least 40 um for the stream pins
      - 2 x 84 + 40 + 4.32 = 212.3
    * - One third of the width
-     - 225
+     - 345
 
-The height is 225 um, five bump pitches, so the die is exactly 3:1. The
-spine runs from y = 65.34 to 159.57 um (94.2 um) between the tile rows, and
-its mouths between the SRAMs run from y = 86.16 to 137.16 um (51 um) at both
-ends. Had the die kept only the first bound, it would have been 3.9:1.
+The height is rounded up to eight bump pitches, 360 um, so the die is
+2.9:1. The spine runs from y = 106.38 to 253.53 um (147.2 um) between the
+tile rows, and its mouths between the SRAMs run from y = 86.16 to
+273.24 um (187 um) at both ends. Had the die kept only the first bound, it
+would have been 4.1:1. The spine then has far more room than the top's
+logic needs, which the clock trunk and the repair of the long wires can use.
 
 Placing the SRAMs in the spine instead, in R0, would have kept the die near
 3:1 as well, but it needs a spine of at least 88 um with the buses crossing
@@ -199,7 +202,7 @@ Spine tracks
 ------------
 
 All east-west wiring of the top runs in the spine on M2, M4 and M6: the
-tiles own M1 to M6, and M7 runs north to south. Over the spine's 94.2 um
+tiles own M1 to M6, and M7 runs north to south. Over the spine's 147.2 um
 there are:
 
 .. list-table::
@@ -210,20 +213,20 @@ there are:
      - Tracks over the spine
    * - M2 (7 tracks per 0.27 um row)
      - 25.9
-     - 2,443
+     - 3,815
    * - M4 (0.048 um)
      - 20.8
-     - 1,963
+     - 3,066
    * - M6 (0.064 um)
      - 15.6
-     - 1,472
+     - 2,299
    * - Sum
      -
-     - 5,878
+     - 9,180
 
-The M6 power straps of the spine take about 100 of these. The shared
+The M6 power straps of the spine take about 160 of these. The shared
 dispatch bus carries about 255 wires and the collect bus about 383, so the
-two buses need 638 tracks through the whole length, 11% of the spine, before
+two buses need 638 tracks through the whole length, 7% of the spine, before
 the local logic. The first global route counts the nets that cross the
 spine at cuts every 20 um; ``make DESIGN=anemone_lra
 anemone_lra-placed-report`` writes them to ``placed_report/spine.txt``.
@@ -240,23 +243,23 @@ Pins
      - Layers
    * - ``mat_*``
      - west
-     - the mouth, y = 88.2 to 135.2 um
+     - the mouth, y = 88.2 to 271.2 um
      - M4, M6
    * - ``res_*``
      - east
-     - the mouth, y = 88.2 to 135.2 um
+     - the mouth, y = 88.2 to 271.2 um
      - M4, M6
    * - ``clk``
      - south
-     - x = 46.9 um, under the west channel
+     - x = 53.8 um, under the west channel
      - M5
    * - ``hclk``
      - south
-     - x = 327.0 um, under the middle channel of the south row
+     - x = 507.0 um, under the middle channel of the south row
      - M5
    * - ``h*``, ``rst_n``, ``scan_*``, ``test_mode``
      - south
-     - x = 287.0 to 367.0 um
+     - x = 467.0 to 547.0 um
      - M5
 
 The core reset enters on the south edge because it reaches both
@@ -268,9 +271,10 @@ Clock
 
 ``clk`` enters at the southwest corner, under the west channel, which
 carries the trunk north into the spine. The trunk then runs east to the
-spine's middle at x = 327.0 um and branches as an H-tree: to x = 190.0 and
-464.1 um, then to the four tile centres at x = 121.4, 258.5, 395.6 and
-532.7 um, and 47 um north and south to the clock pins of each pair of
-tiles. The longest branch is about 650 um from the port, and the clock plan
-gives it 300 ps from the port to the tile pins. The top's own registers and
+spine's middle at x = 507.0 um and branches as an H-tree: to x = 286.6 and
+727.5 um, then to the four tile centres at x = 176.4, 396.8, 617.2 and
+837.7 um, and 74 um north and south to the clock pins of each pair of
+tiles. The longest branch is about 1,040 um from the port, and the clock
+plan gives it 300 ps from the port to the tile pins, so the trunk needs
+wide wires on M7 and strong buffers. The top's own registers and
 the SRAM clock pins hang from the same trunk.

@@ -11,10 +11,9 @@ floorplan geometry, so the grid follows the tile's size.
 Bumps
 -----
 
-The bumps lie on a 45 um array, 15 columns by 5 rows on the 675 x 225 um
+The bumps lie on a 45 um array, 23 columns by 8 rows on the 1035 x 360 um
 die, with centres at x = 22.5 + 45 i and y = 22.5 + 45 j. A bump is VDD
-where i + j is even and VSS where it is odd, which gives 38 VDD and 37 VSS
-bumps. Each bump lands on a 15 um square of M9, and these squares are the
+where i + j is even and VSS where it is odd, which gives 92 bumps of each. Each bump lands on a 15 um square of M9, and these squares are the
 pins of the two nets.
 
 Straps
@@ -44,8 +43,8 @@ Straps
    * - M7
      - north-south
      - 0.544
-     - a pair every 6.528 um, 21 pairs a tile pitch, on M7 tracks, VDD
-       1.616 um east of each tile's west edge
+     - a pair every 7.872 um, 28 pairs a tile pitch, on M7 tracks, VDD
+       2.0 um east of each tile's west edge
      - whole die
    * - M6
      - east-west
@@ -71,8 +70,8 @@ feeds one VDD strap and one VSS strap, whichever net each bump carries.
 
 M8 is limited to 2 um in width, so it carries the current east and west in
 many narrow straps. The M7 pitch divides the tile pitch, so every tile
-placement, mirrored or not, sees the same crossings with its M6 pins: 20 VDD
-and 19 VSS straps over the stand-in tile, 240 and 228 via arrays. The grid
+placement, mirrored or not, sees the same crossings with its M6 pins: 27 VDD
+and 26 VSS straps over a tile of 208.44 um. The grid
 leaves M5 and M6 off the tiles, which own M1 to M6.
 
 Vias
