@@ -316,7 +316,8 @@ The unload and the load of a bank run while the other bank is reduced.
      - bank loaded, input register free
 
 A cycle in which a pair hands B to the reciprocal delays the next row of the
-load by one cycle, so a load takes 25 to 27 cycles.
+load by one cycle. Only a delay of row 0 reaches the products, so a load takes
+25 or 26 cycles.
 
 .. list-table:: Unload, cycles from the start
    :header-rows: 1
