@@ -1,6 +1,6 @@
 # Floorplan geometry of anemone_lra
 #
-# Runs in tclsh (tclsh geometry.tcl die|core|sources|summary, with TILE_LEF and
+# Runs in tclsh (tclsh geometry.tcl die|core|sources|clock|summary, with TILE_LEF and
 # PLATFORM_DIR set) and is sourced by the flow's hooks, which read the array
 # geometry. All sizes are in microns. doc/floorplan.rst derives the numbers.
 
@@ -169,6 +169,23 @@ proc geometry::placements {} {
   return $list
 }
 
+# Clock path: the trunk from the port at the southwest corner up the west
+# channel and along the spine's middle to its root, then the H-tree to the
+# tile centres and the clock pins; lengths in um along the path
+proc geometry::clock_path {} {
+  variable g
+  set port_x [expr {[dict get $g qr_x] + [dict get $g wide_width] + [dict get $g west_channel] / 2}]
+  lassign [dict get $g spine] low high
+  set middle [expr {($low + $high) / 2}]
+  lassign [dict get $g tile] width height
+  set pitch [dict get $g tile_pitch]
+  set first [expr {[dict get $g tile_x0] + $width / 2}]
+  set root [expr {$first + 1.5 * $pitch}]
+  dict create port_x $port_x root_x $root root_y $middle \
+    trunk [expr {$middle + $root - $port_x}] branch [expr {$pitch}] twig [expr {$pitch / 2}] \
+    drop [expr {$middle - $low}]
+}
+
 # Bumps: {net x y}, a checkerboard with VDD at the southwest corner
 proc geometry::bumps {} {
   variable g
@@ -205,6 +222,7 @@ if {[info exists argv0] && [file tail $argv0] eq "geometry.tcl"} {
     die { puts [lmap v [dict get $g die] {geometry::fmt $v}] }
     core { puts [lmap v [dict get $g core] {geometry::fmt $v}] }
     sources { puts [geometry::sources VDD]; puts [geometry::sources VSS] }
+    clock { dict for {key value} [geometry::clock_path] { puts "$key [geometry::fmt $value]" } }
     default {
       dict for {key value} $g { puts [format "%-18s %s" $key [lmap v $value {geometry::fmt $v}]] }
       foreach placement [geometry::placements] {
