@@ -1,9 +1,6 @@
 # Floorplan geometry of anemone_lra
-#
-# Runs in tclsh (tclsh geometry.tcl die|core|sources|clock|summary, with TILE_LEF and
-# PLATFORM_DIR set) and is sourced by the flow's hooks, which read the array
-# geometry. All sizes are in microns. doc/floorplan.rst derives the numbers.
 
+# Sizes in microns
 namespace eval geometry {
   variable bump_pitch 45.0
   variable bump_size 15.0
@@ -216,6 +213,8 @@ proc geometry::sources {net} {
   return "sources.$net = \[[join $points {, }]\]"
 }
 
+# Print a figure for make: tclsh geometry.tcl die|core|sources|clock|summary,
+# with TILE_LEF and PLATFORM_DIR set; the flow's hooks source this file instead
 if {[info exists argv0] && [file tail $argv0] eq "geometry.tcl"} {
   set g [geometry::compute $env(TILE_LEF) $env(PLATFORM_DIR)]
   switch -- [lindex $argv 0] {

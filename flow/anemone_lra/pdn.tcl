@@ -33,8 +33,8 @@ set m8_offset [expr {fmod($bump_pitch / 2 - $m8_pair / 4 - $core_y0 + 10 * $m8_p
 
 # Place the M9 straps between the bump columns
 # A VDD strap runs just east of each bump column and a VSS strap just west of
-# it, 2.2 um clear of the 15 um bumps; doc/grid.rst shows how each bump reaches
-# its own strap in a checkerboard.
+# it, 2.2 um clear of the 15 um bumps; each bump's landing reaches sideways
+# to the strap of its own net, which the grid chapter shows.
 set m9_width 11.9
 set m9_vdd_offset [expr {$bump_pitch / 2 + 9.5 + $m9_width / 2 - $core_x0}]
 set m9_vss_offset [expr {$bump_pitch / 2 - 9.5 - $m9_width / 2 - $core_x0}]

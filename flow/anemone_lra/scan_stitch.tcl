@@ -1,8 +1,5 @@
 # Scan chains of anemone_lra, stitched by location
 
-# Chains 0 to 15 each run from their scan input through a segment of the
-# top's clk flip-flops into one tile chain, whose output is the chain's scan
-# output. Chain 16 takes the hclk flip-flops alone, so no chain mixes clocks.
 set block [ord::get_db_block]
 
 # Find the clock port behind a pin, through buffers, inverters and gates
@@ -78,10 +75,11 @@ proc stitch {block first flops} {
 }
 
 # Cut the clk flip-flops into sixteen equal segments
-# One snake over the whole top, west to east, is cut into equal pieces, and
-# each tile column takes four pieces in turn: the two chains of its north
-# tile and the two of its south tile. The chains are then equally long and
-# end near their tiles.
+# Each of chains 0 to 15 runs through one segment into one tile chain, and
+# chain 16 takes the hclk flip-flops alone, so no chain mixes clocks. The
+# segments are equal pieces of one snake over the top, west to east, and
+# each tile column takes four in turn, two for its north tile and two for
+# its south tile, so the chains are equally long and end near their tiles.
 set ordered [snake $core_flops]
 set count [llength $ordered]
 set order {0 1 8 9 2 3 10 11 4 5 12 13 6 7 14 15}
