@@ -94,7 +94,8 @@ The units of the top sit as the data flows:
    * - ``lra_res_out``
      - east mouth of the spine, at the result pins
    * - ``lra_ahb_regs``
-     - the channel between ``u_tile_5`` and ``u_tile_6``, at the south edge
+     - the south side of the spine's middle, at the mouth of the channel
+       between ``u_tile_5`` and ``u_tile_6``, which carries its pins
 
 The floorplan scripts find every macro by its master and its name, so a
 change of hierarchy needs no new coordinates. They stop if a count is wrong

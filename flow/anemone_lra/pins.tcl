@@ -30,8 +30,8 @@ set west_channel_middle [expr {[dict get $g qr_x] + [dict get $g wide_width] + [
 place_pin -pin_name clk -layer M5 -location [list $west_channel_middle 0] -force_to_die_boundary
 
 # AHB-Lite, fabric clock, core reset and scan on the south edge
-# They gather under the middle channel of the south row, where the AHB
-# registers sit, next to the spine's middle. The core reset reaches
+# They gather under the middle channel of the south row, which leads to the
+# spine's middle, where the AHB registers sit. The core reset reaches
 # mat_ready and res_valid within the cycle, so it enters halfway between the
 # two edges.
 set tile_width [lindex [dict get $g tile] 0]
