@@ -3,10 +3,10 @@ Floorplan
 
 anemone-lra is laid out as a 1035 x 360 um die, nearly three times as wide
 as it is tall, with the eight tiles in two rows of four around a spine that
-holds the top's own logic. Matrices enter at the west end, where sorted QR writes the
-two QR banks, and results leave at the east end, after the two result
-banks. Dispatch and collect run along the spine between the ends, and every
-tile's ports face the spine. The numbers below are for a tile of
+holds the top's own logic. Matrices enter at the west end, where sorted QR
+writes the two QR banks, and results leave at the east end, after the two
+result banks. Dispatch and collect run along the spine between the ends,
+and every tile's ports face the spine. The numbers below are for a tile of
 208.44 x 104.22 um, the die of the tile's current floorplan; the floorplan
 scripts read the tile's size from its LEF and derive everything else again,
 so you only rebuild when the tile changes.
