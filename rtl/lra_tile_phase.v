@@ -205,6 +205,7 @@ module lra_tile_phase #(
     wire cell3_write = busy && result[2] && (result_epoch[2] == epoch) && !result_slot[2] && swap[0] && odd;
     wire [2:0] cell1_entry = !odd ? U12 : result_slot[0] ? U23 : U01;
 
+    integer k;
     integer n;
     reg [5:0] cell_we;
     reg [311:0] cell_wd;
@@ -215,8 +216,12 @@ module lra_tile_phase #(
         cell_wd = 312'd0;
         cell_saturations = 4'd0;
         if (cell1_write) begin
-            cell_we[cell1_entry] = 1'b1;
-            cell_wd[52*cell1_entry +: 52] = result_p[51:0];
+            for (k = 0; k < 6; k = k + 1) begin
+                if (cell1_entry == k) begin
+                    cell_we[k] = 1'b1;
+                    cell_wd[52*k +: 52] = result_p[51:0];
+                end
+            end
             cell_saturations = cell_saturations + {1'b0, result_saturations[2:0]};
         end
         if (cell2_write) begin
@@ -249,11 +254,15 @@ module lra_tile_phase #(
         end
         d_we = 4'd0;
         d_wd = 112'd0;
-        if (weight_write) begin
-            d_we[weight_p] = 1'b1;
-            d_we[weight_p + 2'd1] = 1'b1;
-            d_wd[28*weight_p +: 28] = new_p;
-            d_wd[28*(weight_p + 2'd1) +: 28] = new_q;
+        for (n = 0; n < 4; n = n + 1) begin
+            if (weight_write && weight_p == n) begin
+                d_we[n] = 1'b1;
+                d_wd[28*n +: 28] = new_p;
+            end
+            if (weight_write && weight_p + 2'd1 == n) begin
+                d_we[n] = 1'b1;
+                d_wd[28*n +: 28] = new_q;
+            end
         end
     end
 

@@ -206,13 +206,21 @@ module lra_tile_size_reduce (
                 u_row1_clamp <= u_clamp;
             end
         end
-        if (busy && done_t_low) begin
-            t_new_low[20*done_row +: 20] <= t_difference;
-            t_clamp_low[2*done_row +: 2] <= t_clamp;
-        end
-        if (busy && done_t_high) begin
-            t_new_high[20*done_row +: 20] <= t_difference;
-            t_clamp_high[2*done_row +: 2] <= t_clamp;
+    end
+
+    // Keep each row of T, with the row decoded so that no write shifts
+    integer row;
+
+    always @(posedge clk) begin
+        for (row = 0; row < 4; row = row + 1) begin
+            if (busy && done_t_low && done_row == row) begin
+                t_new_low[20*row +: 20] <= t_difference;
+                t_clamp_low[2*row +: 2] <= t_clamp;
+            end
+            if (busy && done_t_high && done_row == row) begin
+                t_new_high[20*row +: 20] <= t_difference;
+                t_clamp_high[2*row +: 2] <= t_clamp;
+            end
         end
     end
 
@@ -232,6 +240,7 @@ module lra_tile_size_reduce (
     wire write_high = busy && odd && (cycle == WRITE_HIGH);
 
     integer i;
+    integer column;
     reg [1:0] p;
     reg [1:0] q;
     reg [79:0] t_new;
@@ -248,12 +257,18 @@ module lra_tile_size_reduce (
         t_new = write_high ? t_new_high : t_new_low;
         exchange = write_high ? swap[1] : swap[0];
 
-        if (write_low || write_high) begin
-            t_we[p] = 1'b1;
-            t_we[q] = 1'b1;
-            for (i = 0; i < 4; i = i + 1) begin
-                t_wd[20*(4*i + p) +: 20] = exchange ? t_new[20*i +: 20] : t_entry(t, i, p);
-                t_wd[20*(4*i + q) +: 20] = exchange ? t_entry(t, i, p) : t_new[20*i +: 20];
+        for (column = 0; column < 4; column = column + 1) begin
+            if ((write_low || write_high) && p == column) begin
+                t_we[column] = 1'b1;
+                for (i = 0; i < 4; i = i + 1) begin
+                    t_wd[20*(4*i + column) +: 20] = exchange ? t_new[20*i +: 20] : t_entry(t, i, column);
+                end
+            end
+            if ((write_low || write_high) && q == column) begin
+                t_we[column] = 1'b1;
+                for (i = 0; i < 4; i = i + 1) begin
+                    t_wd[20*(4*i + column) +: 20] = exchange ? t_entry(t, i, column - 1) : t_new[20*i +: 20];
+                end
             end
         end
 

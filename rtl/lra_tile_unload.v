@@ -234,7 +234,9 @@ module lra_tile_unload (
         end
     end
 
-    // Output register
+    // Output register, its fields decoded so that no write shifts
+    integer field;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             result <= 383'd0;
@@ -242,11 +244,15 @@ module lra_tile_unload (
             if (taking_t) begin
                 result[179:20] <= t_out;
             end
-            if (taking_diagonal) begin
-                result[180 + 12*diagonal_row +: 12] <= diagonal;
+            for (field = 0; field < 4; field = field + 1) begin
+                if (taking_diagonal && diagonal_row == field) begin
+                    result[180 + 12*field +: 12] <= diagonal;
+                end
             end
-            if (writing_upper) begin
-                result[228 + 12*upper_part +: 12] <= upper;
+            for (field = 0; field < 12; field = field + 1) begin
+                if (writing_upper && upper_part == field) begin
+                    result[228 + 12*field +: 12] <= upper;
+                end
             end
             if (done) begin
                 result[11:0] <= side[11:0];
