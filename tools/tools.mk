@@ -110,7 +110,9 @@ $(PLACE_STAMP): $(FLOOR_STAMP)
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below. The scan outputs
-# are taken off both sides and scan_en is held low.
+# are taken off both sides and scan_en is held low. Where the RTL can read an
+# x (a read past the end of an array), the netlist may take any value there:
+# the check then lets the x stand for any value and lists the places.
 EQ_REAL = $(realpath $(OUT))/eqcheck
 $(EQ_STAMP): $(PLACE_STAMP)
 	@echo "== equivalence of $(TOP) after placement"
@@ -121,6 +123,7 @@ $(EQ_STAMP): $(PLACE_STAMP)
 		{ tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	cp $(OUT)/$(TOP).placed_eq.v $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@! grep '^x ' $(EQ_DIR)/in/ref.found || echo "the RTL above reads x, which the check takes as any value"
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -128,17 +131,24 @@ $(EQ_STAMP): $(PLACE_STAMP)
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  if grep -q '^x ' $(EQ_DIR)/in/ref.found; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(NUM_CORES)"; \
-	  echo "budget_wall_s: 1200"; \
+	  echo "budget_wall_s: 900"; \
 	  echo "report_json: 'report.json'"; } > $(EQ_DIR)/job.yaml
 	cd $(EQ_REAL) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 		tail -5 eqcheck.log; test $$status -eq 0 || { echo "equivalence check failed, exit $$status"; exit 1; }; }
 	touch $@
+
+# Timing report of the placed layout at SS in the function mode
+timing: $(PLACE_STAMP)
+	REPORT_LIBS='$(EQ_LIBS)' REPORT_DB=$(RESULTS)/3_place.odb REPORT_SDC=$(firstword $($(DESIGN)_MODE_SDC)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -exit -no_splash -threads $(NUM_CORES) flow/common/report_timing.tcl \
+		> $(OUT)/timing.txt 2>&1 || { tail -20 $(OUT)/timing.txt; exit 1; }
+	grep -E '^(worst slack|tns|Design area)' $(OUT)/timing.txt
 
 comma := ,
 empty :=
