@@ -11,7 +11,7 @@ include flow/lra_tile/lra_tile.mk
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan picture cts route finish signoff ci
+.PHONY: all synth floorplan place eqcheck timing early check-floorplan picture cts route finish signoff ci
 
 all: place
 
@@ -37,7 +37,7 @@ PLACED_LEVELS := lra_tile
 
 early: $(EARLY_STAMP)
 	@echo "== early sign-off of $(DESIGN)"
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/$(DESIGN).early
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_CORES) --early $(EARLY_INPUT) --out $(BUILD)/signoff/$(DESIGN).early
 
 # Floorplan and scan targets of the placed tile
 check-floorplan: $(PLACE_STAMP)
@@ -57,7 +57,7 @@ picture: $(PLACE_STAMP)
 # Continuous integration
 ci:
 	@echo "== sign-off of design and bench"
-	$(SIGNOFF) run signoff/lra_tile.toml --only lock,design,bench --out $(BUILD)/signoff/lra_tile.bench
-	$(SIGNOFF) run signoff/anemone_lra.toml --only lock,design,bench --out $(BUILD)/signoff/anemone_lra.bench
+	$(SIGNOFF) run signoff/lra_tile.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/lra_tile.bench
+	$(SIGNOFF) run signoff/anemone_lra.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/anemone_lra.bench
 	$(MAKE) DESIGN=lra_tile place eqcheck early check-floorplan
 	$(MAKE) DESIGN=anemone_lra early
