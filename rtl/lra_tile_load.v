@@ -105,7 +105,7 @@ module lra_tile_load (
 
     reg [SHARE_LATENCY:1] pending;
     reg [1:0] pending_row [1:SHARE_LATENCY];
-    integer n;
+    integer stage;
 
     always @(posedge clk) begin
         if (start && !busy) begin
@@ -115,8 +115,8 @@ module lra_tile_load (
         end
         pending <= {pending[SHARE_LATENCY-1:1], ask};
         pending_row[1] <= asked[1:0];
-        for (n = 2; n <= SHARE_LATENCY; n = n + 1) begin
-            pending_row[n] <= pending_row[n-1];
+        for (stage = 2; stage <= SHARE_LATENCY; stage = stage + 1) begin
+            pending_row[stage] <= pending_row[stage-1];
         end
     end
 
@@ -189,6 +189,8 @@ module lra_tile_load (
         .zero     ()
     );
 
+    integer n;
+
     always @* begin
         d_we = 4'd0;
         d_wd = 112'd0;
@@ -218,14 +220,16 @@ module lra_tile_load (
         end
     end
 
+    integer k;
+
     always @* begin
         u_we = 6'd0;
         u_wd = 312'd0;
-        for (n = 0; n < 6; n = n + 1) begin
-            if (writing && result_part[0] && result_part[3:1] == n) begin
-                u_we[n] = 1'b1;
+        for (k = 0; k < 6; k = k + 1) begin
+            if (writing && result_part[0] && result_part[3:1] == k) begin
+                u_we[k] = 1'b1;
                 if (positive[result_row]) begin
-                    u_wd[52*n +: 52] = {value, value_re};
+                    u_wd[52*k +: 52] = {value, value_re};
                 end
             end
         end

@@ -209,11 +209,12 @@ module lra_tile_unload (
     reg  [31:0] t_clamps_kept;
     reg  [6:0] t_count;
     reg  [6:0] clamps;
+    integer n;
 
     always @* begin
         t_count = {1'b0, saturations};
-        for (i = 0; i < 32; i = i + 1) begin
-            t_count = t_count + {6'd0, t_clamps_kept[i]};
+        for (n = 0; n < 32; n = n + 1) begin
+            t_count = t_count + {6'd0, t_clamps_kept[n]};
         end
     end
 
