@@ -107,13 +107,22 @@ module lra_tile_load (
     reg [1:0] pending_row [1:SHARE_LATENCY];
     integer stage;
 
+    // Clear the hand-offs in flight in reset. A reset shorter than the
+    // divider would otherwise leave a stale reciprocal for the next load.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pending <= {SHARE_LATENCY{1'b0}};
+        end else begin
+            pending <= {pending[SHARE_LATENCY-1:1], ask};
+        end
+    end
+
     always @(posedge clk) begin
         if (start && !busy) begin
             asked <= 3'd0;
         end else if (ask) begin
             asked <= asked + 3'd1;
         end
-        pending <= {pending[SHARE_LATENCY-1:1], ask};
         pending_row[1] <= asked[1:0];
         for (stage = 2; stage <= SHARE_LATENCY; stage = stage + 1) begin
             pending_row[stage] <= pending_row[stage-1];
@@ -166,12 +175,20 @@ module lra_tile_load (
         .p   (product)
     );
 
-    // Products come out three cycles after their operands are taken
+    // Products come out three cycles after their operands are taken, and a
+    // reset drops those in flight like the reciprocals
     reg [3:1] ready;
     reg [3:0] ready_part [1:3];
 
     always @(posedge clk) begin
-        ready <= {ready[2:1], issue};
+        if (!rst_n) begin
+            ready <= 3'd0;
+        end else begin
+            ready <= {ready[2:1], issue};
+        end
+    end
+
+    always @(posedge clk) begin
         ready_part[1] <= part;
         ready_part[2] <= ready_part[1];
         ready_part[3] <= ready_part[2];
