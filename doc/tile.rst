@@ -353,6 +353,9 @@ products that size reduction borrows run on multipliers 0 to 2. Each group of
 products issues in the cycle in which its word is in the cell, the earliest
 cycle that the word allows.
 
+``MULTIPLIERS`` is 3 by default, which brings the tile nearest its planned
+size. The values 3 to 6 give the same bounds:
+
 .. list-table::
    :header-rows: 1
 
@@ -382,11 +385,11 @@ cycle that the word allows.
      - 24
      - 144
 
-The words arrive one per cycle and each group waits for its own word, so
-three multipliers already keep pace with them. Fewer than three would delay
-the gb b products. More than three do not shorten the schedule. They only
-narrow the operand multiplexers in front of the multipliers, at the cost of
-area.
+The bounds are equal because the parameter words arrive one per cycle, and a
+group of products cannot issue before its word. Three multipliers already
+take each group in the cycle of its word, so more find no earlier cycle
+and only narrow the operand multiplexers, at the cost of area. Fewer than
+three would delay the gb b products.
 
 Clock gates and reset
 ---------------------

@@ -1,7 +1,7 @@
 // Givens array: boundary cell and three rotation cells
 
 module lra_givens_array #(
-    parameter MULTIPLIERS = 4
+    parameter MULTIPLIERS = 3
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,7 +1,7 @@
 // Rotation cell of the Givens array
 
 module lra_rotation_cell #(
-    parameter MULTIPLIERS = 4,
+    parameter MULTIPLIERS = 3,
     parameter CONSTANT = 0
 ) (
     input  wire        clk,

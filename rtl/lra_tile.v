@@ -1,7 +1,7 @@
 // LLL tile
 
 module lra_tile #(
-    parameter MULTIPLIERS = 4
+    parameter MULTIPLIERS = 3
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -1,7 +1,7 @@
 // Phase engine: schedule, write-back and counts of the six phases
 
 module lra_tile_phase #(
-    parameter MULTIPLIERS = 4
+    parameter MULTIPLIERS = 3
 ) (
     input  wire         clk,
     input  wire         rst_n,
