@@ -95,6 +95,9 @@ with ``u[i][j] = r[i][j] / r[i][i]``.
    * - delta
      - 10-bit unsigned, value ``delta / 1024``
 
+Under the ``B < 1`` rule of the phase below, every nonzero weight stays
+between 2^-18 and 2^27, so its exponent fits 10 signed bits.
+
 Float operations on ``F18``:
 
 * ``norm(x, e)`` for an integer ``x >= 0``: zero gives ``(0, 0)``. Otherwise
@@ -172,6 +175,8 @@ register file at the start of the phase:
      mantissas with ``a``, shifted part by part.
 
    Column ``q`` so receives ``u[p][q] = gA * 2**12`` in U's units.
+   The inner ``sat(fscale(gb, b), 28)`` never clamps, because ``gb <= 1``
+   keeps the term within the 26 bits of ``b``.
 
 In the odd phase, pair (2, 3) is applied in full before pair (0, 1) rotates.
 Both pairs decide from the values at the start of the phase, because neither
@@ -187,7 +192,8 @@ changes what the other reads. Pair (2, 3)'s size reduction and exchange write
      - Even phase
    * - ``d[0], d[1], u[0][1]``
      - boundary cell and rotation cell 1 for pair (0, 1)
-     - unchanged
+     - ``d[1]`` by the boundary cell for pair (1, 2), ``u[0][1]`` by the
+       exchange of pair (1, 2), ``d[0]`` unchanged
    * - ``u[0][2], u[0][3], u[1][2], u[1][3]``
      - rotation cells 2 and 3 for pair (0, 1) on a swap, else size reduction
        and exchange of pair (2, 3)
@@ -231,6 +237,10 @@ passes them to the next cell one cycle later.
      - ``gb.m`` bits 17:6
      - ``gb.m`` bits 5:0 in 5:0, bits 11:6 zero
 
+With mu not zero, ``ga <= 1/|mu|**2 <= 2**24``, so ``ga.e + 17`` is at most
+about 24. With mu = 0 the gain gA is zero, and the model and the RTL both
+send ``ga.e + 17`` modulo 64 (its low six bits), which then has no effect.
+
 The word holds the coefficient as two 12-bit fractions, as planned. The weight
 ratio does not travel as one 12-bit float, because a rotated entry formed as
 ``b + w m (a - m b)`` loses hundreds of LSBs to cancellation where ``w`` has a
@@ -255,7 +265,8 @@ Counts
 Each result carries two counts, which the top adds to its counters.
 
 * Zero pivots: each zero or negative diagonal at load and each swap with
-  ``B < 1``.
+  ``B < 1``. The count saturates at 15, although a matrix gives at most 13
+  (four at load and one for each of the nine pairs that three sweeps check).
 * Saturations: each part that any ``sat`` above clamps, in load, size
   reduction, rotation, T and unload. A part of a rotated ``u[p][j]`` counts
   once even when more than one of its three saturations clamps. The count
