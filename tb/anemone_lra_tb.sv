@@ -28,6 +28,7 @@ module anemone_lra_tb;
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ = 2'b11;
 
   // Clocks
   real clk_period_ns = 1.0;
@@ -486,6 +487,7 @@ module anemone_lra_tb;
   logic [2:0] ahb_size [AHB_MAX];
   logic [31:0] ahb_wdata [AHB_MAX];
   bit ahb_other [AHB_MAX];
+  bit ahb_sequential [AHB_MAX];
   logic [31:0] ahb_rdata [AHB_MAX];
   bit ahb_error [AHB_MAX];
   bit ahb_idle_noise = 1'b0;
@@ -547,7 +549,7 @@ module anemone_lra_tb;
       cancel = 1'b0;
       if (presented) begin
         hsel = !ahb_other[next];
-        htrans = HTRANS_NONSEQ;
+        htrans = ahb_sequential[next] ? HTRANS_SEQ : HTRANS_NONSEQ;
         haddr = ahb_addr[next];
         hwrite = ahb_write[next];
         hsize = ahb_size[next];
@@ -609,6 +611,7 @@ module anemone_lra_tb;
     ahb_size[slot] = 3'd2;
     ahb_wdata[slot] = wdata;
     ahb_other[slot] = 1'b0;
+    ahb_sequential[slot] = 1'b0;
   endtask
 
   task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data, output bit error);
@@ -1039,6 +1042,23 @@ module anemone_lra_tb;
     expect_read(ADDR_CTRL, 32'h0, 32'h1);
     ahb_write_word(ADDR_CTRL, 32'h1);
     expect_read(ADDR_CTRL, 32'h1, 32'h1);
+
+    // Take SEQ transfers of incrementing bursts like single ones
+    for (int i = 0; i < 4; i++) begin
+      ahb_set(i, 1'b0, ADDR_ID + 4 * i, 32'h0);
+      ahb_sequential[i] = i > 0;
+    end
+    ahb_run(4);
+    if (ahb_error[0] || ahb_error[1] || ahb_error[2] || ahb_error[3] || ahb_rdata[0] != ID_VALUE
+        || !ahb_rdata[1][0] || ahb_rdata[2][9:0] != 10'h3FF)
+      fail("a read burst of ID, CTRL, DELTA and STATUS went wrong");
+    ahb_set(0, 1'b1, ADDR_CTRL, 32'h1);
+    ahb_set(1, 1'b1, ADDR_DELTA, 32'h0C7);
+    ahb_sequential[1] = 1'b1;
+    ahb_set(2, 1'b0, ADDR_DELTA, 32'h0);
+    ahb_run(3);
+    if (ahb_error[0] || ahb_error[1] || ahb_rdata[2][9:0] != 10'h0C7)
+      fail($sformatf("a write burst to CTRL and DELTA left DELTA at 0x%03h", ahb_rdata[2][9:0]));
 
     // Read a register in the data phase of its own write
     ahb_set(0, 1'b1, ADDR_DELTA, 32'h123);
