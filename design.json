@@ -76,6 +76,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=short_block",
       "+test=stall",
       "+test=core_reset",
