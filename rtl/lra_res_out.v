@@ -119,7 +119,8 @@ module lra_res_out (
 
     assign res_valid = rst_n & out_valid;
     assign res_data = out_word[371:0];
-    assign res_last = out_word[372];
+    // Qualify the flag with valid, because the word holds no reset value
+    assign res_last = out_valid & out_word[372];
     assign delivered = res_valid & res_ready;
 
 endmodule
