@@ -1,13 +1,13 @@
 Floorplan
 =========
 
-anemone-lra is laid out as a 1035 x 360 um die, nearly three times as wide
+anemone-lra is laid out as a 900 x 315 um die, nearly three times as wide
 as it is tall, with the eight tiles in two rows of four around a spine that
 holds the top's own logic. Matrices enter at the west end, where sorted QR
 writes the two QR banks, and results leave at the east end, after the two
 result banks. Dispatch and collect run along the spine between the ends,
 and every tile's ports face the spine. The numbers below are for a tile of
-208.44 x 104.22 um, the die of the tile's current floorplan; the floorplan
+174.96 x 87.48 um, the die of the tile's current floorplan; the floorplan
 scripts read the tile's size from its LEF and derive everything else again,
 so you only rebuild when the tile changes.
 
@@ -19,8 +19,8 @@ You can print the numbers for the tile in use with::
    :width: 100%
 
    The placed top with stand-in tiles: sorted QR fills the west mouth and
-   the west end of the spine, the AHB registers sit at the middle of the
-   spine's south side, and the result registers in the east mouth.
+   the west end of the spine, dispatch and collect line the spine's edges
+   at the tiles' ports, and the result registers sit in the east mouth.
 
 Placement
 ---------
@@ -39,13 +39,13 @@ in um.
      - Pins face
    * - ``lra_tile``, north row
      - ``u_tile_0`` to ``u_tile_3``
-     - 72.192 + 220.416 k
-     - 253.530
+     - 72.192 + 186.624 k
+     - 225.180
      - R0
      - south
    * - ``lra_tile``, south row
      - ``u_tile_4`` to ``u_tile_7``
-     - 72.192 + 220.416 k
+     - 72.192 + 186.624 k
      - 2.160
      - MX
      - north
@@ -58,19 +58,19 @@ in um.
    * - QR bank 1 (256x256)
      - ``u_qr_buffer.u_bank_1``
      - 2.160
-     - 273.240
+     - 227.880
      - R180
      - east
    * - Result bank 0, 256x256 and 256x128
      - ``u_result_buffer.u_bank_0_low``, ``u_bank_0_high``
-     - 999.554, 978.514
+     - 864.554, 843.514
      - 2.160
      - R0
      - west
    * - Result bank 1, 256x256 and 256x128
      - ``u_result_buffer.u_bank_1_low``, ``u_bank_1_high``
-     - 999.554, 978.514
-     - 273.240
+     - 864.554, 843.514
+     - 227.880
      - MX
      - west
 
@@ -135,8 +135,8 @@ straps cross them. Every tile sees the same crossings if the tile pitch is a
 whole number of M7 power pairs, each a whole number of M7 tracks (0.064 um),
 and if the pitch is also a multiple of 0.192 um, so that the tile's M5 pins
 fall on the top's M5 tracks. The widest channel up to 12 um that meets both
-is 11.976 um, with 28 pairs of 7.872 um (123 tracks) in a pitch of
-220.416 um. A row of four tiles is then 3 x 220.416 + 208.44 = 869.69 um.
+is 11.664 um, with 27 pairs of 6.912 um (108 tracks) in a pitch of
+186.624 um. A row of four tiles is then 3 x 186.624 + 174.96 = 734.83 um.
 
 Width
 -----
@@ -155,16 +155,16 @@ Width
    * - West channel, at least
      - 20
    * - Row of four tiles
-     - 869.69
+     - 734.83
    * - East channel, at least
      - 20
    * - Result bank: 256x128, gap, 256x256
      - 16.72 + 4.32 + 33.25
    * - Sum
-     - 1001.6
+     - 866.7
 
-The die is rounded up to a whole bump pitch, 23 x 45 = 1035 um, and the two
-channels share the spare width: 36.78 um in the west and 36.63 um in the
+The die is rounded up to a whole bump pitch, 20 x 45 = 900 um, and the two
+channels share the spare width: 36.78 um in the west and 36.49 um in the
 east. Each channel holds the registers that drive its SRAMs, with room for
 the five hold buffers that each fakeram input needs at every corner, and
 the wires from the pins to the spine.
@@ -180,16 +180,16 @@ Three bounds set the height, and the largest wins:
    * - Bound
      - um
    * - Two tile rows and a spine of at least 40 um, with margins
-     - 2 x 104.22 + 40 + 4.32 = 252.8
+     - 2 x 87.48 + 40 + 4.32 = 219.3
    * - Two SRAMs and a mouth of at least 40 um for the stream pins
      - 2 x 84 + 40 + 4.32 = 212.3
    * - One third of the width
-     - 345
+     - 300
 
-The height is rounded up to eight bump pitches, 360 um, so the die is
-2.9:1. The spine runs from y = 106.38 to 253.53 um (147.2 um) between the
+The height is rounded up to seven bump pitches, 315 um, so the die is
+2.9:1. The spine runs from y = 89.64 to 225.18 um (135.5 um) between the
 tile rows, and its mouths between the SRAMs run from y = 86.16 to
-273.24 um (187 um) at both ends. Had the die kept only the first bound, it
+227.88 um (141.7 um) at both ends. Had the die kept only the first bound, it
 would have been 4.1:1. The spine then has far more room than the top's
 logic needs, which the clock trunk and the repair of the long wires can use.
 
@@ -203,7 +203,7 @@ Spine tracks
 ------------
 
 All east-west wiring of the top runs in the spine on M2, M4 and M6: the
-tiles own M1 to M6, and M7 runs north to south. Over the spine's 147.2 um
+tiles own M1 to M6, and M7 runs north to south. Over the spine's 135.5 um
 there are:
 
 .. list-table::
@@ -214,20 +214,20 @@ there are:
      - Tracks over the spine
    * - M2 (7 tracks per 0.27 um row)
      - 25.9
-     - 3,815
+     - 3,514
    * - M4 (0.048 um)
      - 20.8
-     - 3,066
+     - 2,824
    * - M6 (0.064 um)
      - 15.6
-     - 2,299
+     - 2,118
    * - Sum
      -
-     - 9,180
+     - 8,456
 
-The M6 power straps of the spine take about 160 of these. The shared
+The M6 power straps of the spine take about 300 of these. The shared
 dispatch bus carries about 255 wires and the collect bus about 383, so the
-two buses need 638 tracks through the whole length, 7% of the spine, before
+two buses need 638 tracks through the whole length, 8% of the spine, before
 the local logic. The first global route counts the nets that cross the
 spine at cuts every 20 um; ``make DESIGN=anemone_lra
 anemone_lra-placed-report`` writes them to ``placed_report/spine.txt``.
@@ -244,11 +244,11 @@ Pins
      - Layers
    * - ``mat_*``
      - west
-     - the mouth, y = 88.2 to 271.2 um
+     - the mouth, y = 88.2 to 225.9 um
      - M4, M6
    * - ``res_*``
      - east
-     - the mouth, y = 88.2 to 271.2 um
+     - the mouth, y = 88.2 to 225.9 um
      - M4, M6
    * - ``clk``
      - south
@@ -256,11 +256,11 @@ Pins
      - M5
    * - ``hclk``
      - south
-     - x = 507.0 um, under the middle channel of the south row
+     - x = 439.6 um, under the middle channel of the south row
      - M5
    * - ``h*``, ``rst_n``, ``scan_*``, ``test_mode``
      - south
-     - x = 467.0 to 547.0 um
+     - x = 399.6 to 479.6 um
      - M5
 
 The core reset enters on the south edge because it reaches both
@@ -272,10 +272,11 @@ Clock
 
 ``clk`` enters at the southwest corner, under the west channel, which
 carries the trunk north into the spine. The trunk then runs east to the
-spine's middle at x = 507.0 um and branches as an H-tree: to x = 286.6 and
-727.5 um, then to the four tile centres at x = 176.4, 396.8, 617.2 and
-837.7 um, and 74 um north and south to the clock pins of each pair of
-tiles. The longest branch is about 1,040 um from the port, and the clock
-plan gives it 300 ps from the port to the tile pins, so the trunk needs
-wide wires on M7 and strong buffers. The top's own registers and
+spine's middle at x = 439.6 um and branches as an H-tree: to x = 253.0 and
+626.2 um, then to the four tile centres at x = 159.7, 346.3, 532.9 and
+719.5 um, and 68 um north and south to the clock pins of each pair of
+tiles. The longest branch is about 890 um from the port, and the clock plan
+gives it 300 ps from the port to the tile pins, which only SLVT buffers on
+an M7 trunk at least twice the least width reach (run record "Top: clock
+trunk against the tile's width"). The top's own registers and
 the SRAM clock pins hang from the same trunk.

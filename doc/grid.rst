@@ -11,9 +11,9 @@ floorplan geometry, so the grid follows the tile's size.
 Bumps
 -----
 
-The bumps lie on a 45 um array, 23 columns by 8 rows on the 1035 x 360 um
+The bumps lie on a 45 um array, 20 columns by 7 rows on the 900 x 315 um
 die, with centres at x = 22.5 + 45 i and y = 22.5 + 45 j. A bump is VDD
-where i + j is even and VSS where it is odd, which gives 92 bumps of each. Each bump lands on a 15 um square of M9, and these squares are the
+where i + j is even and VSS where it is odd, which gives 70 bumps of each. Each bump lands on a 15 um square of M9, and these squares are the
 pins of the two nets.
 
 Straps
@@ -43,18 +43,18 @@ Straps
    * - M7
      - north-south
      - 0.544
-     - a pair every 7.872 um, 28 pairs a tile pitch, on M7 tracks, VDD
-       2.0 um east of each tile's west edge
+     - a pair every 6.912 um, 27 pairs a tile pitch, on M7 tracks, VDD
+       1.744 um east of each tile's west edge
      - whole die
    * - M6
      - east-west
      - 0.288
-     - a pair every 10.8 um
+     - a pair every 5.4 um
      - spine, channels, SRAMs
    * - M5
      - north-south
      - 0.12
-     - under the M7 straps
+     - a pair every 3.456 um, half the M7 pitch
      - spine, channels, SRAMs
    * - M2, M1
      - east-west
@@ -69,9 +69,11 @@ a VDD landing to the east, a VSS landing to the west. A column of bumps then
 feeds one VDD strap and one VSS strap, whichever net each bump carries.
 
 M8 is limited to 2 um in width, so it carries the current east and west in
-many narrow straps. The M7 pitch divides the tile pitch, so every tile
-placement, mirrored or not, sees the same crossings with its M6 pins: 27 VDD
-and 26 VSS straps over a tile of 208.44 um. The grid
+many narrow straps. M5 and M6 are dense in the spine because sorted QR packs
+its cells there at about half the core, and its current is the highest of
+the top's own. The M7 pitch divides the tile pitch, so every tile
+placement, mirrored or not, sees the same crossings with its M6 pins: 26 VDD
+and 25 VSS straps over a tile of 174.96 um. The grid
 leaves M5 and M6 off the tiles, which own M1 to M6.
 
 Vias

@@ -21,18 +21,23 @@ so the model was written instead.
 
    * - Trunk
      - Tile 126 x 63 um (path 650 um)
+     - Tile 175 x 87 um (path 891 um)
      - Tile 208 x 104 um (path 1,037 um)
    * - BUFx12f LVT every 200 um, M7 1W
      - 288
+     - 376
      - 441
    * - BUFx12f LVT every 200 um, M7 2W
      - 248
+     - 320
      - 365
    * - BUFx12f SLVT every 200 um, M7 2W
      - 216
+     - 280
      - 322
    * - BUFx12f SLVT every 200 um, M7 3W
      - 207
+     - 267
      - 302
 
 With the tile of 126 x 63 um the trunk had 50 to 90 ps to spare. The tile
@@ -46,7 +51,12 @@ the port must stay at the corner.
 What can bring it back: a tile that is narrower along the spine, or a share
 of the 595 ps that gives the top more than 300 ps and the tile less than
 240 ps. The trunk then needs a wide non-default rule on M7 and SLVT
-buffers in any case. This goes to the tile's owner and the clock plan.
+buffers in any case.
+
+The tile flow then sized the tile from its first synthesis at
+174.96 x 87.48 um. The path is 891 um, and SLVT buffers on M7 twice or
+three times the least width reach the pins in 280 or 267 ps, 294 or 280 ps
+with the derate: the budget holds, by 6 to 20 ps, only with both.
 
 Not checked: routed wires, via resistance, coupling and the loads of the
 top's own registers on the trunk.
