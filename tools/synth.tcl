@@ -31,6 +31,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep the modules that the floorplan places by name
+# Their cells keep the path of their instance in the flat netlist, where
+# otherwise only registers would show it.
+if {[llength $env(SYNTH_KEEP)] > 0} {
+    set_keep_hierarchy $env(SYNTH_KEEP)
+}
+
 # Ties and port buffers
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 set_port_buffer BUFx2_ASAP7_75t_L
@@ -54,4 +61,4 @@ report_estimate > $out/estimate.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
 write_register_record $out/registers.tsv
-write_netlist $out/$top.v
+write_netlist -flat -paths $out/$top.v

@@ -20,9 +20,10 @@ ALL_LEFS = $(KIT_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 
 # Cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, and the RVT library is read only for the clock
-# gate that the RTL instantiates.
+# gate that the RTL instantiates: left free, timing-driven placement turned
+# 31,000 cells to RVT, latest paths included.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
 
 # Level settings, with defaults
 TOP := $(or $($(DESIGN)_TOP),$(DESIGN))
@@ -48,7 +49,7 @@ EQ_DIR := $(OUT)/eqcheck
 
 # Content hashes of the stages
 content_hash = $(shell { for file in $(1); do echo "$$file"; cat "$$file"; done; echo '$(2)'; } 2>&1 | sha256sum | cut -c1-16)
-SYNTH_HASH := $(call content_hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(TOP) $(TOOL_VERSIONS) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(SYNTH_EFFORT))
+SYNTH_HASH := $(call content_hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(TOP) $(TOOL_VERSIONS) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(SYNTH_EFFORT) $($(DESIGN)_KEEP))
 FLOOR_HASH := $(call content_hash,$(FLOW_FILES) $(SDC_FILES),$(SYNTH_HASH) $(FLOW_DONT_USE))
 PLACE_HASH := $(call content_hash,$(FLOW_FILES),$(FLOOR_HASH))
 EQ_HASH := $(call content_hash,$(RTL_FILES),$(PLACE_HASH))
@@ -68,7 +69,7 @@ $(SYNTH_STAMP):
 	SYNTH_TOP='$(TOP)' SYNTH_OUT='$(SYNTH_DIR)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS='$(NUM_CORES)' SYNTH_INCLUDES='$($(DESIGN)_INCLUDES)' \
 	SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES)' SYNTH_FILES='$(RTL_FILES)' SYNTH_WIRES='$(PLATFORM_DIR)/setRC.tcl' \
-	SYNTH_SDC='$(FLOW_SDC)' SYNTH_SDC_DIRS='$(SDC_DIRS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+	SYNTH_SDC='$(FLOW_SDC)' SYNTH_SDC_DIRS='$(SDC_DIRS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_KEEP='$($(DESIGN)_KEEP)' \
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	touch $@
@@ -96,12 +97,12 @@ $(FLOOR_STAMP): $(SYNTH_STAMP)
 	$(ORFS) do-floorplan
 	touch $@
 
-# Placement, through detailed placement and its checks
+# Placement, through timing repair after detailed placement and the checks
 $(PLACE_STAMP): $(FLOOR_STAMP)
 	@echo "== placement of $(TOP)"
 	rm -f $(STAMPS)/place-*
-	$(ORFS) do-place
-	EXPORT_DB=$(RESULTS)/3_place.odb EXPORT_DEF=$(OUT)/$(TOP).placed.def \
+	$(ORFS) do-place do-3_6_place_repair_timing
+	EXPORT_DB=$(RESULTS)/3_6_place_repair_timing.odb EXPORT_DEF=$(OUT)/$(TOP).placed.def \
 	EXPORT_NETLIST=$(OUT)/$(TOP).placed.v EXPORT_EQ_NETLIST=$(OUT)/$(TOP).placed_eq.v \
 	$(LAYPNR) -exit -no_splash flow/common/export.tcl > $(OUT)/export.log 2>&1 || \
 		{ tail -20 $(OUT)/export.log; exit 1; }
@@ -145,7 +146,7 @@ $(EQ_STAMP): $(PLACE_STAMP)
 
 # Timing report of the placed layout at SS in the function mode
 timing: $(PLACE_STAMP)
-	REPORT_LIBS='$(EQ_LIBS)' REPORT_DB=$(RESULTS)/3_place.odb REPORT_SDC=$(firstword $($(DESIGN)_MODE_SDC)) \
+	REPORT_LIBS='$(EQ_LIBS)' REPORT_DB=$(RESULTS)/3_6_place_repair_timing.odb REPORT_SDC=$(firstword $($(DESIGN)_MODE_SDC)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -exit -no_splash -threads $(NUM_CORES) flow/common/report_timing.tcl \
 		> $(OUT)/timing.txt 2>&1 || { tail -20 $(OUT)/timing.txt; exit 1; }
 	grep -E '^(worst slack|tns|Design area)' $(OUT)/timing.txt
