@@ -10,6 +10,7 @@ include flow/lra_tile/lra_tile.mk
 -include flow/anemone_lra/anemone_lra.mk
 
 include tools/tools.mk
+-include scripts/checks.mk
 
 .PHONY: all synth floorplan place eqcheck timing early check-floorplan picture cts route finish signoff ci
 

@@ -21,5 +21,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 
-# Checks at the end of placement
-export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_checks.tcl
+# Timing repair after placement, then the checks
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/place_checks.tcl
