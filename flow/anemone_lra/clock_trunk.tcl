@@ -6,12 +6,12 @@ set path [geometry::clock_path]
 set block [ord::get_db_block]
 
 # Trunk settings
-# SLVT BUFx12f every 250 um on M6 and M7 at twice the width and spacing
-# brought the tile pins to about 290 ps in a global-route estimate, against
-# the 300 ps that the clock plan gives; LVT buffers or single-width wires
-# took 330 to 380 ps.
+# SLVT BUFx12f about every 180 um on M6 and M7 at twice the width and
+# spacing brought the tile pins to 302 to 342 ps in a global-route estimate,
+# against the 300 ps of the clock plan; LVT buffers or single-width wires
+# took 40 ps more.
 set cell BUFx12f_ASAP7_75t_SL
-set spacing 250.0
+set spacing 180.0
 set layers M6-M7
 
 # Split the sinks of clk into tile pins and the top's own
@@ -55,13 +55,15 @@ set previous [trunk_buffer $cell [list [lindex $branches 0]/A [lindex $branches 
 
 # Run the trunk back to the port
 # It runs north up the west channel and east along the spine's middle, with
-# its first buffer next to the port, whose outside driver is weak, and one
-# every spacing after it.
+# its first buffer next to the port, whose outside driver is weak, and the
+# rest evenly at about the spacing.
 set port_x [dict get $path port_x]
 set rise $middle
 set length [expr {$rise + $root_x - $port_x}]
 set points {}
-for {set along 3.0} {$along < $length - $spacing / 2} {set along [expr {$along + $spacing}]} {
+set steps [expr {max(1, round(($length - 3.0) / $spacing))}]
+for {set step 0} {$step < $steps} {incr step} {
+  set along [expr {3.0 + ($length - 3.0) * $step / $steps}]
   if {$along <= $rise} {
     lappend points [list $port_x $along]
   } else {
