@@ -1,0 +1,11 @@
+run,design,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+t01,lra_tile stand-in,none,place,,,,,,984,6869,flow bring-up on a 6000-cell stand-in; stopped once on unconstrained scan_en and test_mode
+t02,lra_tile units,working tree,synth,,,,,,10473,79048,six units synthesized alone with three rotation cells; the tile will be over twice the planned area
+t03,lra_tile,9591caf,place,-94.3,-8463.7,25.6,,,10409,77702,first complete tile; no repair after placement; over the 54000-cell ceiling
+t04a,lra_tile,36ceb5b,place,-166.2,-61340.6,11.7,,,7163,,fences; placement turned 31000 cells to RVT
+t04b,lra_tile,36ceb5b,place,-185.1,-31357.7,23.1,,,7157,,no fences; RVT as in t04a
+t04c,lra_tile,36ceb5b,place,14.7,0.0,16.7,,,7072,,no fences; RVT barred
+t04d,lra_tile,36ceb5b,place,-60.0,-2003.5,5.1,,,7078,,fences; RVT barred
+t04e,lra_tile,36ceb5b,place,-50.5,-673.8,19.7,,,7080,,fences on the boundary cell and rotation cell 3 only
+t04f,lra_tile,36ceb5b,place,49.7,0.0,5.1,,,7096,49277,fences; timing repair after placement with RVT barred
+t05,lra_tile,36ceb5b,place,32.3,0.0,4.8,,,7067,48833,Givens modules kept in synthesis for the fences; equivalence inconclusive
