@@ -110,7 +110,10 @@ cycle 23. Writes land at the end of the cycle named in the tables. The
 schedule is the same whether a pair swaps or not. A rejected swap only clears
 the write enables of the boundary cell and the rotation cells for that pair.
 
-The boundary cell is a pipeline that takes one pair per cycle. The stages of a
+The boundary cell is a pipeline that takes one pair per cycle. The phase
+engine reads the coefficient mu of each pair from the bank in the cycle
+before the pair enters, so the squares start from a register. For the first
+pair of a matrix it reads the bank that is about to start. The stages of a
 pair that enters in cycle ``e`` are:
 
 .. list-table:: Boundary cell, pair entering in cycle e
@@ -119,11 +122,11 @@ pair that enters in cycle ``e`` are:
    * - Cycle
      - Operation
    * - e
-     - squares of re(mu) and im(mu), delta normalized
+     - partial squares of re(mu) and im(mu), delta normalized
    * - e + 1
-     - product delta d[p]
+     - ``|mu|^2`` summed, product delta d[p]
    * - e + 2
-     - ``|mu|^2`` summed and normalized, product d[p] d[q]
+     - ``|mu|^2`` normalized, product d[p] d[q]
    * - e + 3
      - product ``|mu|^2 d[p]``, delta d[p] normalized, exponent gap of B
    * - e + 4
@@ -351,7 +354,9 @@ two for gb b, each complex product in its three-multiplier form. Product k
 (counted in that order) runs on multiplier ``k mod MULTIPLIERS``, and the
 products that size reduction borrows run on multipliers 0 to 2. Each group of
 products issues in the cycle in which its word is in the cell, the earliest
-cycle that the word allows.
+cycle that the word allows. A multiplier of a rotation cell cuts both of its
+operands in halves and forms the four partial products in its first stage,
+which keeps that stage short, and sums them in its second.
 
 ``MULTIPLIERS`` is 3 by default, which brings the tile nearest its planned
 size. The values 3 to 6 give the same bounds:

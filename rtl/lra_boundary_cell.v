@@ -61,6 +61,7 @@ module lra_boundary_cell (
 
     // Values kept per pair
     reg [23:0] mu_kept [0:1];
+    reg [12:0] im_negated_kept [0:1];
     reg [27:0] p_kept [0:1];
     reg [27:0] q_kept [0:1];
     reg [29:0] product_kept [0:1];
@@ -89,19 +90,36 @@ module lra_boundary_cell (
         end
     endfunction
 
-    // Stage 0: squares of mu, delta normalized
+    // Stage 0: partial squares of mu, delta normalized
+    // Each part of mu is cut in three slices to keep this stage shallow, and
+    // stage 1 sums all six products.
     wire signed [11:0] mu_re = mu[11:0];
     wire signed [11:0] mu_im = mu[23:12];
-    wire [23:0] square_re;
-    wire [23:0] square_im;
 
-    lra_mul2 #(.WA(12), .WB(12)) u_square_re (
-        .clk (clk), .en (1'b1), .a (mu_re), .b (mu_re), .p (square_re)
-    );
+    reg signed [16:0] re_low;
+    reg signed [16:0] re_middle;
+    reg signed [15:0] re_high;
+    reg signed [16:0] im_low;
+    reg signed [16:0] im_middle;
+    reg signed [15:0] im_high;
 
-    lra_mul2 #(.WA(12), .WB(12)) u_square_im (
-        .clk (clk), .en (1'b1), .a (mu_im), .b (mu_im), .p (square_im)
-    );
+    always @(posedge clk) begin
+        re_low <= mu_re * $signed({1'b0, mu_re[3:0]});
+        re_middle <= mu_re * $signed({1'b0, mu_re[7:4]});
+        re_high <= mu_re * $signed(mu_re[11:8]);
+        im_low <= mu_im * $signed({1'b0, mu_im[3:0]});
+        im_middle <= mu_im * $signed({1'b0, mu_im[7:4]});
+        im_high <= mu_im * $signed(mu_im[11:8]);
+    end
+
+    // Stage 1: |mu|^2
+    wire signed [24:0] square_sum = ($signed(re_high) <<< 8) + ($signed(re_middle) <<< 4) + $signed(re_low)
+                                  + ($signed(im_high) <<< 8) + ($signed(im_middle) <<< 4) + $signed(im_low);
+    reg [23:0] mu_square;
+
+    always @(posedge clk) begin
+        mu_square <= square_sum[23:0];
+    end
 
     wire [17:0] delta_mantissa;
     wire signed [5:0] delta_offset;
@@ -119,6 +137,7 @@ module lra_boundary_cell (
     always @(posedge clk) begin
         if (entry) begin
             mu_kept[entry_slot] <= mu;
+            im_negated_kept[entry_slot] <= -{mu_im[11], mu_im};
             p_kept[entry_slot] <= weight_p;
             q_kept[entry_slot] <= weight_q;
             delta_m <= delta_mantissa;
@@ -135,6 +154,7 @@ module lra_boundary_cell (
     reg  [17:0] v_kept;
     reg         ga_known_zero;
     wire [23:0] mu_words = mu_kept[slot[WORDS]];
+    wire [12:0] im_negated = im_negated_kept[slot[WORDS]];
     wire [17:0] ga_m;
 
     // v = frecip(B): the quotient is 2^18 only where B.m = 2^17
@@ -153,7 +173,7 @@ module lra_boundary_cell (
     wire [18:0] h_left = ({19{valid[2]}} & {1'b0, p_m[slot[2]]})
                        | ({19{valid[GAINS]}} & {1'b0, q_m[slot[GAINS]]})
                        | ({19{valid[GAINS+1]}} & {1'b0, product_kept[slot[GAINS+1]][17:0]})
-                       | ({19{valid[WORDS]}} & -{{7{mu_words[23]}}, mu_words[23:12]});
+                       | ({19{valid[WORDS]}} & {{6{im_negated[12]}}, im_negated});
     wire [18:0] h_right = ({19{valid[2]}} & {1'b0, q_m[slot[2]]})
                         | ({19{valid[GAINS]}} & {1'b0, v_m})
                         | ({19{valid[GAINS+1]}} & {1'b0, v_kept})
@@ -171,7 +191,6 @@ module lra_boundary_cell (
     );
 
     // Stage 2: |mu|^2 normalized
-    wire [23:0] mu_square = square_re + square_im;
     wire [17:0] musq_mantissa;
     wire signed [5:0] musq_offset;
     wire        musq_zero;

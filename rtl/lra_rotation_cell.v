@@ -236,7 +236,7 @@ module lra_rotation_cell #(
                     b_j <= b_next;
                 end
 
-                lra_mul2 #(.WA(27), .WB(19)) u_mul (
+                lra_mul2 #(.WA(27), .WB(19), .SPLIT(4)) u_mul (
                     .clk (clk), .en (1'b1), .a (a_j), .b (b_j), .p (product[j])
                 );
             end

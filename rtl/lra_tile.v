@@ -149,6 +149,7 @@ module lra_tile #(
     wire [30:0]  engine_side;
     wire [3:0]   engine_zero_pivots;
     wire [5:0]   engine_saturations;
+    wire [23:0]  next_mu;
 
     wire [5:0]   load_u_we;
     wire [311:0] load_u_wd;
@@ -191,6 +192,8 @@ module lra_tile #(
         .engine_side           (engine_side),
         .engine_zero_pivots    (engine_zero_pivots),
         .engine_saturations    (engine_saturations),
+        .next_bank             (reduce_bank),
+        .next_mu               (next_mu),
         .load_bank             (load_bank),
         .load_u_we             (load_u_we),
         .load_u_wd             (load_u_wd),
@@ -249,6 +252,7 @@ module lra_tile #(
         .test_enable    (test_enable),
         .start          (engine_start),
         .start_bank     (reduce_bank),
+        .start_mu       (next_mu),
         .share_active   (load_busy),
         .share_busy     (share_busy),
         .share_m        (share_m),

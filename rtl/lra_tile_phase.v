@@ -10,6 +10,7 @@ module lra_tile_phase #(
     // Matrix start and end
     input  wire         start,
     input  wire         start_bank,
+    input  wire [23:0]  start_mu,
 
     // Reciprocal lent to the load unit
     input  wire         share_active,
@@ -97,10 +98,32 @@ module lra_tile_phase #(
     wire entry_low = busy && (cycle == 5'd0);
     wire entry_high = busy && odd && (cycle == 5'd3);
     wire entry_slot = (cycle == 5'd3);
-    wire [51:0] entry_mu = !odd ? entry(u, U12) : entry_slot ? entry(u, U23) : entry(u, U01);
     wire [1:0] entry_p = !odd ? 2'd1 : entry_slot ? 2'd2 : 2'd0;
     wire [27:0] entry_weight_p = d[28*entry_p +: 28];
     wire [27:0] entry_weight_q = d[28*(entry_p + 2'd1) +: 28];
+
+    // Coefficient of the next pair, read a cycle before it enters so that
+    // the boundary cell squares it from a register. No write lands on it in
+    // that cycle: the odd phase writes u[1][2] last in cycle 22 and u[2][3]
+    // from cycle 8 on, the even phase writes u[0][1] last in cycle 9.
+    reg [23:0] entry_mu;
+
+    function [23:0] coefficient;
+        input [51:0] value;
+        begin
+            coefficient = {value[37:26], value[11:0]};
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (start && (!busy || last)) begin
+            entry_mu <= start_mu;
+        end else if (busy && odd && cycle == 5'd2) begin
+            entry_mu <= coefficient(entry(u, U23));
+        end else if (busy && cycle == PHASE_CYCLES - 1) begin
+            entry_mu <= odd ? coefficient(entry(u, U12)) : coefficient(entry(u, U01));
+        end
+    end
 
     // Columns of rotation cells 2 and 3
     wire [51:0] a2 = odd ? entry(u, U02) : entry(u, U13);
@@ -138,7 +161,7 @@ module lra_tile_phase #(
         .entry              (entry_low || entry_high),
         .entry_slot         (entry_slot),
         .entry_epoch        (epoch),
-        .mu                 ({entry_mu[37:26], entry_mu[11:0]}),
+        .mu                 (entry_mu),
         .weight_p           (entry_weight_p),
         .weight_q           (entry_weight_q),
         .delta              (side[30:21]),

@@ -24,6 +24,10 @@ module lra_tile_regfile (
     output wire [3:0]   engine_zero_pivots,
     output wire [5:0]   engine_saturations,
 
+    // Coefficient of pair (0, 1) in the bank that the engine starts next
+    input  wire         next_bank,
+    output wire [23:0]  next_mu,
+
     // Load port
     input  wire         load_bank,
     input  wire [5:0]   load_u_we,
@@ -108,6 +112,8 @@ module lra_tile_regfile (
     assign engine_side = side[engine_bank];
     assign engine_zero_pivots = zero_pivots[engine_bank];
     assign engine_saturations = saturations[engine_bank];
+
+    assign next_mu = {u[next_bank][37:26], u[next_bank][11:0]};
 
     assign unload_u = u[unload_bank];
     assign unload_d = d[unload_bank];

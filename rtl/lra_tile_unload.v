@@ -142,10 +142,22 @@ module lra_tile_unload (
         .p   (product)
     );
 
+    // Decode the shift of each product a step before it arrives
+    wire [3:0] next_part = step - (PRODUCT - 1);
+    wire [1:0] next_row = row_of(next_part);
+    wire signed [12:0] next_shift = 13'sd14 - {scale_exponent[next_row][11], scale_exponent[next_row]};
+    wire signed [12:0] next_shift_less = next_shift - 13'sd1;
+    reg  [5:0]  shift_right;
+    reg         shift_left;
+    reg         shift_out;
+
+    always @(posedge clk) begin
+        shift_right <= next_shift_less[5:0];
+        shift_left <= (next_shift <= 0);
+        shift_out <= (next_shift > 13'sd45);
+    end
+
     // Shift right by s - 1 in the step the product arrives, round and clamp in the next
-    wire [3:0] product_part = step - PRODUCT;
-    wire [1:0] product_row = row_of(product_part);
-    wire signed [12:0] product_shift = 13'sd14 - {scale_exponent[product_row][11], scale_exponent[product_row]};
     reg  signed [44:0] halved;
     reg         halved_zero;
     reg         halved_clamp;
@@ -156,14 +168,14 @@ module lra_tile_unload (
         halved <= 45'sd0;
         if (product == 45'd0) begin
             halved_zero <= 1'b1;
-        end else if (product_shift <= 0) begin
+        end else if (shift_left) begin
             // Every nonzero product is at least 2^17, so a left shift always clamps
             halved_clamp <= 1'b1;
             halved <= $signed(product);
-        end else if (product_shift > 13'sd45) begin
+        end else if (shift_out) begin
             halved_zero <= 1'b1;
         end else begin
-            halved <= $signed(product) >>> (product_shift - 1);
+            halved <= $signed(product) >>> shift_right;
         end
     end
 
