@@ -28,15 +28,16 @@ set_input_delay {*}$core_edge -min 0 [get_ports {scan_en test_mode}]
 # mode files leave rst_n asynchronous, as sign-off wants.
 set_input_delay -clock clk 0 [get_ports rst_n]
 
-# Scan data at the shift clock
-# With scan_en free, the chains are timed at the function clock, and their
-# hops between the scan ports, the flip-flops of far segments and the tiles
-# would draw setup repair that shift mode never needs. Their setup gets the
-# ten core periods of a shift cycle; their hold stays at the same edge, so
-# hold repair still reaches them.
-# The scan flip-flops appear only after the floorplan, which reads this file
-# again then.
-set scan_data [concat [get_pins -quiet -hierarchical */SI] [get_pins {u_tile_*/scan_in[*]}]]
+# Scan data and enables at the shift clock
+# With scan_en free, the chains and the enable's tree are timed at the
+# function clock, and their hops between the scan ports, the flip-flops of
+# far segments and the tiles would draw setup repair that shift mode never
+# needs. Their setup gets the ten core periods of a shift cycle; their hold
+# stays at the same edge, so hold repair still reaches them. The scan
+# flip-flops appear only after the floorplan, which reads this file again
+# then.
+set scan_data [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet -hierarchical */SE] \
+  [get_pins {u_tile_*/scan_in[*] u_tile_*/scan_en u_tile_*/test_mode}]]
 set_multicycle_path 10 -setup -to $scan_data
 set_multicycle_path 9 -hold -to $scan_data
 set_multicycle_path 10 -setup -to [get_ports {scan_out[*]}]
