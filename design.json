@@ -91,7 +91,8 @@
   "model": "model/lra_model.py",
   "macros": [
     "fakeram7_256x256",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "lra_tile"
   ],
   "platform": "asap7",
   "flow": {
