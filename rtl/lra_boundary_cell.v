@@ -162,22 +162,43 @@ module lra_boundary_cell (
     wire [17:0] v_m = {recip_q[18] | recip_q[17], recip_q[16:0]};
 
     // One-hot selects, so that v and ga, which arrive late, pass a single AND-OR
-    wire [18:0] g_left = ({19{valid[1]}} & {1'b0, delta_m})
-                       | ({19{valid[3]}} & {1'b0, musq_m})
-                       | ({19{valid[GAINS]}} & {1'b0, p_m[slot[GAINS]]})
-                       | ({19{valid[WORDS]}} & {{7{mu_words[11]}}, mu_words[11:0]});
-    wire [18:0] g_right = ({19{valid[1]}} & {1'b0, p_m[slot[1]]})
-                        | ({19{valid[3]}} & {1'b0, p_m[slot[3]]})
-                        | ({19{valid[GAINS]}} & {1'b0, v_m})
-                        | ({19{valid[WORDS]}} & {1'b0, ga_m});
-    wire [18:0] h_left = ({19{valid[2]}} & {1'b0, p_m[slot[2]]})
-                       | ({19{valid[GAINS]}} & {1'b0, q_m[slot[GAINS]]})
-                       | ({19{valid[GAINS+1]}} & {1'b0, product_kept[slot[GAINS+1]][17:0]})
-                       | ({19{valid[WORDS]}} & {{6{im_negated[12]}}, im_negated});
-    wire [18:0] h_right = ({19{valid[2]}} & {1'b0, q_m[slot[2]]})
-                        | ({19{valid[GAINS]}} & {1'b0, v_m})
-                        | ({19{valid[GAINS+1]}} & {1'b0, v_kept})
-                        | ({19{valid[WORDS]}} & {1'b0, ga_m});
+    // Each operand takes its own copy of the stage bits, which keeps the
+    // fan-out of every select to one operand.
+    reg [3:0] g_left_select;
+    reg [3:0] g_right_select;
+    reg [3:0] h_left_select;
+    reg [3:0] h_right_select;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            g_left_select <= 4'd0;
+            g_right_select <= 4'd0;
+            h_left_select <= 4'd0;
+            h_right_select <= 4'd0;
+        end else begin
+            g_left_select <= {valid[WORDS-1], valid[GAINS-1], valid[2], entry};
+            g_right_select <= {valid[WORDS-1], valid[GAINS-1], valid[2], entry};
+            h_left_select <= {valid[WORDS-1], valid[GAINS], valid[GAINS-1], valid[1]};
+            h_right_select <= {valid[WORDS-1], valid[GAINS], valid[GAINS-1], valid[1]};
+        end
+    end
+
+    wire [18:0] g_left = ({19{g_left_select[0]}} & {1'b0, delta_m})
+                       | ({19{g_left_select[1]}} & {1'b0, musq_m})
+                       | ({19{g_left_select[2]}} & {1'b0, p_m[slot[GAINS]]})
+                       | ({19{g_left_select[3]}} & {{7{mu_words[11]}}, mu_words[11:0]});
+    wire [18:0] g_right = ({19{g_right_select[0]}} & {1'b0, p_m[slot[1]]})
+                        | ({19{g_right_select[1]}} & {1'b0, p_m[slot[3]]})
+                        | ({19{g_right_select[2]}} & {1'b0, v_m})
+                        | ({19{g_right_select[3]}} & {1'b0, ga_m});
+    wire [18:0] h_left = ({19{h_left_select[0]}} & {1'b0, p_m[slot[2]]})
+                       | ({19{h_left_select[1]}} & {1'b0, q_m[slot[GAINS]]})
+                       | ({19{h_left_select[2]}} & {1'b0, product_kept[slot[GAINS+1]][17:0]})
+                       | ({19{h_left_select[3]}} & {{6{im_negated[12]}}, im_negated});
+    wire [18:0] h_right = ({19{h_right_select[0]}} & {1'b0, q_m[slot[2]]})
+                        | ({19{h_right_select[1]}} & {1'b0, v_m})
+                        | ({19{h_right_select[2]}} & {1'b0, v_kept})
+                        | ({19{h_right_select[3]}} & {1'b0, ga_m});
 
     wire [37:0] product_g;
     wire [37:0] product_h;
