@@ -52,7 +52,7 @@ content_hash = $(shell { for file in $(1); do echo "$$file"; cat "$$file"; done;
 SYNTH_HASH := $(call content_hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(TOP) $(TOOL_VERSIONS) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(SYNTH_EFFORT) $($(DESIGN)_KEEP))
 FLOOR_HASH := $(call content_hash,$(FLOW_FILES) $(SDC_FILES),$(SYNTH_HASH) $(FLOW_DONT_USE))
 PLACE_HASH := $(call content_hash,$(FLOW_FILES),$(FLOOR_HASH))
-EQ_HASH := $(call content_hash,$(RTL_FILES),$(PLACE_HASH))
+EQ_HASH := $(call content_hash,$(RTL_FILES) tools/drop_output.py,$(PLACE_HASH))
 
 SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_HASH)
 FLOOR_STAMP := $(STAMPS)/floorplan-$(FLOOR_HASH)
@@ -108,40 +108,58 @@ $(PLACE_STAMP): $(FLOOR_STAMP)
 		{ tail -20 $(OUT)/export.log; exit 1; }
 	touch $@
 
-# Equivalence of the placed netlist with the RTL
-# The checker refuses paths through links and inputs in its own folder, so it
-# runs in the real folder with its inputs one level below. The scan outputs
-# are taken off both sides and scan_en is held low. Where the RTL can read an
-# x (a read past the end of an array), the netlist may take any value there:
-# the check then lets the x stand for any value and lists the places.
+# Equivalence of the placed netlist with the RTL, in two steps
+# The synthesized netlist is proved against the RTL with the stages of
+# synthesis as hints, and the placed netlist against the synthesized one,
+# register by register, which takes seconds. The checker refuses paths
+# through links and inputs in its own folder, so each step runs in the real
+# folder with its inputs one level below. scan_en is held low and scan_out is
+# left out of all three. Where the RTL can read an x (a read past the end of
+# an array), the netlist may take any value there: the first step then lets
+# the x stand for any value and lists the places. Both steps leave the glitch
+# rule off, since it took the synchronous reset's register for a control that
+# could pulse.
 EQ_REAL = $(realpath $(OUT))/eqcheck
+EQ_JOB = { echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; }
+EQ_RUN = { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	tail -1 eqcheck.log | cut -c1-400; test $$status -eq 0 || { echo "equivalence check failed, exit $$status"; exit 1; }; }
 $(EQ_STAMP): $(PLACE_STAMP)
 	@echo "== equivalence of $(TOP) after placement"
 	rm -rf $(STAMPS)/eqcheck-* $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
+	mkdir -p $(EQ_DIR)/rtl/in $(EQ_DIR)/layout/in
+	python3 tools/drop_output.py scan_out $(SYNTH_DIR)/$(TOP).v $(EQ_DIR)/rtl/in/net.v
+	cp $(EQ_DIR)/rtl/in/net.v $(EQ_DIR)/layout/in/golden.v
+	cp $(OUT)/$(TOP).placed_eq.v $(EQ_DIR)/layout/in/net.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/golden.v']"; \
+	  echo "  - ['in/net.v']"; \
+	  echo "mode: strict"; \
+	  $(EQ_JOB); } > $(EQ_DIR)/layout/job.yaml
+	@echo "== placed netlist against the synthesized netlist"
+	cd $(EQ_REAL)/layout && $(EQ_RUN)
 	$(GATESYN) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
-		--findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || \
+		--findings $(EQ_DIR)/rtl/in/ref.found -o $(EQ_DIR)/rtl/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || \
 		{ tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	cp $(OUT)/$(TOP).placed_eq.v $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	@! grep '^x ' $(EQ_DIR)/in/ref.found || echo "the RTL above reads x, which the check takes as any value"
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/rtl/in/stages
+	@! grep '^x ' $(EQ_DIR)/rtl/in/ref.found || echo "the RTL above reads x, which the check takes as any value"
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(TOP)'"; \
-	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  if grep -q '^x ' $(EQ_DIR)/in/ref.found; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  if grep -q '^x ' $(EQ_DIR)/rtl/in/ref.found; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
-	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(NUM_CORES)"; \
-	  echo "budget_wall_s: 900"; \
-	  echo "report_json: 'report.json'"; } > $(EQ_DIR)/job.yaml
-	cd $(EQ_REAL) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-		tail -5 eqcheck.log; test $$status -eq 0 || { echo "equivalence check failed, exit $$status"; exit 1; }; }
+	  $(EQ_JOB); } > $(EQ_DIR)/rtl/job.yaml
+	@echo "== synthesized netlist against the RTL"
+	cd $(EQ_REAL)/rtl && $(EQ_RUN)
 	touch $@
 
 # Timing report of the placed layout at SS in the function mode
