@@ -204,10 +204,14 @@ Checks
 The placement stage stops on an unconstrained endpoint or unclocked
 register, a placement violation, an unplaced or loose macro, or a supply pin
 without a net. The floorplan stage stops on a constraint that matches
-nothing. ``make eqcheck`` proves the placed netlist, with ``scan_en`` held
-low and ``scan_out`` left out, against the RTL. Where the RTL reads past the
-end of an array, which gives x, the check lets the x stand for any value and
-prints the places.
+nothing. ``make eqcheck`` proves the placed netlist against the RTL in two
+steps, with ``scan_en`` held low and ``scan_out`` left out: the placed
+netlist against the synthesized one, register by register (seconds), and the
+synthesized netlist against the RTL with the stages of synthesis as hints
+(about 14 minutes on 4 threads). Where the RTL reads past the end of an
+array, which gives x, the second step lets the x stand for any value and
+prints the places. Both steps leave out the checker's rule against glitches
+on clocks and resets, which flags the tile's registered reset.
 
 ``make check-floorplan`` (``scripts/check_floorplan.tcl``) reads the placed
 DEF and the flow's settings and holds them to the die and its 2:1 ratio,

@@ -15,10 +15,31 @@ netlist and also with the flat synthesis of t04::
     was found; name the reset, which may be rst_n=0
 
 With ``rst_n`` named the search ran out of its 15 minutes. The same job had
-proved the RTL of 9591caf in a minute, so the cause lies in the RTL's change
-and not in the flow: the diagnosis names registers of the golden that the
-netlist lacks (``u_cell2.full_column.gain_mask[46]``,
-``u_boundary.u_mul_g.p``, ``u_load.gained``), which synthesis removed as
-constant or unread, and ``in_ready``, which reads the input register's full
-flag. Not yet tried: a check of the synthesized netlist alone with a list of
-those registers, or a two-step proof through the synthesized netlist.
+proved the RTL of 9591caf in a minute. The diagnosis of a check of the
+placed netlist against the synthesized one showed the cause::
+
+    Verdict: INCONCLUSIVE (exit 2): control-hazard reset_n$_DFF_P_:data may
+    pulse where the golden's cannot
+
+The new RTL registers ``rst_n`` once (``reset_n``) before it resets the
+units, and the checker's glitch rule takes that register's input for a
+control. With the rule off, the check now runs in two steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Mode
+     - Result
+     - Time
+   * - placed netlist against the synthesized netlist
+     - strict, register by register
+     - equivalent
+     - 5 s
+   * - synthesized netlist against the RTL
+     - replace, stages as hints, x as any value
+     - equivalent
+     - 14 min
+
+Glitches on clocks and resets are then not looked for by the check; the
+tile has one clock, and its resets are synchronous.
