@@ -16,11 +16,11 @@ export SDC_FILE = $(PROJECT_ROOT)/flow/lra_tile/flow.sdc
 export DIE_AREA = 0 0 174.96 87.48
 export CORE_AREA = 1.08 1.08 173.88 86.40
 
-# Pins and power grid
+# Fences, pins and power grid
+export PRE_PDN_TCL = $(PROJECT_ROOT)/flow/lra_tile/guide.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/lra_tile/pins.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/lra_tile/pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
 # Placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/lra_tile/guide.tcl
 export PLACE_DENSITY = 0.62

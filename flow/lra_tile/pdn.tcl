@@ -17,14 +17,19 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
 # Horizontal straps, sparse over the buses and dense over the Givens array
-# The port band (the south half) carries the R and T buses and the register
-# file, and gets a pair every 10.8 um. The Givens array in the north half is
-# the hot spot and gets a pair every 2.7 um.
+# The port band carries the R and T buses and the register file, and gets a
+# pair every 10.8 um. The Givens array is the hot spot and gets a pair every
+# 2.7 um over its fences, which the floorplan has placed just before.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 set north [expr {0.5 * $height}]
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        set north [expr {min($north, ([$box yMin] - [$core yMin]) / double($dbu))}]
+    }
+}
 set south_pairs [expr {int(($north - 0.5) / 10.8) + 1}]
 set north_pairs [expr {int(($height - $north - 0.5) / 2.7) + 1}]
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5 \
