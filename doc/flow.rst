@@ -28,11 +28,11 @@ not their dates, so you can touch files freely.
      - synthesis at SS with the flow's constraints
      - ``synth/DESIGN.v`` and its reports
    * - ``floorplan``
-     - die, rows, scan swap, taps and power grid
+     - die, rows, scan swap, taps, Givens fences and power grid
      - ``orfs/results/.../2_floorplan.odb``
    * - ``place``
-     - fences, placement, scan stitching, pins, timing repair and the
-       placement checks
+     - placement, scan stitching, pins, timing repair and the placement
+       checks
      - ``DESIGN.placed.def``, ``DESIGN.placed.v``
    * - ``timing``
      - the placed layout at SS in the function mode
@@ -132,6 +132,8 @@ Power grid
 The M6 straps run the full width of the die and are the tile's supply pins.
 They are sparse over the port band, where the R and T buses run, and four
 times as dense over the Givens array, which draws most of the current. The
+fences are made before the grid, and the dense straps start at the fences'
+south edge. The
 top's M7 straps cross every tile at a pitch that divides the tile pitch, so
 every M6 pin is crossed at the same points in every placement. Where the top
 joins M7 to these pins, its via arrays need ``-cut_pitch`` (see the closing
