@@ -45,7 +45,7 @@ SYNTH_DIR := $(OUT)/synth
 ORFS_DIR := $(OUT)/orfs
 RESULTS := $(ORFS_DIR)/results/asap7/$(DESIGN)/base
 LOGS := $(ORFS_DIR)/logs/asap7/$(DESIGN)/base
-EQ_DIR := $(OUT)/eqcheck
+EQ_DIR := $(OUT)/equivalence
 
 # Content hashes of the stages
 content_hash = $(shell { for file in $(1); do echo "$$file"; cat "$$file"; done; echo '$(2)'; } 2>&1 | sha256sum | cut -c1-16)
@@ -57,7 +57,7 @@ EQ_HASH := $(call content_hash,$(RTL_FILES) tools/drop_output.py,$(PLACE_HASH))
 SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_HASH)
 FLOOR_STAMP := $(STAMPS)/floorplan-$(FLOOR_HASH)
 PLACE_STAMP := $(STAMPS)/place-$(PLACE_HASH)
-EQ_STAMP := $(STAMPS)/eqcheck-$(EQ_HASH)
+EQ_STAMP := $(STAMPS)/equivalence-$(EQ_HASH)
 
 # Synthesis
 $(SYNTH_STAMP):
@@ -119,7 +119,7 @@ $(PLACE_STAMP): $(FLOOR_STAMP)
 # the x stand for any value and lists the places. Both steps leave the glitch
 # rule off, since it took the synchronous reset's register for a control that
 # could pulse.
-EQ_REAL = $(realpath $(OUT))/eqcheck
+EQ_REAL = $(realpath $(OUT))/equivalence
 EQ_JOB = { echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
@@ -129,11 +129,11 @@ EQ_JOB = { echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "threads: $(NUM_CORES)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; }
-EQ_RUN = { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	tail -1 eqcheck.log | cut -c1-400; test $$status -eq 0 || { echo "equivalence check failed, exit $$status"; exit 1; }; }
+EQ_RUN = { $(EQCHECK) --config job.yaml > check.log 2>&1; status=$$?; \
+	tail -1 check.log | cut -c1-400; test $$status -eq 0 || { echo "equivalence check failed, exit $$status"; exit 1; }; }
 $(EQ_STAMP): $(PLACE_STAMP)
 	@echo "== equivalence of $(TOP) after placement"
-	rm -rf $(STAMPS)/eqcheck-* $(EQ_DIR)
+	rm -rf $(STAMPS)/equivalence-* $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/rtl/in $(EQ_DIR)/layout/in
 	python3 tools/drop_output.py scan_out $(SYNTH_DIR)/$(TOP).v $(EQ_DIR)/rtl/in/net.v
 	cp $(EQ_DIR)/rtl/in/net.v $(EQ_DIR)/layout/in/golden.v
