@@ -12,7 +12,7 @@ include flow/lra_tile/lra_tile.mk
 include tools/tools.mk
 -include scripts/checks.mk
 
-.PHONY: all synth floorplan place eqcheck timing early check-floorplan picture cts route finish signoff ci
+.PHONY: all synth floorplan place equivalence timing early check-floorplan picture cts route finish signoff ci
 
 all: place
 
@@ -22,7 +22,7 @@ floorplan: $(FLOOR_STAMP)
 
 place: $(PLACE_STAMP)
 
-eqcheck: $(EQ_STAMP)
+equivalence: $(EQ_STAMP)
 
 # Stages not written yet
 cts route finish signoff:
@@ -60,5 +60,5 @@ ci:
 	@echo "== sign-off of design and bench"
 	$(SIGNOFF) run signoff/lra_tile.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/lra_tile.bench
 	$(SIGNOFF) run signoff/anemone_lra.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/anemone_lra.bench
-	$(MAKE) DESIGN=lra_tile place eqcheck early check-floorplan
+	$(MAKE) DESIGN=lra_tile place equivalence early check-floorplan
 	$(MAKE) DESIGN=anemone_lra early

@@ -37,9 +37,9 @@ not their dates, so you can touch files freely.
    * - ``timing``
      - the placed layout at SS in the function mode
      - ``timing.txt``
-   * - ``eqcheck``
+   * - ``equivalence``
      - the placed netlist against the RTL
-     - ``eqcheck/eqcheck.log``
+     - ``equivalence/rtl/check.log``
    * - ``early``
      - early sign-off of constraints and taps
      - ``build/signoff/DESIGN.early``
@@ -206,7 +206,7 @@ Checks
 The placement stage stops on an unconstrained endpoint or unclocked
 register, a placement violation, an unplaced or loose macro, or a supply pin
 without a net. The floorplan stage stops on a constraint that matches
-nothing. ``make eqcheck`` proves the placed netlist against the RTL in two
+nothing. ``make equivalence`` proves the placed netlist against the RTL in two
 steps, with ``scan_en`` held low and ``scan_out`` left out: the placed
 netlist against the synthesized one, register by register (seconds), and the
 synthesized netlist against the RTL with the stages of synthesis as hints

@@ -8,4 +8,5 @@ t04c,lra_tile,36ceb5b,place,14.7,0.0,16.7,,,7072,,no fences; RVT barred
 t04d,lra_tile,36ceb5b,place,-60.0,-2003.5,5.1,,,7078,,fences; RVT barred
 t04e,lra_tile,36ceb5b,place,-50.5,-673.8,19.7,,,7080,,fences on the boundary cell and rotation cell 3 only
 t04f,lra_tile,36ceb5b,place,49.7,0.0,5.1,,,7096,49277,fences; timing repair after placement with RVT barred
-t05,lra_tile,36ceb5b,place,32.3,0.0,4.8,,,7067,48833,Givens modules kept in synthesis for the fences; equivalence in two steps with the glitch rule off
+t05,lra_tile,36ceb5b,place,32.3,0.0,4.8,,,7067,48833,Givens modules kept in synthesis for the fences (+14.2 ps before repair); equivalence in two steps with the glitch rule off
+t06,lra_tile,36ceb5b,place,49.9,0.0,5.0,,,7078,48827,fences made before the grid; dense M6 straps over the fences; SLVT 11%

@@ -45,11 +45,9 @@ and selects the operands of a multiplier in the same cycle as its partial
 products, about 480 ps before the multiplier starts.
 
 The equivalence check of the placed netlist first ended without an answer
-after 11 minutes, and after 20 with the reset named::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-The reference showed x where the RTL reads past the end of an array
+after 11 minutes, and after 20 with the reset named: the checker found no
+relation between the registers (the excerpt is in the tools chapter, section
+Log excerpts). The reference showed x where the RTL reads past the end of an array
 (``lra_tile_load.v`` on ``upper_re`` and ``upper_im``, ``lra_tile_unload.v``
 on ``u``). Held to every value of such an x, the netlist can't match. With
 the x taken as any value, the placed netlist was proved equal to the RTL in

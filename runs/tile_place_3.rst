@@ -8,18 +8,14 @@ That cost nothing in synthesis (44,894 cells and 6,335 um2 against 45,386 and
 6,362 flat) and placed at +32.3 ps with no negative slack, 48,833 instances
 with 1,586 taps and an SLVT share of 10%.
 
-The equivalence check of this RTL (36ceb5b) stays open, with the placed
-netlist and also with the flat synthesis of t04::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers
-    was found; name the reset, which may be rst_n=0
-
-With ``rst_n`` named the search ran out of its 15 minutes. The same job had
-proved the RTL of 9591caf in a minute. The diagnosis of a check of the
-placed netlist against the synthesized one showed the cause::
-
-    Verdict: INCONCLUSIVE (exit 2): control-hazard reset_n$_DFF_P_:data may
-    pulse where the golden's cannot
+The equivalence check of this RTL (36ceb5b) first stayed open, with the
+placed netlist and also with the flat synthesis of t04: the checker found no
+relation between the registers and asked for the reset. With ``rst_n``
+named the search ran out of its 15 minutes. The same job had proved the RTL
+of 9591caf in a minute. A check of the placed netlist against the
+synthesized one showed the cause: the checker's glitch rule took the input
+of the register ``reset_n`` for a control that could pulse where the golden's
+cannot (both excerpts are in the tools chapter, section Log excerpts).
 
 The new RTL registers ``rst_n`` once (``reset_n``) before it resets the
 units, and the checker's glitch rule takes that register's input for a
