@@ -52,8 +52,11 @@ foreach dir $env(SYNTH_SDC_DIRS) {
 }
 read_sdc {*}$options $env(SYNTH_SDC)
 
-# Build the netlist
-synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
+# Leave out the rewrites that are hardest to prove
+# Without -provable the tile's netlist stayed unproved against the RTL after
+# 30 minutes (the unload multiplier's partial products); with it the proof
+# takes under 5 minutes, and the netlist is 2% smaller.
+synthesize -effort $env(SYNTH_EFFORT) -provable -stages $out/stages
 
 # Write the netlist and reports
 report_results > $out/results.txt
