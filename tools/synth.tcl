@@ -55,7 +55,7 @@ read_sdc {*}$options $env(SYNTH_SDC)
 # Leave out the rewrites that are hardest to prove
 # Without -provable the tile's netlist stayed unproved against the RTL after
 # 30 minutes (the unload multiplier's partial products); with it the proof
-# takes under 5 minutes, and the netlist is 2% smaller.
+# takes under 5 minutes.
 synthesize -effort $env(SYNTH_EFFORT) -provable -stages $out/stages
 
 # Write the netlist and reports
