@@ -159,23 +159,23 @@ which takes about 25 seconds for 4,000 matrices.
      - 30.2
      - 167
    * - full scale (+2047, -2048)
-     - 808
-     - 192
-     - 2.44
+     - 811
+     - 189
+     - 2.43
      - 1.75
      - 752
      - 4
      - 1182
-     - 4
+     - 5
    * - rank 1 to 3, exact
-     - 9
-     - 991
-     - 11.8
-     - 73.2
+     - 293
+     - 707
+     - 1.24
+     - 33.1
      - 77.2
-     - 2
-     - 27.0
-     - 2
+     - 10
+     - 262
+     - 102
 
 .. list-table:: Output error in LSBs by condition number, all classes
    :header-rows: 1
@@ -201,9 +201,9 @@ which takes about 25 seconds for 4,000 matrices.
      - 64.8
      - 150
    * - above 1,000
-     - 484
+     - 757
      - 752
-     - 353
+     - 361
 
 The bound of 2 LSBs per part holds for well-conditioned channels. The tests
 hold it for condition numbers below 10, where 1 matrix in 1,460 of the study
@@ -231,9 +231,10 @@ Three effects set these figures.
   ``u = r * frecip(r_ii)`` is also truncated, so an exact ratio of 2 + i
   becomes 8191 + 4095i instead of 8192 + 4096i. The residue of 1 LSB in
   ``mu`` then makes ``B = |mu|^2 d[p]`` small but not zero against a zero
-  weight, the swap divides by it, and the next size reduction takes a
-  multiple of up to 4096. Some part clamps, mostly T at 10 bits, in 991 of
-  the 1,000 exact rank-deficient channels, and the clamps are counted. For singular
+  weight. A new pivot below one QR unit squared is now taken as zero, which
+  exchanges the rows instead of dividing by the residue; before that rule
+  some part clamped in 991 of the 1,000 exact rank-deficient channels, and
+  with it in 707, mostly T at 10 bits, and the clamps are counted. For singular
   full-scale matrices the weight can stay small without any clamp, so the
   result is wrong by hundreds of LSBs while the saturation count stays at
   zero (worst above, 752 LSBs).
