@@ -78,7 +78,7 @@ so the tile holds about 7,545 um2 at the end, which asks for a core of
    * - Die
      - 174.96 x 87.48 um, exactly 2:1
    * - Utilization after placement
-     - 48% (7,067 um2), expected 51% after the clock tree
+     - 47% (6,914 um2), expected 51% after the clock tree
 
 .. figure:: images/lra_tile_placed.png
 
@@ -102,7 +102,7 @@ order and partly in the middle of the tile. Each of its four cells therefore
 gets a fence at the north edge of the core, from west to east: the boundary
 cell, then rotation cells 1, 2 and 3. Each fence is as wide as the cell's
 share of the array's area, and the band is as tall as the array's area needs
-at the density of the whole core (48 um of the 85 um core). The fences find
+at the density of the whole core (about 47 um of the 85 um core). The fences find
 the cells by name, because synthesis keeps the boundary and rotation cell
 modules and their cells carry the instance path. Size reduction and the
 phase engine settle between the bands.
@@ -210,7 +210,8 @@ nothing. ``make equivalence`` proves the placed netlist against the RTL in two
 steps, with ``scan_en`` held low and ``scan_out`` left out: the placed
 netlist against the synthesized one, register by register (seconds), and the
 synthesized netlist against the RTL with the stages of synthesis as hints
-(about 14 minutes on 4 threads). Where the RTL reads past the end of an
+(under 5 minutes on 4 threads). Synthesis leaves out the rewrites that are
+hardest to prove, without which this step did not close in 30 minutes. Where the RTL reads past the end of an
 array, which gives x, the second step lets the x stand for any value and
 prints the places. Both steps leave out the checker's rule against glitches
 on clocks and resets, which flags the tile's registered reset.

@@ -10,3 +10,4 @@ t04e,lra_tile,36ceb5b,place,-50.5,-673.8,19.7,,,7080,,fences on the boundary cel
 t04f,lra_tile,36ceb5b,place,49.7,0.0,5.1,,,7096,49277,fences; timing repair after placement with RVT barred
 t05,lra_tile,36ceb5b,place,32.3,0.0,4.8,,,7067,48833,Givens modules kept in synthesis for the fences (+14.2 ps before repair); equivalence in two steps with the glitch rule off
 t06,lra_tile,36ceb5b,place,49.9,0.0,5.0,,,7078,48827,fences made before the grid; dense M6 straps over the fences; SLVT 11%
+t07,lra_tile,604bd8d,place,51.7,0.0,4.7,,,6914,48178,synthesis with -provable; both equivalence steps proved (layout 5 s; RTL 3.5 min); SLVT 9.8%; CI run stopped at the tile's early sign-off for want of port entries

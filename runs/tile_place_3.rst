@@ -39,3 +39,24 @@ control. With the rule off, the check now runs in two steps:
 
 Glitches on clocks and resets are then not looked for by the check; the
 tile has one clock, and its resets are synchronous.
+
+On the RTL of 604bd8d the second step ran out of a 30-minute budget with the
+unload multiplier's partial products undecided. Synthesis now leaves out the
+rewrites that are hardest to prove (t07): the second step then proves the
+netlist in 3.5 minutes on 4 threads, and the tile is smaller, not slower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (604bd8d)
+     - Value
+   * - Synthesis
+     - 44,465 cells, 6,199 um2, 6,708 registers
+   * - Placed
+     - 48,178 instances with 1,586 taps, 6,914 um2 (46.9%)
+   * - WNS / TNS at SS after the repair step
+     - +51.7 ps / 0
+   * - SLVT share
+     - 9.8%
+   * - Equivalence, layout step and RTL step
+     - 5 s and 3.5 min
