@@ -101,11 +101,11 @@ The north band holds the Givens array, which placement alone put in either
 order and partly in the middle of the tile. Each of its four cells therefore
 gets a fence at the north edge of the core, from west to east: the boundary
 cell, then rotation cells 1, 2 and 3. Each fence is as wide as the cell's
-share of the array's area, and the band is as tall as the array's area needs
-at the density of the whole core (about 47 um of the 85 um core). The fences find
-the cells by name, because synthesis keeps the boundary and rotation cell
-modules and their cells carry the instance path. Size reduction and the
-phase engine settle between the bands.
+share of the array's area, and the band is as tall as the array's area
+needs at the density of the whole core (about 47 um of the 85 um core). The
+fences find the cells by name, because synthesis keeps the boundary and
+rotation cell modules and their cells carry the instance path. Size
+reduction and the phase engine settle between the bands.
 
 Power grid
 ----------
