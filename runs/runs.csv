@@ -12,9 +12,9 @@ t05,lra_tile,36ceb5b,place,32.3,0.0,4.8,,,7067,48833,Givens modules kept in synt
 t06,lra_tile,36ceb5b,place,49.9,0.0,5.0,,,7078,48827,fences made before the grid; dense M6 straps over the fences; SLVT 11%
 t07,lra_tile,604bd8d,place,51.7,0.0,4.7,,,6914,48178,synthesis with -provable; both equivalence steps proved (layout 5 s; RTL 3.5 min); SLVT 9.8%; CI run stopped at the tile's early sign-off for want of port entries
 p00,anemone_lra sram trial,none,route,,,,0,0,,,one result bank and one QR bank routed in a scratch block in all four orientations; no router marker (top_sram_trial)
-p01,anemone_lra,a1d49d1,place,40.8,0.0,,75,,,10144,sorted QR a one-register stand-in; tile stand-in 126 x 63 um; spine 34.1% full (top_place_1)
-p02,anemone_lra,a1d49d1,place,17.2,0.0,,40,,,10242,channels shared; scan ports 200 ps (top_place_2)
-p03,anemone_lra,d454823,place,-61.8,-1317,,145,,,62799,first placement with sorted QR; no repair; rst_n to res_valid (top_place_3)
-p04,anemone_lra,fbd2fdc,place,-124.2,-17357,,50,,,53779,tile stand-in 208 x 104 um; die 1035 x 360 um; trial repair -53.0 (top_place_4)
-p05,anemone_lra,483aeba,place,-303.3,-2699,,137,,,55253,tile stand-in 175 x 87 um; die 900 x 315 um; trial repair -109.4 (top_place_5)
-p06,anemone_lra,4727db8,place,-67.7,-167.5,,153,,,53614,repair after placement; rst_n to res_valid; SLVT 4.5%; spine 37% (top_place_6)
+p01,anemone_lra,not recorded,place,40.8,0.0,,75,,,10144,sorted QR a one-register stand-in; tile stand-in 126 x 63 um; spine 34.1% full (top_place_1)
+p02,anemone_lra,not recorded,place,17.2,0.0,,40,,,10242,channels shared; scan ports 200 ps (top_place_2)
+p03,anemone_lra,not recorded,place,-61.8,-1317,,145,,,62799,first placement with sorted QR; no repair; rst_n to res_valid (top_place_3)
+p04,anemone_lra,not recorded,place,-124.2,-17357,,50,,,53779,tile stand-in 208 x 104 um; die 1035 x 360 um; trial repair -53.0 (top_place_4)
+p05,anemone_lra,not recorded,place,-303.3,-2699,,137,,,55253,tile stand-in 175 x 87 um; die 900 x 315 um; trial repair -109.4 (top_place_5)
+p06,anemone_lra,not recorded,place,-67.7,-167.5,,153,,,53614,repair after placement; rst_n to res_valid; SLVT 4.5%; spine 37% (top_place_6)
