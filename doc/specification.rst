@@ -23,18 +23,30 @@ Levels
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - First estimate
+     - Planned from synthesis
      - Ceiling in the limits
    * - Tile
      - ``lra_tile``
      - 8, one hardened macro
      - 27,000
+     - 44,500
      - 54,000
    * - Top
      - ``anemone_lra``
      - 1
      - 19,000 of its own
+     - 53,600 of its own
      - 38,000
+
+The first estimates were too low, and the planned sizes are now taken from
+synthesis at SS (tile run t07, top run p06). The tile is built with three
+multipliers per rotation cell, the value from 3 to 6 that brings it nearest
+its estimate, since every value gives the same schedule. Sorted QR is about
+43,000 cells of the top's own logic, with 18 two-stage multipliers and 7,700
+registers to hold four matrices in flight at one matrix every 19 cycles.
+Sign-off allows synthesis 1.5 times the ceiling, so the top lies within
+57,000 but far above the estimate.
 
 Clocks and modes
 ----------------
