@@ -77,37 +77,42 @@ yet.
      - Chains 0 to 15 carry a top ``clk`` segment and one tile chain, chain
        16 carries only ``hclk`` flops, and no chain ends on a synchronizer's
        first stage.
-     - Scan shift simulation and shift-mode hold at both corners (not built
-       yet).
+     - Scan shift simulation through every chain (``make check-scan-shift``,
+       passed on the placed tile and top); shift-mode hold at both corners
+       waits for the clock tree.
    * - 8
      - Two dispatch and two collect buses need 1,256 east-west wires in a
        spine that offers about 1,080.
      - serious
      - One shared bus each way, and the spine's global route is judged
        first, with a two-beat transfer as the fallback.
-     - First global route of the top (not run yet).
+     - Global route of the placed top, run p06: the fullest spine cut is
+       37% of its tracks, inside sorted QR, so no two-beat transfer is
+       needed.
    * - 9
      - A 14 x 18 multiplier takes about 924 ps with OCV at SS, against about
        830 ps per stage.
      - serious
      - Every multiplier takes two register stages, and the phase schedule is
        built with them.
-     - Placed timing of the tile at SS; the tile's 24-cycle phase assertion.
+     - Placed timing of the tile at SS (+51.7 ps, run t07); the tile's
+       24-cycle phase assertion in every tile run.
    * - 10
      - 360 ps of trunk, 180 ps of tile tree and a 57 ps clock gate give
        627 ps with the late derate, against 595 ps.
      - serious
      - Budgets of 300 ps to the tile pins and 240 ps inside the tile, so
        567 ps with the derate.
-     - Insertion and skew script on the routed hierarchy (not built yet).
+     - Insertion and skew script (``make check-clock-tree``), written; it
+       cannot run until both levels have a clock tree.
    * - 11
      - The M6 run between the top's M7 crossings lies in neither level's IR
        figure.
      - serious
      - An M7 pitch that divides the tile pitch, and the tile's IR fed at the
        crossings; see R6.
-     - Sign-off ``ir`` at both levels and the per-placement sum (not built
-       yet).
+     - Per-placement sum (``make check-ir``), written; sign-off ``ir`` has
+       not run at either level, so it cannot run yet.
    * - 12
      - ``rst_n`` asserted 0.3 ns into a cycle leaves ``mat_ready`` high at
        the next edge, and the source counts a transfer that is dropped.
@@ -128,7 +133,8 @@ yet.
      - minor
      - ``cells`` is twice each estimate, and the first synthesis counts cells
        per unit.
-     - First synthesis of each level.
+     - First synthesis of each level: tile 44,465 cells (t07), top 53,614
+       of its own (p06).
    * - R1
      - With r11 = 4000, r12 = 5500, r22 = 4, r13 = 0, r23 = 3000, r33 = 4000,
        a 7-bit weight ratio (7.125 for 7.111) gives r13 = -549 at the output
@@ -146,7 +152,9 @@ yet.
      - serious
      - SRAMs are placed only in R0, MX, MY or R180, and the top floorplan is
        derived again.
-     - Floorplan check in CI (macro orientation).
+     - The top's floorplan check (``make DESIGN=anemone_lra
+       anemone_lra-check-floorplan``) stops on an SRAM turned by 90 degrees;
+       it ran on p06 and is not part of CI, which places only the tile.
    * - R3
      - After a core reset alone, ``mat_ready`` rises about 1 ns after release
        and a block starts with the reset delta, several ns before the resent
@@ -180,4 +188,6 @@ yet.
      - The currents at each M6/M7 crossing are taken from the tile's IR run
        and applied at the same crossings in the top's run, mirrored for the
        south row.
-     - Per-placement IR script (not built yet).
+     - Per-placement IR script (``make check-ir``), written; the current at
+       each crossing is not yet taken from the tile's run, and the script
+       cannot run until both levels have an IR result.
