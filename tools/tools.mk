@@ -2,6 +2,9 @@
 
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
+
+# Layout tool under a neutral name, for the level fragments outside this folder
+LAYOUT_SHELL ?= $(LAYPNR)
 EQCHECK ?= eqcheck
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
@@ -176,3 +179,11 @@ EQ_LIBS = $(SYNTH_LIBS) $(foreach group,SEQ_SLVT_SS_nldm_220123.lib INVBUF_SLVT_
 	SIMPLE_SLVT_SS_nldm_211120.lib.gz AO_SLVT_SS_nldm_211120.lib.gz OA_SLVT_SS_nldm_211120.lib.gz \
 	INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz \
 	OA_RVT_SS_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group))
+
+# Tools that the build needs
+.PHONY: tools-present
+tools-present:
+	@for tool in signoff $(GATESYN) $(LAYPNR) $(EQCHECK) poppy $(OPENROAD); do \
+		command -v "$$tool" > /dev/null || { echo "the tool $$tool is not installed"; exit 1; }; \
+	done
+	@echo "every tool of the build is installed"
