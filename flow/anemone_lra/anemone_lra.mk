@@ -36,7 +36,7 @@ $(TILE_STUB_DIR)/views.mk: flow/anemone_lra/tile_stub.py flow/anemone_lra/tile_s
 	mkdir -p $(TILE_STUB_DIR)
 	python3 flow/anemone_lra/tile_stub.py --out $(TILE_STUB_DIR) --width $(word 3,$(TILE_DIE)) --height $(word 4,$(TILE_DIE))
 	TILE_STUB_DIR=$(TILE_STUB_DIR) TILE_FLOW_DIR=$(TILE_FLOW_DIR) \
-		$(LAYPNR) -exit -no_splash flow/anemone_lra/tile_stub.tcl > $(TILE_STUB_DIR)/stub.log 2>&1 || \
+		$(LAYOUT_SHELL) -exit -no_splash flow/anemone_lra/tile_stub.tcl > $(TILE_STUB_DIR)/stub.log 2>&1 || \
 		{ tail -20 $(TILE_STUB_DIR)/stub.log; exit 1; }
 	echo "TILE_STUB_DIE := $(TILE_DIE)" > $@
 
@@ -55,7 +55,7 @@ anemone_lra-placed-report:
 	REPORT_DIR=$(OUT)/placed_report REPORT_DB=$(RESULTS)/3_place.odb REPORT_SDC=$(RESULTS)/3_place.sdc \
 	REPORT_LIBS='$(foreach flavor,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*)) $(anemone_lra_MACRO_LIBS)' \
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
-	$(LAYPNR) -exit -no_splash flow/anemone_lra/placed_report.tcl > $(OUT)/placed_report.log 2>&1 || \
+	$(LAYOUT_SHELL) -exit -no_splash flow/anemone_lra/placed_report.tcl > $(OUT)/placed_report.log 2>&1 || \
 		{ tail -20 $(OUT)/placed_report.log; exit 1; }
 	cat $(OUT)/placed_report/wns.txt $(OUT)/placed_report/spine.txt
 
