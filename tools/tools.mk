@@ -78,11 +78,12 @@ $(SYNTH_STAMP):
 	touch $@
 
 # Layout steps through the flow scripts, run by the router's own binary
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(ORFS_DIR)) FLOW_VARIANT=base \
+ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(ORFS_DIR)) FLOW_VARIANT=base \
 	PROJECT_ROOT=$(CURDIR) FLOW_COMMON=$(CURDIR)/flow/common \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	SKIP_REPORT_METRICS=1
+ORFS = $(call ORFS_AT,$(FLOW_CONFIG))
 
 # Floorplan, from the synthesized netlist
 # The flow reads the SDC through a one-line copy that sources the committed
@@ -109,6 +110,56 @@ $(PLACE_STAMP): $(FLOOR_STAMP)
 	EXPORT_NETLIST=$(OUT)/$(TOP).placed.v EXPORT_EQ_NETLIST=$(OUT)/$(TOP).placed_eq.v \
 	$(LAYPNR) -exit -no_splash flow/common/export.tcl > $(OUT)/export.log 2>&1 || \
 		{ tail -20 $(OUT)/export.log; exit 1; }
+	touch $@
+
+# Stages from the clock tree to the GDS
+# A level keeps the settings of each stage in flow/LEVEL/closure/STAGE.mk,
+# which includes the stage before, and the shared hooks lie in
+# flow/common/closure/. A stage is redone when its own files or an earlier
+# stage change.
+CLOSURE_DIR := flow/$(DESIGN)/closure
+stage_files = $(sort $(wildcard flow/common/closure/$(1)*.tcl flow/common/closure/$(1).mk $(CLOSURE_DIR)/$(1).mk $(CLOSURE_DIR)/$(1)*.tcl))
+CTS_HASH := $(call content_hash,$(call stage_files,cts) $(SDC_FILES),$(PLACE_HASH))
+GRT_HASH := $(call content_hash,$(call stage_files,grt),$(CTS_HASH))
+ROUTE_HASH := $(call content_hash,$(call stage_files,route),$(GRT_HASH))
+FINISH_HASH := $(call content_hash,$(call stage_files,finish),$(ROUTE_HASH))
+CTS_STAMP := $(STAMPS)/cts-$(CTS_HASH)
+GRT_STAMP := $(STAMPS)/grt-$(GRT_HASH)
+ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_HASH)
+FINISH_STAMP := $(STAMPS)/finish-$(FINISH_HASH)
+
+# Clock tree, with timing repaired at both corners on the propagated clocks
+$(CTS_STAMP): $(PLACE_STAMP)
+	@echo "== clock tree of $(TOP)"
+	@test -f $(CLOSURE_DIR)/cts.mk || { echo "$(CLOSURE_DIR)/cts.mk is missing"; exit 1; }
+	rm -f $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/finish-*
+	cd $(CURDIR) && $(call ORFS_AT,$(CLOSURE_DIR)/cts.mk) do-cts
+	touch $@
+
+# Global route, with repair on its parasitics
+$(GRT_STAMP): $(CTS_STAMP)
+	@echo "== global route of $(TOP)"
+	rm -f $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/finish-*
+	cd $(CURDIR) && $(call ORFS_AT,$(CLOSURE_DIR)/grt.mk) do-5_1_grt
+	touch $@
+
+# Detailed route and filler cells
+$(ROUTE_STAMP): $(GRT_STAMP)
+	@echo "== detailed route of $(TOP)"
+	rm -f $(STAMPS)/route-* $(STAMPS)/finish-*
+	cd $(CURDIR) && $(call ORFS_AT,$(CLOSURE_DIR)/route.mk) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Metal fill, final report, GDS and the routed views that sign-off reads
+$(FINISH_STAMP): $(ROUTE_STAMP)
+	@echo "== finishing of $(TOP)"
+	rm -f $(STAMPS)/finish-*
+	cd $(CURDIR) && $(call ORFS_AT,$(CLOSURE_DIR)/finish.mk) do-finish do-gds
+	EXPORT_DB=$(RESULTS)/6_final.odb EXPORT_DEF=$(OUT)/$(TOP).final.def \
+	EXPORT_NETLIST=$(OUT)/$(TOP).final.v EXPORT_EQ_NETLIST=$(OUT)/$(TOP).final_eq.v \
+	$(LAYPNR) -exit -no_splash flow/common/export.tcl > $(OUT)/export_final.log 2>&1 || \
+		{ tail -20 $(OUT)/export_final.log; exit 1; }
+	cp $(RESULTS)/6_final.gds $(OUT)/$(TOP).gds
 	touch $@
 
 # Equivalence of the placed netlist with the RTL, in two steps
