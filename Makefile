@@ -12,7 +12,7 @@ include flow/lra_tile/lra_tile.mk
 include tools/tools.mk
 -include scripts/checks.mk
 
-.PHONY: all synth floorplan place equivalence timing early check-floorplan picture cts route finish signoff ci
+.PHONY: all synth floorplan place equivalence timing early check-floorplan picture cts grt route finish signoff ci
 
 all: place
 
@@ -24,8 +24,16 @@ place: $(PLACE_STAMP)
 
 equivalence: $(EQ_STAMP)
 
+cts: $(CTS_STAMP)
+
+grt: $(GRT_STAMP)
+
+route: $(ROUTE_STAMP)
+
+finish: $(FINISH_STAMP)
+
 # Stages not written yet
-cts route finish signoff:
+signoff:
 	@echo "the $@ stage of $(DESIGN) is not written yet"
 	@exit 1
 

@@ -1,0 +1,3 @@
+# lra_tile settings for finishing
+
+include $(PROJECT_ROOT)/flow/lra_tile/closure/route.mk

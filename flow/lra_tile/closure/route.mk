@@ -1,0 +1,3 @@
+# lra_tile settings for detailed route
+
+include $(PROJECT_ROOT)/flow/lra_tile/closure/grt.mk
