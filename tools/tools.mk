@@ -162,6 +162,28 @@ $(FINISH_STAMP): $(ROUTE_STAMP)
 	cp $(RESULTS)/6_final.gds $(OUT)/$(TOP).gds
 	touch $@
 
+# Timing views and abstract of a routed partition
+# Each corner's view is written in a session of its own: with several corners
+# loaded, every view took the slow corner's clock to output.
+VIEW_DIR := $(OUT)/views
+VIEW_SDC := $(firstword $($(DESIGN)_MODE_SDC))
+VIEWS_HASH := $(call content_hash,flow/common/closure/views.tcl $(SDC_FILES) $($(DESIGN)_MODE_SDC),$(FINISH_HASH))
+VIEWS_STAMP := $(STAMPS)/views-$(VIEWS_HASH)
+corner_libs = $(wildcard $(foreach flavor,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_*_$(flavor)_$(1)_nldm_2[12]*.lib*))
+view_run = VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(VIEW_SDC) \
+	VIEW_LIBS='$(call corner_libs,$(2))' VIEW_NAME=$(TOP)_$(1) VIEW_LIB=$(VIEW_DIR)/$(TOP)_$(1).lib $(3) \
+	$(LAYPNR) -exit -no_splash -threads $(NUM_CORES) flow/common/closure/views.tcl > $(VIEW_DIR)/$(1).log 2>&1 || \
+		{ tail -20 $(VIEW_DIR)/$(1).log; exit 1; }
+
+$(VIEWS_STAMP): $(FINISH_STAMP)
+	@echo "== timing views and abstract of $(TOP)"
+	rm -rf $(STAMPS)/views-* $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	$(call view_run,slow,SS,VIEW_LEF=$(VIEW_DIR)/$(TOP).lef)
+	$(call view_run,typical,TT)
+	$(call view_run,fast,FF)
+	touch $@
+
 # Equivalence of the placed netlist with the RTL, in two steps
 # The synthesized netlist is proved against the RTL with the stages of
 # synthesis as hints, and the placed netlist against the synthesized one,
