@@ -12,7 +12,7 @@ include flow/lra_tile/lra_tile.mk
 include tools/tools.mk
 -include scripts/checks.mk
 
-.PHONY: all synth floorplan place equivalence timing early check-floorplan picture cts grt route finish signoff ci
+.PHONY: all synth floorplan place equivalence timing early check-floorplan picture picture-final cts grt route finish views signoff ci
 
 all: place
 
@@ -31,6 +31,8 @@ grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 
 finish: $(FINISH_STAMP)
+
+views: $(VIEWS_STAMP)
 
 # Stages not written yet
 signoff:
@@ -62,6 +64,16 @@ picture: $(PLACE_STAMP)
 	PICTURE_DEF=$(OUT)/$(TOP).placed.def PICTURE_PNG=$(OUT)/images/$(TOP).placed.png PICTURE_RESOLUTION=0.1 \
 	QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -exit -no_splash flow/common/picture.tcl
+
+# Picture of the routed layout
+picture-final: $(FINISH_STAMP)
+	mkdir -p $(OUT)/images
+	PICTURE_LEFS='$(ALL_LEFS)' \
+	PICTURE_DEF=$(OUT)/$(TOP).final.def PICTURE_PNG=$(OUT)/images/$(TOP).final.png PICTURE_RESOLUTION=0.1 \
+	QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(OUT)/images/picture_final.log 2>&1 || \
+		{ tail -20 $(OUT)/images/picture_final.log; exit 1; }
+	@ls -l $(OUT)/images/$(TOP).final.png
 
 # Continuous integration
 ci:

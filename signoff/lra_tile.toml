@@ -1,6 +1,11 @@
 include = "signoff/lra_tile.limits.toml"
 design = "designs/lra_tile.json"
 
+[files]
+synth = "build/lra_tile/synth/lra_tile.v"
+def = "build/lra_tile/lra_tile.final.def"
+gds = "build/lra_tile/lra_tile.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lra_tile_func.sdc"]
