@@ -219,6 +219,11 @@ The flip-flops of both domains reset synchronously. ``rst_n`` must therefore
 stay low across at least one rising edge of ``clk``. A shorter pulse only
 drops ``mat_ready`` and ``res_valid`` while it lasts.
 
+``mat_ready`` and ``res_valid`` are gated by the ``rst_n`` port itself, not
+by the synchronized reset. The registers behind them stay cleared until the
+synchronizer releases the core, so the port alone decides both outputs in
+the cycle of assertion, and the synchronizer is off their paths.
+
 Clock gates
 -----------
 
@@ -245,7 +250,7 @@ Every gate is an ``lra_clock_gate`` with its test enable driven by
      - the word is loaded
    * - ``u_status_core/u_count_gate``
      - the four counters
-     - an event was counted, a carry is pending, or in reset
+     - a registered increment is not zero, a carry is pending, or in reset
    * - ``u_status_core/u_snap_gate``
      - the snapshot, 128 bits
      - the core answers a request

@@ -164,6 +164,7 @@ module anemone_lra (
     lra_mat_in u_mat_in (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .port_rst_n  (rst_n),
         .test_enable (test_enable),
         .mat_valid   (mat_valid),
         .mat_ready   (mat_ready),
@@ -387,6 +388,7 @@ module anemone_lra (
     lra_res_out u_res_out (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .port_rst_n     (rst_n),
         .test_enable    (test_enable),
         .bank_full      (res_full),
         .bank_last_addr (res_last_addr),

@@ -3,6 +3,7 @@
 module lra_mat_in (
     input  wire clk,
     input  wire rst_n,
+    input  wire port_rst_n,
     input  wire test_enable,
 
     input  wire mat_valid,
@@ -40,7 +41,10 @@ module lra_mat_in (
     wire skid_clk;
 
     // Accept while enabled, except in the cycle that applies a configuration
-    assign mat_ready = rst_n & cfg_valid & cfg_enable & ~cfg_taking & ~skid_valid;
+    // Gate with the reset port rather than the synchronized reset. Every
+    // register behind mat_ready is cleared until the release, so the port
+    // alone drops mat_ready in the cycle that rst_n is asserted.
+    assign mat_ready = port_rst_n & cfg_valid & cfg_enable & ~cfg_taking & ~skid_valid;
     assign accepted = mat_valid & mat_ready;
 
     // Close the block at the 256th matrix even without mat_last

@@ -3,6 +3,7 @@
 module lra_res_out (
     input  wire clk,
     input  wire rst_n,
+    input  wire port_rst_n,
     input  wire test_enable,
 
     input  wire bank_full,
@@ -117,7 +118,9 @@ module lra_res_out (
         skid_word <= rd_data;
     end
 
-    assign res_valid = rst_n & out_valid;
+    // Gate with the reset port, as mat_ready is, since out_valid stays clear
+    // until the synchronized reset is released
+    assign res_valid = port_rst_n & out_valid;
     assign res_data = out_word[371:0];
     // Qualify the flag with valid, because the word holds no reset value
     assign res_last = out_valid & out_word[372];

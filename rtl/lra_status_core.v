@@ -24,7 +24,6 @@ module lra_status_core (
     reg result_step;
     reg [4:0] zero_step;
     reg [6:0] saturation_step;
-    reg any_step;
 
     reg [15:0] low [0:3];
     reg [15:0] high [0:3];
@@ -47,20 +46,20 @@ module lra_status_core (
             result_step <= 1'b0;
             zero_step <= 5'd0;
             saturation_step <= 7'd0;
-            any_step <= 1'b0;
         end else begin
             matrix_step <= matrix_in;
             result_step <= result_out;
             zero_step <= (qr_valid ? {2'b00, qr_zero_pivots} : 5'd0) + (tile_valid ? {1'b0, tile_zero_pivots} : 5'd0);
             saturation_step <= (qr_valid ? {2'b00, qr_saturations} : 7'd0) + (tile_valid ? {1'b0, tile_saturations} : 7'd0);
-            any_step <= matrix_in | result_out | qr_valid | tile_valid;
         end
     end
 
-    // Gate the counters between events
+    // Gate the counters while no count changes
+    // The enable is taken from the registered increments, not from the
+    // events, which arrive from both ends of the die.
     lra_clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (any_step | carry_pending | ~rst_n),
+        .enable      ((|steps) | carry_pending | ~rst_n),
         .test_enable (test_enable),
         .gated_clk   (count_clk)
     );
