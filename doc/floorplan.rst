@@ -244,11 +244,11 @@ Pins
      - Layers
    * - ``mat_*``
      - west
-     - the mouth, y = 88.2 to 225.9 um
+     - the mouth, y = 88.2 to 225.9 um, ``mat_ready`` at its south end
      - M4, M6
    * - ``res_*``
      - east
-     - the mouth, y = 88.2 to 225.9 um
+     - the mouth, y = 88.2 to 225.9 um, ``res_valid`` at its south end
      - M4, M6
    * - ``clk``
      - south
@@ -258,14 +258,21 @@ Pins
      - south
      - x = 439.6 um, under the middle channel of the south row
      - M5
-   * - ``h*``, ``rst_n``, ``scan_*``, ``test_mode``
+   * - ``rst_n``
+     - south
+     - x = 438.6 um, beside ``hclk``
+     - M5
+   * - ``h*``, ``scan_*``, ``test_mode``
      - south
      - x = 399.6 to 479.6 um
      - M5
 
 The core reset enters on the south edge because it reaches both
 ``mat_ready`` on the west edge and ``res_valid`` on the east edge within the
-cycle.
+cycle, 500 ps after ``rst_n``. From the middle channel of the south row the
+wire runs along the spine, about 530 um to ``mat_ready`` and 550 um to
+``res_valid``, which is why both outputs sit at the south ends of their
+mouths.
 
 Clock
 -----

@@ -19,3 +19,4 @@ p04,anemone_lra,not recorded,place,-124.2,-17357,,50,,,53779,tile stand-in 208 x
 p05,anemone_lra,not recorded,place,-303.3,-2699,,137,,,55253,tile stand-in 175 x 87 um; die 900 x 315 um; trial repair -109.4 (top_place_5)
 p06,anemone_lra,not recorded,place,-67.7,-167.5,,153,,,53614,repair after placement; rst_n to res_valid; SLVT 4.5%; spine 37% (top_place_6)
 t08,lra_tile,604bd8d,signoff,31.9,0.0,9.4,0,0,7370,52470,first route and whole sign-off; FAIL on clock slew at TT (95.5 ps) and IR (0.70%); utilization 50.3% (tile_route_1)
+p07,anemone_lra,not recorded,place,37.3,0.0,10.6,192,,,54548,outputs gated by rst_n; pins at the mouths' south ends; counter gate from registered steps; before repair +3.7; p06 figure was before repair (top_place_7)

@@ -51,8 +51,8 @@ anemone_lra-geometry:
 .PHONY: anemone_lra-placed-report
 anemone_lra-placed-report:
 	@echo "== placed timing and spine congestion of $(TOP)"
-	@test -f $(RESULTS)/3_place.odb || { echo "$(TOP) is not placed: make DESIGN=$(DESIGN) place"; exit 1; }
-	REPORT_DIR=$(OUT)/placed_report REPORT_DB=$(RESULTS)/3_place.odb REPORT_SDC=$(RESULTS)/3_place.sdc \
+	@test -f $(RESULTS)/3_6_place_repair_timing.odb || { echo "$(TOP) is not placed: make DESIGN=$(DESIGN) place"; exit 1; }
+	REPORT_DIR=$(OUT)/placed_report REPORT_DB=$(RESULTS)/3_6_place_repair_timing.odb REPORT_SDC=$(RESULTS)/3_place.sdc \
 	REPORT_LIBS='$(foreach flavor,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*)) $(anemone_lra_MACRO_LIBS)' \
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	$(LAYOUT_SHELL) -exit -no_splash flow/anemone_lra/placed_report.tcl > $(OUT)/placed_report.log 2>&1 || \

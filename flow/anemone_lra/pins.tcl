@@ -23,6 +23,13 @@ set mouth [format "%.3f-%.3f" [expr {$mouth_low + 2}] [expr {$mouth_high - 2}]]
 set_io_pin_constraint -pin_names [ports_like {mat_*}] -region left:$mouth
 set_io_pin_constraint -pin_names [ports_like {res_*}] -region right:$mouth
 
+# Put the reset-gated outputs at the south ends of the mouths
+# mat_ready and res_valid fall in the cycle that rst_n is asserted, so their
+# wires from the south edge must be as short as the floorplan allows.
+lassign [dict get $g die] - - die_width -
+place_pin -pin_name mat_ready -layer M4 -location [list 0 [expr {$mouth_low + 2}]] -force_to_die_boundary
+place_pin -pin_name res_valid -layer M4 -location [list $die_width [expr {$mouth_low + 2}]] -force_to_die_boundary
+
 # Core clock at the southwest corner
 # It enters below the west channel, which carries the trunk north into the
 # spine.
@@ -37,5 +44,6 @@ place_pin -pin_name clk -layer M5 -location [list $west_channel_middle 0] -force
 set tile_width [lindex [dict get $g tile] 0]
 set channel_middle [expr {[dict get $g tile_x0] + 2 * [dict get $g tile_pitch] - [dict get $g tile_channel] / 2}]
 place_pin -pin_name hclk -layer M5 -location [list $channel_middle 0] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$channel_middle - 1}] 0] -force_to_die_boundary
 set south [format "%.3f-%.3f" [expr {$channel_middle - 40}] [expr {$channel_middle + 40}]]
-set_io_pin_constraint -pin_names [ports_like {h* rst_n scan_* test_mode}] -region bottom:$south
+set_io_pin_constraint -pin_names [ports_like {h* scan_* test_mode}] -region bottom:$south
