@@ -5,19 +5,40 @@
 # the clock tree run short of room.
 set target [expr {[info exists env(CHECK_UTIL_TARGET)] ? $env(CHECK_UTIL_TARGET) : 52.0}]
 set tolerance [expr {[info exists env(CHECK_UTIL_TOLERANCE)] ? $env(CHECK_UTIL_TOLERANCE) : 4.0}]
-if {![info exists env(CHECK_DEF)] || ![file exists $env(CHECK_DEF)]} {
-    puts "FAIL: cannot run: no DEF at [expr {[info exists env(CHECK_DEF)] ? $env(CHECK_DEF) : {CHECK_DEF}}]"
+proc give_up {reason} {
+    puts "FAIL: cannot run: $reason"
+    puts "0 passed, 1 failed"
     exit 1
+}
+foreach {name value} [list CHECK_UTIL_TARGET $target CHECK_UTIL_TOLERANCE $tolerance] {
+    if {![string is double -strict $value]} {
+        give_up "$name is $value, not a number"
+    }
+}
+if {![info exists env(CHECK_DEF)] || ![file isfile $env(CHECK_DEF)]} {
+    give_up "no DEF at [expr {[info exists env(CHECK_DEF)] ? $env(CHECK_DEF) : {CHECK_DEF}}]"
+}
+set lefs [expr {[info exists env(CHECK_LEFS)] ? $env(CHECK_LEFS) : ""}]
+foreach lef $lefs {
+    if {![file isfile $lef]} {
+        give_up "no LEF at $lef"
+    }
+}
+if {[llength $lefs] == 0} {
+    give_up "CHECK_LEFS names no LEF"
 }
 
 # Read the layout
-foreach lef $env(CHECK_LEFS) {
+foreach lef $lefs {
     read_lef $lef
 }
-read_def $env(CHECK_DEF)
+if {[catch {read_def $env(CHECK_DEF)} message]} {
+    give_up "cannot read $env(CHECK_DEF): $message"
+}
 set block [ord::get_db_block]
+set level [$block getName]
 set dbu [$block getDefUnits]
-puts "measuring [$block getName] in $env(CHECK_DEF)"
+puts "== utilization of $level in $env(CHECK_DEF)"
 
 # Add up cells, taps and macros
 # Fillers and decaps take the room that is left, so they are not counted.
@@ -38,18 +59,25 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 if {$core_area <= 0 || $cell_area == 0} {
-    puts "FAIL: cannot run: the layout has no core area or no cells"
-    exit 1
+    give_up "the layout has no core area or no cells"
 }
 
 # Judge against the target
-set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+set utilization [format %.1f [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 puts [format "core %.1f um2, cells %.1f um2, taps %.1f um2, macros %.1f um2" $core_area $cell_area $tap_area $macro_area]
-puts "FIGURE utilization_pct [format %.1f $utilization]"
+puts "FIGURE utilization_pct $utilization"
 if {abs($utilization - $target) > $tolerance} {
-    puts "FAIL: utilization [format %.1f $utilization]% is outside $target +- $tolerance%"
+    puts "FAIL: utilization $utilization% is outside $target +- $tolerance%"
+    set line [format "%-28s %s" utilization_$level "$utilization% of the core against $target% +- $tolerance ([file tail $env(CHECK_DEF)])"]
+    puts "for the pending list:"
+    puts $line
+    if {[info exists env(CHECK_PENDING)] && $env(CHECK_PENDING) ne ""} {
+        set stream [open $env(CHECK_PENDING) a]
+        puts $stream $line
+        close $stream
+    }
     puts "0 passed, 1 failed"
     exit 1
 }
-puts "ok: utilization [format %.1f $utilization]% is within $target +- $tolerance%"
+puts "ok: utilization $utilization% is within $target +- $tolerance%"
 puts "1 passed, 0 failed"

@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: check-reset-x check-scan-shift check-slvt check-utilization check-clock-tree check-ir
+.PHONY: check-reset-x check-scan-shift check-slvt check-utilization check-clock-tree check-clock-tile check-flat-timing check-ir
 
 CHECKS_DIR = $(OUT)/checks
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -33,47 +33,129 @@ check-scan-shift: $(PLACE_STAMP)
 		--def $(OUT)/$(TOP).placed.def --lefs $(ALL_LEFS) $(SCAN_BLOCKS_$(DESIGN)) \
 		--cells $(CELL_MODELS) --out $(CHECKS_DIR)/scan_shift
 
+# Runs shown as they go
+# The log keeps the tools' own messages, and the screen shows the script's.
+# Each missed figure is also written to NAME.pending under CHECK_OUT, in the
+# form of the pending list.
+CHECK_OUT ?= $(BUILD)/checks
+CHECK_SHOWN = grep --line-buffered -v -E '^(\[(WARNING|INFO) |read .*generated-by|generated-by|OpenROAD |Features included|This program is licensed|the LICENSE file)'
+check_run = CHECK_PENDING=$(CHECK_OUT)/$(1).pending $(2) 2>&1 | tee $(CHECK_OUT)/$(1).log | $(CHECK_SHOWN)
+timer_run = $(call check_run,$(1),$(CHECK_TIMER) $(2))
+
+# Passes and failures of all sessions of one target, from their logs
+# A session that stopped without its count is one failure.
+check_total = passed=0; failed=0; \
+	for log in $(CHECK_OUT)/$(1).log; do \
+		count=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -1); set -- $${count:-0 passed, 1 failed}; \
+		passed=$$((passed + $$1)); failed=$$((failed + $$3)); \
+	done; \
+	echo "total: $$passed passed, $$failed failed"
+
 # SLVT share and utilization of the latest layout
-CHECKED_DEF ?= $(firstword $(wildcard $(SIGNOFF_OUT)/$(DESIGN)/layout/final.def) $(OUT)/$(TOP).placed.def)
-check-slvt: $(PLACE_STAMP)
-	@echo "== SLVT share of $(TOP)"
-	CHECK_DEF=$(CHECKED_DEF) CHECK_LEFS='$(ALL_LEFS)' $(OPENROAD) -exit -no_splash scripts/check_slvt_share.tcl
+# Sign-off's final DEF is taken where it exists, then the flow's final DEF,
+# then the placed one.
+CHECKED_DEF ?= $(firstword $(wildcard $(SIGNOFF_OUT)/$(DESIGN)/layout/final.def $(OUT)/$(TOP).final.def) \
+	$(OUT)/$(TOP).placed.def)
+check-slvt: SHELL := /bin/bash
+check-slvt: .SHELLFLAGS := -o pipefail -c
+check-slvt:
+	@mkdir -p $(CHECK_OUT) && rm -f $(CHECK_OUT)/slvt_$(DESIGN).pending
+	@CHECK_DEF=$(CHECKED_DEF) CHECK_LEFS='$(ALL_LEFS)' \
+		$(call check_run,slvt_$(DESIGN),$(OPENROAD) -exit -no_splash scripts/check_slvt_share.tcl)
 
-check-utilization: $(PLACE_STAMP)
-	@echo "== utilization of $(TOP)"
-	CHECK_DEF=$(CHECKED_DEF) CHECK_LEFS='$(ALL_LEFS)' $(OPENROAD) -exit -no_splash scripts/check_utilization.tcl
+check-utilization: SHELL := /bin/bash
+check-utilization: .SHELLFLAGS := -o pipefail -c
+check-utilization:
+	@mkdir -p $(CHECK_OUT) && rm -f $(CHECK_OUT)/utilization_$(DESIGN).pending
+	@CHECK_DEF=$(CHECKED_DEF) CHECK_LEFS='$(ALL_LEFS)' \
+		$(call check_run,utilization_$(DESIGN),$(OPENROAD) -exit -no_splash scripts/check_utilization.tcl)
 
-# Insertion and skew, flat across the levels, at SS and FF
-# Each corner is read in a session of its own. The layout and parasitics are
-# those that sign-off writes after a whole run of each level.
-corner_libs = $(foreach flavor,LVT RVT SLVT,$(foreach group,SEQ_$(flavor)_$(1)_nldm_220123.lib \
+# Liberty of each corner
+# The SRAMs have a typical view only, which serves every corner.
+checked_corner_libs = $(foreach flavor,LVT RVT SLVT,$(foreach group,SEQ_$(flavor)_$(1)_nldm_220123.lib \
 	INVBUF_$(flavor)_$(1)_nldm_220122.lib.gz SIMPLE_$(flavor)_$(1)_nldm_211120.lib.gz \
 	AO_$(flavor)_$(1)_nldm_211120.lib.gz OA_$(flavor)_$(1)_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group)))
-CLOCK_TOP ?= anemone_lra
-CLOCK_TOP_NETLIST ?= $(SIGNOFF_OUT)/anemone_lra/layout/final.v
-CLOCK_TOP_SPEF_DIR ?= $(SIGNOFF_OUT)/anemone_lra/parasitics
-CLOCK_BLOCK_NETLIST ?= $(SIGNOFF_OUT)/lra_tile/layout/final.v
-CLOCK_BLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/lra_tile/parasitics
-CLOCK_BLOCK_INSTANCES ?= u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
-CLOCK_REGISTERS ?= u_tile_*/*
-CLOCK_SDC ?= constraints/anemone_lra_func.sdc
-CLOCK_MACRO_LIBS ?= $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
-check-clock-tree:
-	@echo "== clock insertion and skew of $(CLOCK_TOP)"
-	mkdir -p $(BUILD)/$(CLOCK_TOP)/checks
-	status=0; \
-	for corner in SS FF; do \
-		CLOCK_CORNER=$$corner CLOCK_TOP=$(CLOCK_TOP) CLOCK_SDC=$(CLOCK_SDC) CLOCK_REGISTERS='$(CLOCK_REGISTERS)' \
-		CLOCK_LIBS="$$(test $$corner = SS && echo '$(call corner_libs,SS)' || echo '$(call corner_libs,FF)') $(CLOCK_MACRO_LIBS)" \
-		CLOCK_TOP_NETLIST=$(CLOCK_TOP_NETLIST) CLOCK_TOP_SPEF=$(CLOCK_TOP_SPEF_DIR)/$$corner.spef \
-		CLOCK_BLOCK_NETLIST=$(CLOCK_BLOCK_NETLIST) CLOCK_BLOCK_SPEF=$(CLOCK_BLOCK_SPEF_DIR)/$$corner.spef \
-		CLOCK_BLOCK_INSTANCES='$(CLOCK_BLOCK_INSTANCES)' CLOCK_INSERTION_MAX=$$(test $$corner = SS && echo 595) \
-		$(CHECK_TIMER) scripts/check_clock_tree.tcl > $(BUILD)/$(CLOCK_TOP)/checks/clock_tree_$$corner.log 2>&1 || status=1; \
-		grep -E '^(==|FIGURE|FAIL|ok|latest|earliest|[0-9]+ passed)' $(BUILD)/$(CLOCK_TOP)/checks/clock_tree_$$corner.log; \
-	done; \
-	exit $$status
+CHECK_MACRO_LIBS ?= $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
 
-# IR drop at each tile placement, from both levels' sign-off runs
+# Routed views of both levels from sign-off
+# CORNER in a parasitics path stands for SS, TT or FF.
+CHECK_TOP_NETLIST ?= $(SIGNOFF_OUT)/anemone_lra/layout/final.v
+CHECK_TOP_SPEF ?= $(SIGNOFF_OUT)/anemone_lra/parasitics/CORNER.spef
+CHECK_TILE_NETLIST ?= $(SIGNOFF_OUT)/lra_tile/layout/final.v
+CHECK_TILE_SPEF ?= $(SIGNOFF_OUT)/lra_tile/parasitics/CORNER.spef
+CHECK_TILE_INSTANCES ?= u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
+
+# Insertion and skew across the tiles, flat, at each corner
+# Each corner is timed in a session of its own. Insertion has a limit at SS
+# alone.
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_INSERTION_MAX_SS ?= 595
+CLOCK_SKEW_MAX ?= 100
+check-clock-tree: SHELL := /bin/bash
+check-clock-tree: .SHELLFLAGS := -o pipefail -c
+check-clock-tree:
+	@echo "== clock insertion and skew across the tiles"
+	@mkdir -p $(CHECK_OUT) && rm -f $(CHECK_OUT)/clock_tree_*.pending $(CHECK_OUT)/clock_tree_*.log
+	@status=0; \
+	$(foreach corner,$(CLOCK_CORNERS), \
+		CLOCK_CORNER=$(corner) CLOCK_TOP=anemone_lra CLOCK_LIBS='$(call checked_corner_libs,$(corner)) $(CHECK_MACRO_LIBS)' \
+		CLOCK_SDC=constraints/anemone_lra_func.sdc CLOCK_REGISTERS='u_tile_*/*' \
+		CLOCK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CLOCK_TOP_SPEF=$(subst CORNER,$(corner),$(CHECK_TOP_SPEF)) \
+		CLOCK_BLOCK_NETLIST=$(CHECK_TILE_NETLIST) CLOCK_BLOCK_SPEF=$(subst CORNER,$(corner),$(CHECK_TILE_SPEF)) \
+		CLOCK_BLOCK_INSTANCES='$(CHECK_TILE_INSTANCES)' \
+		CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX_$(corner)) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
+		$(call timer_run,clock_tree_$(corner),scripts/check_clock_tree.tcl) || status=1;) \
+	$(call check_total,clock_tree_*); exit $$status
+
+# The same inside one tile, against the tile's own share
+TILE_CLOCK_INSERTION_MAX_SS ?= 240
+TILE_CLOCK_SKEW_MAX ?= 50
+check-clock-tile: SHELL := /bin/bash
+check-clock-tile: .SHELLFLAGS := -o pipefail -c
+check-clock-tile:
+	@echo "== clock insertion and skew inside the tile"
+	@mkdir -p $(CHECK_OUT) && rm -f $(CHECK_OUT)/clock_tile_*.pending $(CHECK_OUT)/clock_tile_*.log
+	@status=0; \
+	$(foreach corner,$(CLOCK_CORNERS), \
+		CLOCK_CORNER=$(corner) CLOCK_TOP=lra_tile CLOCK_LIBS='$(call checked_corner_libs,$(corner))' \
+		CLOCK_SDC=constraints/lra_tile_func.sdc CLOCK_REGISTERS='*' \
+		CLOCK_TOP_NETLIST=$(CHECK_TILE_NETLIST) CLOCK_TOP_SPEF=$(subst CORNER,$(corner),$(CHECK_TILE_SPEF)) \
+		CLOCK_INSERTION_MAX=$(TILE_CLOCK_INSERTION_MAX_$(corner)) CLOCK_SKEW_MAX=$(TILE_CLOCK_SKEW_MAX) \
+		$(call timer_run,clock_tile_$(corner),scripts/check_clock_tree.tcl) || status=1;) \
+	$(call check_total,clock_tile_*); exit $$status
+
+# Setup and hold, flat across the levels, in each mode at SS and FF
+# Each mode and corner is timed in a session of its own. The top's own
+# sign-off, which times the tile by its Liberty view, is printed beside each
+# figure. FLAT_REPORT=none leaves that out.
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_REPORT ?= $(SIGNOFF_OUT)/anemone_lra/report.json
+FLAT_ENDPOINTS ?= 20
+check-flat-timing: SHELL := /bin/bash
+check-flat-timing: .SHELLFLAGS := -o pipefail -c
+check-flat-timing:
+	@echo "== setup and hold across the levels"
+	@mkdir -p $(CHECK_OUT) && rm -f $(CHECK_OUT)/flat_*.pending $(CHECK_OUT)/flat_*.log
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+		FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_TOP=anemone_lra \
+		FLAT_LIBS='$(call checked_corner_libs,$(corner)) $(CHECK_MACRO_LIBS)' FLAT_SDC=constraints/anemone_lra_$(mode).sdc \
+		FLAT_REPORT=$(FLAT_REPORT) FLAT_ENDPOINTS=$(FLAT_ENDPOINTS) \
+		FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(subst CORNER,$(corner),$(CHECK_TOP_SPEF)) \
+		FLAT_BLOCK_NETLIST=$(CHECK_TILE_NETLIST) FLAT_BLOCK_SPEF=$(subst CORNER,$(corner),$(CHECK_TILE_SPEF)) \
+		FLAT_BLOCK_INSTANCES='$(CHECK_TILE_INSTANCES)' \
+		$(call timer_run,flat_$(mode)_$(corner),scripts/check_flat_timing.tcl) || status=1;)) \
+	$(call check_total,flat_*); exit $$status
+
+# IR drop at the top and at each tile placement, from both levels' sign-off runs
+IR_TOP_DIR ?= $(SIGNOFF_OUT)/anemone_lra/ir
+IR_TILE_DIR ?= $(SIGNOFF_OUT)/lra_tile/ir
+IR_TILE_REPORT ?= $(SIGNOFF_OUT)/lra_tile/report.json
+check-ir: SHELL := /bin/bash
+check-ir: .SHELLFLAGS := -o pipefail -c
 check-ir:
-	@echo "== IR drop at each tile placement"
-	python3 scripts/check_ir_placements.py --top-ir $(SIGNOFF_OUT)/anemone_lra/ir --tile-ir $(SIGNOFF_OUT)/lra_tile/ir
+	@echo "== IR drop at the top and at each tile placement"
+	@mkdir -p $(CHECK_OUT) && rm -f $(CHECK_OUT)/ir.pending
+	@python3 -u scripts/check_ir_placements.py --top-ir $(IR_TOP_DIR) --tile-ir $(IR_TILE_DIR) \
+		--tile-report $(IR_TILE_REPORT) --pending $(CHECK_OUT)/ir.pending 2>&1 | tee $(CHECK_OUT)/ir.log
