@@ -4,11 +4,21 @@ Project checks
 Sign-off judges each level of anemone-lra on its own, so a few requirements
 of the specification are left to scripts of the project: the state of the
 handshakes after reset, the scan chains in simulation, the SLVT share, the
-tile's utilization, the clock tree across the tiles and the IR drop at each
-tile placement. Each script prints its progress, one ``FIGURE key value``
-line for each figure it measures, a ``FAIL`` line for each miss, and ends
-with ``N passed, N failed``. It exits non-zero on a miss, and also when it
-cannot run, for example when an input file or a tool is missing.
+tile's utilization, the clock tree across the tiles and inside one tile,
+setup and hold timed flat across both levels, and the IR drop at each tile
+placement.
+
+Each script prints its progress as it runs, one ``FIGURE key value`` line
+for each figure it measures, a ``FAIL`` line for each miss, and ends with
+``N passed, N failed``. It exits non-zero on a miss, and also when it cannot
+run, for example when an input file is missing, a report line cannot be
+read or a limit is not a number. Every missed figure is also printed under
+``for the pending list:`` as a line that you can paste into
+``signoff/pending``, with a key that has no colon (for example
+``clock_skew_lra_tile_SS``), and the make target adds the same lines to
+``NAME.pending`` under ``CHECK_OUT`` (``build/checks`` by default). A
+target that times several corners or modes, one session each, ends with
+``total: N passed, N failed`` over all of them.
 
 Targets
 -------
@@ -31,7 +41,7 @@ Targets
      - the pattern appears after exactly the chain's length
    * - ``check-slvt``
      - ``check_slvt_share.tcl``
-     - share of SLVT cells
+     - share of SLVT cells in one level
      - at most 25%
    * - ``check-utilization``
      - ``check_utilization.tcl``
@@ -40,37 +50,87 @@ Targets
    * - ``check-clock-tree``
      - ``check_clock_tree.tcl``
      - clock insertion and skew at the registers of all eight tiles, flat
-       across the levels
+       across the levels, at SS, TT and FF
      - insertion at most 595 ps at SS with a 5% late derate, skew at most
-       100 ps at SS and at FF
+       100 ps at each corner
+   * - ``check-clock-tile``
+     - ``check_clock_tree.tcl``
+     - the same inside one tile, timed alone
+     - insertion at most 240 ps at SS with the late derate, skew at most
+       50 ps at each corner
+   * - ``check-flat-timing``
+     - ``check_flat_timing.tcl``
+     - setup and hold slack flat across the levels, in both modes at SS and
+       FF
+     - no negative slack
    * - ``check-ir``
      - ``check_ir_placements.py``
-     - static drop of the top and the tile added for each tile placement,
-       at 1.25 times peak power
+     - static drop of the top's own cells, and of the top and the tile
+       added for each tile placement, at 1.25 times peak power
      - at most 21 mV (3% of 0.7 V) on each rail
 
 The scripts are in ``scripts/`` and the targets in ``scripts/checks.mk``,
 which the root Makefile includes. The simulator and the timer that they use
-are named in ``tools/checks.mk``.
+are named in ``tools/checks.mk``. The two clock checks and the flat timing
+share ``scripts/flat_levels.tcl``, which reads the levels into the timer.
 
 Running the checks
 ------------------
 
-You run a check from the project's root for one level at a time, chosen
-with ``DESIGN`` as for the flow::
+You run the first four checks from the project's root for one level at a
+time, chosen with ``DESIGN`` as for the flow::
 
     make DESIGN=lra_tile check-reset-x check-scan-shift check-slvt check-utilization
     make DESIGN=anemone_lra check-reset-x check-scan-shift check-slvt
 
-The reset check brings the level's synthesis up to date first, and the scan,
-SLVT and utilization checks its placement. The clock tree and IR checks
-read what sign-off writes after a whole run of each level, so you run them
-once both levels are signed off::
+The reset check brings the level's synthesis up to date first, and the scan
+check its placement. The SLVT and utilization checks build nothing. The
+clock, flat timing and IR checks read what sign-off writes after a whole run
+of each level, so you run them once both levels are signed off::
 
-    make check-clock-tree check-ir
+    make check-clock-tile check-clock-tree check-flat-timing check-ir
 
-Outputs of the simulations go to ``build/DESIGN/checks/``. The scripts keep
-to four threads, which you can change with ``CHECK_THREADS``.
+Each of these takes its inputs from variables, so you can point it at other
+data, for example the flow's own output before sign-off. ``CORNER`` in a
+parasitics path stands for ``SS``, ``TT`` or ``FF``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``CHECK_TOP_NETLIST``
+     - ``build/signoff/anemone_lra/layout/final.v``
+   * - ``CHECK_TOP_SPEF``
+     - ``build/signoff/anemone_lra/parasitics/CORNER.spef``
+   * - ``CHECK_TILE_NETLIST``
+     - ``build/signoff/lra_tile/layout/final.v``
+   * - ``CHECK_TILE_SPEF``
+     - ``build/signoff/lra_tile/parasitics/CORNER.spef``
+   * - ``CHECK_TILE_INSTANCES``
+     - ``u_tile_0`` to ``u_tile_7``
+   * - ``CLOCK_CORNERS``
+     - ``SS TT FF``
+   * - ``FLAT_MODES``, ``FLAT_CORNERS``
+     - ``func shift``, ``SS FF``
+   * - ``FLAT_REPORT``
+     - ``build/signoff/anemone_lra/report.json``
+   * - ``IR_TOP_DIR``, ``IR_TILE_DIR``
+     - ``ir`` under each level's sign-off folder
+   * - ``IR_TILE_REPORT``
+     - ``build/signoff/lra_tile/report.json``
+   * - ``CHECKED_DEF``
+     - the level's latest DEF, see below
+
+The tile's clock check runs on the flow's routed output like this::
+
+    make check-clock-tile CHECK_TILE_NETLIST=build/lra_tile/lra_tile.final.v \
+        CHECK_TILE_SPEF=build/lra_tile/orfs/results/asap7/lra_tile/base/6_final.spef
+
+Outputs of the simulations go to ``build/DESIGN/checks/``, and the logs of
+the other checks to ``CHECK_OUT``, where each log keeps the tools' own
+messages that the screen leaves out. The scripts keep to four threads,
+which you can change with ``CHECK_THREADS``.
 
 Reset
 -----
@@ -120,74 +180,254 @@ placed DEF but no netlist, the script writes one from the DEF.
 SLVT share and utilization
 --------------------------
 
-Both read the latest layout of the level, which is sign-off's final DEF when
-it exists and the placed DEF otherwise (set ``CHECKED_DEF`` to choose).
+Both read the level's latest layout, which is sign-off's
+``layout/final.def`` where it exists, then the flow's ``DESIGN.final.def``,
+then the placed DEF (set ``CHECKED_DEF`` to choose). The first line printed
+names the file.
 
 The SLVT share counts every standard cell with logic (gates, registers,
 buffers, clock gates and ties) and leaves out taps, fillers and decaps,
 because the flow inserts fillers of every flavor. A cell is SLVT when its
-master ends in ``_SL``. Macros are not standard cells.
+master ends in ``_SL``. Macros and the tiles at the top are not standard
+cells, so each level is judged on its own cells. The limit can be changed
+with ``CHECK_SLVT_MAX``, and a miss is listed as ``slvt_share_LEVEL``.
 
 Utilization adds the area of cells, taps and macros and divides it by the
 core area. Fillers and decaps are left out, since they only fill the room
-that is left.
+that is left. ``CHECK_UTIL_TARGET`` and ``CHECK_UTIL_TOLERANCE`` set the
+target, and a miss is listed as ``utilization_LEVEL``. The figure is the
+same as sign-off's ``utilisation_pct``.
+
+Reading both levels into the timer
+----------------------------------
+
+The clock and flat timing checks read the kit's Liberty files of one corner
+and the SRAMs' views, the tile's routed netlist and the top's, and link the
+top, so that every tile instance is its routed netlist and not its Liberty
+view. They read the top's SPEF and the tile's SPEF into each instance
+(``read_spef -path``), then the SDC, and then the top's SPEF once more,
+because a load that the SDC sets after the parasitics is timed without
+them. The port budgets count from the mean clock arrival on the built tree
+(``clock_tree_built`` is set), and every clock is propagated. Each corner
+and mode is timed in a session of its own.
+
+A net that crosses into a tile is read from both levels. Where the tile
+drives, the timer joins the tile's part and the top's. Where the top drives,
+the part read last replaces the other, so each tile input keeps the top's
+long wire and loses the tile's short stub from its pin to its input buffer
+(0.6 fF on average and at most 4 fF in the routed tile). The check then looks at the annotation. It fails when a driver
+with a load has no parasitics, and when a net that is only partly annotated
+lies anywhere but at a tile's pins, since either means that a SPEF does not
+match its netlist.
 
 Clock tree
 ----------
 
-The check reads every level's routed netlist and parasitics from sign-off
-(``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef`` under
-``build/signoff/NAME/``), links the top with the tile's netlist in all eight
-instances, reads the function mode's constraints and propagates the clocks.
-Each corner is timed in a session of its own. It takes the rising clock
-arrival from the ``clk`` port at the clock pin of every flip-flop under
-``u_tile_*``.
+The check takes the rising clock arrival from the ``clk`` port at the clock
+pin of every edge-triggered register under ``u_tile_*`` (clock gates and
+SRAMs are not registers), in the function mode with the clocks propagated.
+Insertion is the latest arrival with a late derate of 5% on cells and nets
+and no early derate. Skew is the latest arrival less the earliest across
+all registers of all eight tiles, without derate. ``check-clock-tile`` times
+the tile alone from its own ``clk`` port, with its own function mode.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Check
+     - Figure
      - Corner
-     - Derate
      - Limit
-   * - ``clock_insertion_ss_ps``
-     - SS
-     - 1.05 late
+     - Key of a miss
+   * - ``check-clock-tree``
+     - ``clock_insertion_ss_ps``
+     - SS, with the derate
      - 595 ps
-   * - ``clock_skew_ss_ps``
-     - SS
-     - none
+     - ``clock_insertion_anemone_lra``
+   * - ``check-clock-tree``
+     - ``clock_skew_CORNER_ps``
+     - SS, TT, FF
      - 100 ps
-   * - ``clock_skew_ff_ps``
-     - FF
-     - none
-     - 100 ps
+     - ``clock_skew_anemone_lra_CORNER``
+   * - ``check-clock-tile``
+     - ``clock_insertion_ss_ps``
+     - SS, with the derate
+     - 240 ps
+     - ``clock_insertion_lra_tile``
+   * - ``check-clock-tile``
+     - ``clock_skew_CORNER_ps``
+     - SS, TT, FF
+     - 50 ps
+     - ``clock_skew_lra_tile_CORNER``
 
-Insertion is the latest arrival, and skew is the latest arrival less the
-earliest across all registers of all tiles. ``clock_insertion_ff_ps`` is
-printed without a limit. Before sign-off has both levels, you can time one
-tile alone by setting ``CLOCK_TOP=lra_tile``, ``CLOCK_TOP_NETLIST``,
-``CLOCK_TOP_SPEF_DIR``, an empty ``CLOCK_BLOCK_INSTANCES``,
-``CLOCK_REGISTERS='*'`` and ``CLOCK_SDC`` for the tile's function mode.
+Insertion at TT and FF is printed without a limit. The limits are set with
+``CLOCK_INSERTION_MAX_SS`` and ``CLOCK_SKEW_MAX`` for the top and
+``TILE_CLOCK_INSERTION_MAX_SS`` and ``TILE_CLOCK_SKEW_MAX`` for the tile.
+
+Flat timing
+-----------
+
+``check-flat-timing`` times the whole design flat in the function and shift
+modes (``constraints/anemone_lra_func.sdc`` and ``_shift.sdc``) at SS and
+FF, one session each. For each mode and corner it prints the worst setup
+and hold slack (``flat_setup_slack_MODE_CORNER_ps`` and
+``flat_hold_slack_MODE_CORNER_ps``), how many endpoints fail at the top and
+in each tile, and the worst ``FLAT_ENDPOINTS`` of them (20 by default).
+Beside each figure it prints the slack of the top's own sign-off
+(``setup_slack_MODE_CORNER_ns`` in its ``report.json``), which times the
+tile by its Liberty view, and the difference. A negative slack is listed as
+``flat_setup_MODE_CORNER`` or ``flat_hold_MODE_CORNER``. Set
+``FLAT_REPORT=none`` to time before the top is signed off.
 
 IR drop per placement
 ---------------------
 
-The check reads ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of both
-levels' sign-off runs. For each of the eight tile instances it takes the
-top's worst drop at the instance's supply terminals, adds the tile's worst
-drop from its pins to any cell, and scales the sum by 1.25, since static
-drop is linear in current and sign-off's runs are at peak power. The two
-worst points need not lie together, so the sum is an upper bound for either
-orientation of the tile. Drops on VDD are taken from the supply that the
-solver's log states (0.7 V when it states none), and on VSS from zero.
+The check reads ``VDD.voltage.csv`` and ``VSS.voltage.csv`` under ``ir/`` of
+both levels' sign-off runs, the solvers' logs beside them and the tile's
+``report.json``. Every drop is taken against the supply that the log
+states, and the worst drop in each file must be the one that its log
+states, which catches a file that is cut or belongs to another run. Both
+rails of a level must name the same instances.
+
+For each of the eight tile instances the script takes the top's worst drop
+at the instance's supply terminals, adds the tile's worst drop from its feed
+points to any cell, and scales the sum by 1.25, since static drop is linear
+in current and sign-off's runs are at peak power. The two worst points need
+not lie together, so the sum bounds the drop whichever way the tile is
+turned, the mirrored south row included. The top's own cells and SRAMs are
+judged alone against the same limit.
+
+The tile's drop counts from its feed points only when the tile's run is fed
+where the top's M7 straps cross its M6 pins (``power.sources`` in the tile's
+configuration). A run fed over the whole length of its M6 pins leaves the
+M6 between the crossings out of both levels' figures. The check reads how
+the run was fed from the note of sign-off's ``ir`` check and fails in that
+case with the key ``ir_lra_tile_feed``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Contents
+   * - ``ir_vdd_anemone_lra_mv``, ``ir_vss_anemone_lra_mv``
+     - worst of the top's own cells, in mV at 1.25 times peak
    * - ``ir_vdd_u_tile_N_mv``, ``ir_vss_u_tile_N_mv``
      - drop at placement N, in mV at 1.25 times peak
    * - ``ir_placement_worst_mv``, ``ir_placement_worst_pct``
      - worst placement and rail, in mV and as a share of 0.7 V
+
+A miss is listed under the figure's name without ``_mv``, for example
+``ir_vdd_u_tile_3``.
+
+Results on the routed tile
+--------------------------
+
+The tile's whole sign-off run (``build/signoff/lra_tile``) gave the figures
+below. The top has not been signed off yet, so the clock check across the
+tiles, the flat timing and the sums per placement cannot run, and each of
+them stops on its missing inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Value
+     - Limit
+   * - ``check-clock-tile``
+     - ``clock_insertion_ss_ps``
+     - 207.8 ps
+     - 240 ps
+   * - ``check-clock-tile``
+     - ``clock_skew_ss_ps``, ``_tt_ps``, ``_ff_ps``
+     - 49.0, 38.5, 37.6 ps
+     - 50 ps
+   * - ``check-slvt``
+     - ``slvt_share_pct``
+     - 7.3% (3,834 of 52,470 cells)
+     - 25%
+   * - ``check-utilization``
+     - ``utilization_pct``
+     - 50.3%
+     - 52% within 4 points
+   * - ``check-ir``
+     - tile's own drop at peak, VDD and VSS
+     - 4.38 and 4.89 mV
+     - part of 21 mV
+
+The skew inside the tile is within 1 ps of its limit at SS, between a
+register behind a register-file clock gate (latest) and one in the
+boundary cell (earliest). The tile's IR run was fed over its whole M6 pins,
+so ``check-ir`` will also report ``ir_lra_tile_feed`` until the tile's
+configuration feeds it at the crossings.
+
+The flat script was also run on the tile alone, where it should agree with
+sign-off. It gave 31.7 ps of setup and 23.8 ps of hold at SS in the
+function mode, against sign-off's 31.9 and 23.8 ps, and the same hold at
+FF. At FF its setup was 15.8 ps below sign-off's on a path from ``rst_n`` to
+``in_ready``, whose port budgets count from a reference register that the
+two timers choose differently. That path has no budget in a flat run.
+
+Bad inputs
+----------
+
+Each check was run once on a bad input, to see it fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Printed
+   * - ``check-clock-tile``
+     - the tile's SS SPEF cut after 20 MB, inside a net
+     - ``FAIL: cannot run: cannot read .../SS.spef: STA-1670``
+   * - ``check-clock-tile``
+     - the tile's SS SPEF cut before its 40,000th net
+     - ``FAIL: cannot run: 16346 loaded nets have no parasitics, such as
+       remap3442/Y``
+   * - ``check-clock-tile``
+     - ``TILE_CLOCK_SKEW_MAX=40``
+     - ``FAIL: skew 49.0 ps at SS is above 40 ps``, then the line
+       ``clock_skew_lra_tile_SS  49.0 ps at SS against 40 ps; ...``
+   * - ``check-clock-tree``
+     - no sign-off of the top
+     - ``FAIL: cannot run: missing build/signoff/anemone_lra/layout/final.v,
+       build/signoff/anemone_lra/parasitics/SS.spef``
+   * - ``check-flat-timing``
+     - no sign-off of the top
+     - the same, with ``build/signoff/anemone_lra/report.json``
+   * - ``check_flat_timing.tcl``
+     - the tile alone (``FLAT_TOP=lra_tile``) with the cut SPEF above
+     - ``FAIL: cannot run: 16346 loaded nets have no parasitics, such as
+       remap3442/Y``
+   * - ``check-slvt``
+     - ``CHECK_SLVT_MAX=5``
+     - ``FAIL: the SLVT share of 7.3% is above the limit of 5%``, then
+       ``slvt_share_lra_tile  7.3% of 52470 standard cells are SLVT,
+       against 5% (final.def)``
+   * - ``check-slvt``, ``check-utilization``
+     - the tile's final DEF cut after 30 MB
+     - ``FAIL: cannot run: cannot read .../final_cut.def: ODB-0421``
+   * - ``check-utilization``
+     - ``CHECK_UTIL_TARGET=60``
+     - ``FAIL: utilization 50.3% is outside 60 +- 4.0%``
+   * - ``check-ir``
+     - the tile's ``VDD.voltage.csv`` cut after 3,000,000 bytes, at the end
+       of a line
+     - ``FAIL: cannot run: the worst drop in .../VDD.voltage.csv is 4.319
+       mV, where its log states 4.380 mV: the file is cut or from another
+       run``
+   * - ``check-ir``
+     - the same file cut 20 bytes later, inside a line
+     - ``FAIL: cannot run: cannot read line 62949 of .../VDD.voltage.csv:
+       FILLER_94_1866,VDD,M``
+   * - ``check-ir``
+     - the top's voltages of an early grid trial beside the log of a later
+       trial
+     - ``FAIL: cannot run: the worst drop in .../VDD.voltage.csv is 30.854
+       mV, where its log states 17.600 mV: ...``
+   * - ``check-ir``
+     - no sign-off of the top
+     - ``FAIL: cannot run: missing build/signoff/anemone_lra/ir/VDD.voltage.csv,
+       build/signoff/anemone_lra/ir/VSS.voltage.csv``
