@@ -140,6 +140,102 @@ def tile_zero_words():
     return [(name, r, [0, 1, 2, 3], delta) for name, r, delta in words]
 
 
+def tie_words():
+    """mu of exactly one half in rows 0 to 2, for every even diagonal from 4096.
+
+    The gain of a row is the truncated reciprocal of its diagonal, so each of
+    these ties must round down. Between them the diagonals take every 12-bit
+    mantissa through the reciprocal, and an error that raises any of its low
+    bits turns a tie.
+    """
+    diagonals = list(range(4096, 8192, 2))
+    words = []
+    for n in range(0, len(diagonals), 3):
+        row = diagonals[n:n + 3]
+        while len(row) < 3:
+            row.append(4096)
+        half = 1j if (n // 3) % 2 else 1
+        words.append(("ties %d %d %d" % tuple(row), r_matrix(
+            {(0, 0): row[0], (0, 1): half * (row[0] // 2), (1, 1): row[1],
+             (1, 2): half * (row[1] // 2), (2, 2): row[2], (2, 3): half * (row[2] // 2),
+             (3, 3): 3000}), 0x300))
+    return words
+
+
+def lovasz_gap(r, delta):
+    """Mantissa of B less that of delta d[0] in the first check of pair (0, 1).
+
+    None where the two exponents differ; r01 must be zero, so that B = d[1].
+    """
+    tile = model.tile_load(r)
+    bound, _ = model.lovasz(tile, 0, 1, delta)
+    limit = model.fmul(model.norm(delta, -10), tile.d[0])
+    if bound[1] != limit[1]:
+        return None
+    return bound[0] - limit[0]
+
+
+def near_tie_words(rng, per_side):
+    """Lovász checks whose B lies within 2^-9 of delta d[0], on both sides."""
+    words = []
+    for delta in (0x300, 0x200, 0x3FF, 0x0C7):
+        found = {False: 0, True: 0}
+        while min(found.values()) < per_side:
+            r00 = int(rng.integers(1000, 8192))
+            r11 = int(round(r00 * np.sqrt(delta / 1024.0))) + int(rng.integers(-2, 3))
+            r = r_matrix({(0, 0): r00, (1, 1): r11, (0, 2): int(rng.integers(-900, 900)),
+                          (1, 2): int(rng.integers(-900, 900)), (2, 2): int(rng.integers(500, 4000)),
+                          (2, 3): int(rng.integers(-900, 900)), (3, 3): int(rng.integers(500, 4000))})
+            gap = lovasz_gap(r, delta)
+            if gap is None or abs(gap) >= 256 or gap == 0 or found[gap < 0] >= per_side:
+                continue
+            found[gap < 0] += 1
+            words.append(("B %s delta d0 by %d, delta 0x%03x" % ("below" if gap < 0 else "above", abs(gap), delta),
+                          r, delta))
+    return words
+
+
+def steep_words(rng, count):
+    """Pair (0, 1) with weights 2^17 to 2^26 apart and a small complex mu.
+
+    The swap takes ga at its largest exponents, so the low bits of the gA term
+    in the rotation cells reach u[0][2] and u[0][3]. A tiny r22 swaps pair
+    (1, 2) next, and the size reduction of pair (0, 1) rounds what was u[0][2].
+    """
+    def part(limit):
+        return complex(int(rng.integers(-limit, limit + 1)), int(rng.integers(-limit, limit + 1)))
+
+    words = []
+    for n in range(count):
+        r = r_matrix({(0, 0): int(rng.integers(6000, 8192)), (0, 1): part(6), (1, 1): int(rng.integers(1, 17)),
+                      (0, 2): part(300), (0, 3): part(300), (1, 2): part(3), (1, 3): part(3),
+                      (2, 2): int(rng.integers(1, 9)), (2, 3): part(4), (3, 3): int(rng.integers(1000, 8000))})
+        words.append(("steep %d" % n, r, 0x300))
+    return words
+
+
+def overflow_words(rng, count):
+    """Full-scale parts over a tiny diagonal, which clamp more than 63 parts of one matrix."""
+    def part():
+        choice = rng.integers(0, 3)
+        return 8191 if choice == 0 else -8192 if choice == 1 else int(rng.integers(-8192, 8192))
+
+    words = []
+    while len(words) < count:
+        entries = {(0, 0): int(rng.integers(4000, 8192))}
+        for i in range(1, 4):
+            entries[(i, i)] = int(rng.integers(1, 4))
+        for i in range(4):
+            for j in range(i + 1, 4):
+                entries[(i, j)] = complex(part(), part())
+        r = r_matrix(entries)
+        tile, _ = model.tile_reduce(r, 0x300)
+        model.tile_unload(tile)
+        if tile.saturations > 63:
+            words.append(("%d clamps" % tile.saturations, r, 0x300))
+    return words
+
+
 def clamped_widths(h, delta):
     r, order, _, _ = model.sorted_qr(h)
     tile, _ = model.tile_reduce(r, delta)
@@ -281,6 +377,12 @@ def main(argv=None):
     write_tile_case("tile_zero", tile_zero_words() + qr_entries(zero_matrices, 0x300), rng)
 
     write_tile_case("tile_saturate", qr_entries(saturate, 0x300), rng)
+
+    identity = [0, 1, 2, 3]
+    ties = tie_words() + near_tie_words(rng, 2)
+    write_tile_case("tile_ties", [(name, r, identity, delta) for name, r, delta in ties], rng)
+    extreme = steep_words(rng, 24) + overflow_words(rng, 6)
+    write_tile_case("tile_extreme", [(name, r, identity, delta) for name, r, delta in extreme], rng)
     return 0
 
 
