@@ -29,7 +29,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=directed", "+test=zero", "+test=saturate", "+test=backpressure", "+test=reset"]
+    "plusargs": ["+test=workload", "+test=directed", "+test=zero", "+test=saturate", "+test=backpressure", "+test=reset",
+                 "+test=ties", "+test=extreme"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lra_model.py",

@@ -390,15 +390,6 @@ module lra_tile_tb;
     return found;
   endfunction
 
-  task automatic run_directed();
-    int slot;
-
-    load_case("tile_directed", slot);
-    @(negedge clk);
-    queue_slot(slot, 0, case_size[slot]);
-    wait_drained(case_size[slot] * 400 + 2000);
-  endtask
-
   task automatic run_zero();
     int slot;
     int found;
@@ -422,6 +413,34 @@ module lra_tile_tb;
     $display("%s: %0d matrices with saturations", test_name, found);
     if (found == 0)
       fail("case tile_saturate has no saturation");
+    @(negedge clk);
+    queue_slot(slot, 0, case_size[slot]);
+    wait_drained(case_size[slot] * 400 + 2000);
+  endtask
+
+  // Run a case straight through with out_ready high
+  task automatic run_case(input string name);
+    int slot;
+
+    load_case(name, slot);
+    @(negedge clk);
+    queue_slot(slot, 0, case_size[slot]);
+    wait_drained(case_size[slot] * 400 + 2000);
+  endtask
+
+  // Steep pairs, and counts of clamps that stop at 63
+  task automatic run_extreme();
+    int slot;
+    int stopped;
+
+    load_case("tile_extreme", slot);
+    stopped = 0;
+    for (int index = case_base[slot]; index < case_base[slot] + case_size[slot]; index++)
+      if (result_store[index][382:377] == 6'd63)
+        stopped++;
+    $display("%s: %0d matrices with the saturation count at 63", test_name, stopped);
+    if (stopped == 0)
+      fail("case tile_extreme has no saturation count at 63");
     @(negedge clk);
     queue_slot(slot, 0, case_size[slot]);
     wait_drained(case_size[slot] * 400 + 2000);
@@ -492,11 +511,13 @@ module lra_tile_tb;
 
     case (test_name)
       "workload": run_workload();
-      "directed": run_directed();
+      "directed": run_case("tile_directed");
       "zero": run_zero();
       "saturate": run_saturate();
       "backpressure": run_backpressure();
       "reset": run_reset();
+      "ties": run_case("tile_ties");
+      "extreme": run_extreme();
       default: fail({"unknown test ", test_name});
     endcase
 
