@@ -35,3 +35,24 @@ output_ns = [0.0, 0.40]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# Branches of the tile that no input reaches
+[[coverage.exclude]]
+module = "lra_tile_load"
+text = ["if (step != 5'd31)"]
+reason = "a load ends by step 26, so its step count never reaches the stop at 31"
+
+[[coverage.exclude]]
+module = "lra_tile_load"
+text = ["writing && clamp"]
+reason = "a gain is the truncated reciprocal of a diagonal of at least 1, so every part of U fits in 26 bits and the load never clamps"
+
+[[coverage.exclude]]
+module = "lra_tile_phase"
+text = ["zero_pivots == 4'd15"]
+reason = "a matrix has at most four zero pivots at the load and nine swaps, so its count stops at 13"
+
+[[coverage.exclude]]
+module = "lra_tile_unload"
+text = ["diagonal_shift <= 0", "diagonal_shift > 13'sd19", "if (shift_left)", "if (shift_out)"]
+reason = "nonzero weights stay between 1 and 2^26, so s lies between 1 and 2^13 and every shift stays within its range"
