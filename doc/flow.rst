@@ -121,17 +121,21 @@ Power grid
      - every row
    * - M5
      - vertical straps, 0.12 um, VDD and VSS 0.072 um apart
-     - 5.4 um
+     - 2.7 um
    * - M6, port band
      - horizontal straps, 0.288 um, VDD and VSS 0.096 um apart
-     - 10.8 um
+     - 5.4 um
    * - M6, Givens band
      - as in the port band
      - 2.7 um
 
 The M6 straps run the full width of the die and are the tile's supply pins.
-They are sparse over the port band, where the R and T buses run, and four
-times as dense over the Givens array, which draws most of the current. The
+They are at half the density over the port band, where the R and T buses
+run, and twice as dense over the Givens array, which draws most of the
+current. A pitch of 10.8 um over the port band dropped 0.70% at the clock
+leaf buffers there (run t08), over the tile's share of 0.6%, and with 5.4 um
+on M6 but M5 straps 5.4 um apart the rails still dropped 0.64% at the tree's
+branch buffers (run t09). The
 fences are made before the grid, and the dense straps start at the fences'
 south edge. The
 top's M7 straps cross every tile at a pitch that divides the tile pitch, so
