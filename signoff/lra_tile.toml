@@ -1,4 +1,4 @@
-include = "signoff/lra_tile.limits.toml"
+include = ["signoff/lra_tile.limits.toml", "signoff/lra_tile_feeds.toml"]
 design = "designs/lra_tile.json"
 
 [files]
