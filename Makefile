@@ -12,7 +12,7 @@ include flow/lra_tile/lra_tile.mk
 include tools/tools.mk
 -include scripts/checks.mk
 
-.PHONY: all synth floorplan place equivalence timing early check-floorplan picture picture-final cts grt route finish views signoff ci
+.PHONY: all synth floorplan place equivalence timing early check-floorplan picture picture-final cts grt route finish views tile-feeds signoff handoff ci
 
 all: place
 
@@ -34,10 +34,51 @@ finish: $(FINISH_STAMP)
 
 views: $(VIEWS_STAMP)
 
-# Stages not written yet
+# Feed points of the tile's supplies, at the crossings of the top's M7 straps
+# The tile's sign-off reads them from a committed file, written here from the
+# routed tile and the top's floorplan numbers.
+TILE_GEOMETRY = TILE_LEF=$(BUILD)/lra_tile/views/lra_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/anemone_lra/geometry.tcl summary
+tile-feeds:
+	@test -f $(BUILD)/lra_tile/lra_tile.final.def || { echo "the tile is not routed: make DESIGN=lra_tile finish"; exit 1; }
+	python3 scripts/tile_feed_points.py --def $(BUILD)/lra_tile/lra_tile.final.def \
+		--pair $$($(TILE_GEOMETRY) | awk '$$1 == "m7_pair_pitch" {print $$2}') \
+		--tile-x0 $$($(TILE_GEOMETRY) | awk '$$1 == "tile_x0" {print $$2}') \
+		--width $$($(TILE_GEOMETRY) | awk '$$1 == "tile" && NF == 3 {print $$2}') \
+		--out signoff/lra_tile_feeds.toml
+
+# Sign-off of every level, the tile first, then the project's own checks
+# Every step runs even when one before it fails, and the target fails at the
+# end if any did.
+LEVEL_CHECKS := check-clock-tile check-clock-tree check-flat-timing check-ir
 signoff:
-	@echo "the $@ stage of $(DESIGN) is not written yet"
-	@exit 1
+	@status=0; \
+	$(MAKE) DESIGN=lra_tile finish views || status=1; \
+	$(MAKE) tile-feeds && git diff --exit-code --stat signoff/lra_tile_feeds.toml || status=1; \
+	$(SIGNOFF) run signoff/lra_tile.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) DESIGN=anemone_lra finish || status=1; \
+	$(SIGNOFF) run signoff/anemone_lra.toml -j $(NUM_CORES) || status=1; \
+	for level in lra_tile anemone_lra; do \
+		for check in check-scan-shift check-slvt check-utilization; do \
+			$(MAKE) DESIGN=$$level SCAN_STAGE=final $$check || status=1; \
+		done; \
+	done; \
+	for check in $(LEVEL_CHECKS); do $(MAKE) $$check || status=1; done; \
+	test $$status -eq 0 || { echo "make signoff: some step failed, see above"; exit 1; }
+
+# Hand-off views of every level from the last sign-off runs
+HANDOFF := $(BUILD)/handoff
+handoff:
+	@for level in lra_tile anemone_lra; do \
+		test -f $(BUILD)/signoff/$$level/report.json || { echo "$$level has no sign-off run: make signoff"; exit 1; }; \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp $(BUILD)/$$level/$$level.gds $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/$$level/ && \
+		cp $(BUILD)/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/ && \
+		for mode in func shift; do \
+			cp $(BUILD)/signoff/$$level/timing/$$mode/SS/effective.sdc $(HANDOFF)/$$level/$$level.$$mode.sdc; \
+		done || exit 1; \
+	done
+	cp $(BUILD)/lra_tile/views/lra_tile.lef $(BUILD)/lra_tile/views/lra_tile_*.lib $(HANDOFF)/lra_tile/
+	@ls $(HANDOFF)/*
 
 # Constraints and taps before routing
 # A level that is placed is judged on its placed DEF, another on its

@@ -24,13 +24,16 @@ check-reset-x: $(SYNTH_STAMP)
 # Scan shift through the stitched netlist
 # The top's chains run through the tiles, so the tile's stitched netlist is
 # read with it.
-SCAN_NETLIST ?= $(OUT)/$(TOP).placed.v
-TILE_SCAN_NETLIST ?= $(BUILD)/lra_tile/lra_tile.placed.v
+# SCAN_STAGE=final reads the routed netlists instead of the placed ones.
+SCAN_STAGE ?= placed
+SCAN_NETLIST ?= $(OUT)/$(TOP).$(SCAN_STAGE).v
+SCAN_DEF ?= $(OUT)/$(TOP).$(SCAN_STAGE).def
+TILE_SCAN_NETLIST ?= $(BUILD)/lra_tile/lra_tile.$(SCAN_STAGE).v
 SCAN_BLOCKS_anemone_lra = --block lra_tile=$(TILE_SCAN_NETLIST) --models $(SRAM_MODELS)
 check-scan-shift: $(PLACE_STAMP)
 	@echo "== scan shift of $(TOP)"
 	OPENROAD='$(OPENROAD)' python3 scripts/check_scan_shift.py --top $(TOP) --netlist $(SCAN_NETLIST) \
-		--def $(OUT)/$(TOP).placed.def --lefs $(ALL_LEFS) $(SCAN_BLOCKS_$(DESIGN)) \
+		--def $(SCAN_DEF) --lefs $(ALL_LEFS) $(SCAN_BLOCKS_$(DESIGN)) \
 		--cells $(CELL_MODELS) --out $(CHECKS_DIR)/scan_shift
 
 # Runs shown as they go
