@@ -20,3 +20,6 @@ p05,anemone_lra,not recorded,place,-303.3,-2699,,137,,,55253,tile stand-in 175 x
 p06,anemone_lra,not recorded,place,-67.7,-167.5,,153,,,53614,repair after placement; rst_n to res_valid; SLVT 4.5%; spine 37% (top_place_6)
 t08,lra_tile,604bd8d,signoff,31.9,0.0,9.4,0,0,7370,52470,first route and whole sign-off; FAIL on clock slew at TT (95.5 ps) and IR (0.70%); utilization 50.3% (tile_route_1)
 p07,anemone_lra,not recorded,place,37.3,0.0,10.6,192,,,54548,outputs gated by rst_n; pins at the mouths' south ends; counter gate from registered steps; before repair +3.7; p06 figure was before repair (top_place_7)
+t09,lra_tile,604bd8d,signoff,29.1,0.0,12.5,0,0,,,leaves of 24 sinks and M6 pairs every 5.4 um over the port band; slew 65.1 ps; VSS drop 0.64% (tile_route_2)
+t10,lra_tile,604bd8d,route,,,,0,0,,,M5 straps every 2.7 um; flow's drop estimate 4.4% to 2.0% (tile_route_2)
+t11,lra_tile,604bd8d,signoff,50.4,0.0,12.0,0,0,7368,52275,x8 clock leaves at least; every check passes but record; drop 0.31% at the M7 crossings; slew 54.4 ps (tile_route_2)
