@@ -238,7 +238,8 @@ Every gate is an ``lra_clock_gate`` with its test enable driven by
      - Enabled when
    * - ``u_mat_in/u_out_gate``, ``u_mat_in/u_skid_gate``
      - output and skid words, 407 bits each
-     - the word is loaded
+     - the slot can take a word and ``mat_ready`` is high, whether or not
+       ``mat_valid`` is
    * - ``u_dispatch/u_word_gate``
      - the broadcast word, 255 bits
      - a word arrives from the bank

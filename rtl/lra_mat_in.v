@@ -50,8 +50,12 @@ module lra_mat_in (
     // Close the block at the 256th matrix even without mat_last
     assign block_end = mat_last | (block_count == 8'd255);
 
-    assign load_out = (out_ready | ~out_valid) & (skid_valid | accepted);
-    assign load_skid = accepted & out_valid & ~out_ready;
+    // Open the word gates whenever a slot could take a word
+    // mat_valid stays off the enables: it arrives late from the west edge,
+    // and the gates are clocked well ahead of their registers. A word loaded
+    // without mat_valid is never marked valid.
+    assign load_out = (out_ready | ~out_valid) & (skid_valid | mat_ready);
+    assign load_skid = mat_ready & out_valid & ~out_ready;
 
     // Count matrices of the open block
     always @(posedge clk) begin
