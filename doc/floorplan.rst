@@ -280,10 +280,28 @@ Clock
 ``clk`` enters at the southwest corner, under the west channel, which
 carries the trunk north into the spine. The trunk then runs east to the
 spine's middle at x = 439.6 um and branches as an H-tree: to x = 253.0 and
-626.2 um, then to the four tile centres at x = 159.7, 346.3, 532.9 and
-719.5 um, and 68 um north and south to the clock pins of each pair of
-tiles. The longest branch is about 890 um from the port, and the clock plan
-gives it 300 ps from the port to the tile pins, which only SLVT buffers on
-an M7 trunk at least twice the least width reach (run record "Top: clock
-trunk against the tile's width"). The top's own registers and
-the SRAM clock pins hang from the same trunk.
+626.2 um, then to the four tile centres at x = 159.7, 346.3, 532.9 and 719.5
+um, and 68 um north and south to the clock pins of each pair of tiles. The
+longest branch is about 890 um from the port, and the clock plan gives it
+300 ps from the port to the tile pins. The trunk has an SLVT BUFx12f beside
+the port, one where it turns into the spine and one about every 180 um after
+that, then one at the root, at each branch and at each tile centre. After
+detailed route the tile pins see the port 303 to 306 ps later at SS with the
+late derate, within 3 ps of each other (run record "Top: clock trunk, global
+and detailed route").
+
+The top's own registers, clock gates and SRAM clock pins are not on the
+trunk. The tree builder makes their tree from the port and balances it
+against the tiles' registers, which lie the tile's own insertion (about
+200 ps at SS) behind the tile pins, so the top's registers are clocked
+about 500 ps after the port. The trunk is held off the port while the
+builder runs, because before global route every clock wire is priced as M5
+of the least width, which makes the trunk look twice as slow as it is, and
+the builder then delays the whole tree to match it.
+
+.. figure:: images/anemone_lra_routed.png
+   :width: 100%
+
+   The routed top with stand-in tiles: the SRAMs' wires fill the two
+   channels, the dispatch and collect buses run along the spine's edges and
+   drop to the tiles' ports, and sorted QR fills the west end.

@@ -24,7 +24,9 @@ TILE_FLOW_DIR := flow/lra_tile
 TILE_DIE := $(shell sed -n 's/^export DIE_AREA *?*= *//p' $(TILE_FLOW_DIR)/config.mk)
 TILE_LEF ?= $(abspath $(TILE_STUB_DIR)/lra_tile.lef)
 TILE_LIB ?= $(abspath $(TILE_STUB_DIR)/lra_tile_stub.lib)
-export TILE_LEF TILE_LIB
+TILE_SLOW_LIB ?= $(TILE_LIB)
+TILE_FAST_LIB ?= $(TILE_LIB)
+export TILE_LEF TILE_LIB TILE_SLOW_LIB TILE_FAST_LIB
 
 ifeq ($(TILE_LEF),$(abspath $(TILE_STUB_DIR)/lra_tile.lef))
 -include $(TILE_STUB_DIR)/views.mk
@@ -70,6 +72,18 @@ anemone_lra-picture:
 		{ tail -20 $(OUT)/picture.log; exit 1; }
 	convert $(OUT)/images/$(TOP).placed_full.png -resize 1350x -colors 16 $(OUT)/images/$(TOP).placed.png
 	@ls -l $(OUT)/images/$(TOP).placed.png
+
+# Picture of the routed top, shrunk in the same way
+.PHONY: anemone_lra-picture-final
+anemone_lra-picture-final:
+	@test -f $(OUT)/$(TOP).final.def || { echo "$(TOP) is not routed: make DESIGN=$(DESIGN) finish"; exit 1; }
+	mkdir -p $(OUT)/images
+	PICTURE_LEFS='$(ALL_LEFS)' PICTURE_DEF=$(OUT)/$(TOP).final.def \
+	PICTURE_PNG=$(OUT)/images/$(TOP).final_full.png PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash flow/anemone_lra/picture.tcl > $(OUT)/picture_final.log 2>&1 || \
+		{ tail -20 $(OUT)/picture_final.log; exit 1; }
+	convert $(OUT)/images/$(TOP).final_full.png -resize 1350x -colors 16 $(OUT)/images/$(TOP).final.png
+	@ls -l $(OUT)/images/$(TOP).final.png
 
 # Floorplan check of the placed top
 .PHONY: anemone_lra-check-floorplan

@@ -21,6 +21,12 @@ source constraints/anemone_lra_common.sdc
 set_input_delay {*}$core_edge -max 200 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_en test_mode}]
 
+# Scan enable into the fabric clock's flip-flops
+# The bound on crossings from clk would take these paths as well, counted
+# from the core clock's mean arrival once the tree is built, which leaves
+# them no time. Like the other shift paths they get ten core periods.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+
 # Core reset as a clk input
 # The flow's check_setup counts the reset synchronizer's first stage, which
 # only rst_n reaches, as unconstrained when the reset is bounded by its

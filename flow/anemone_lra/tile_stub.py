@@ -20,8 +20,13 @@ PORTS = [
     ("scan_out", 2, "output"),
 ]
 
-# The tile's clock tree is taken as balanced against the top's registers, so
-# the arcs are those of a register at the pin under an ideal clock.
+# The tile's registers are clocked later than its clock pin by the insertion
+# of its own tree, about 200 ps at SS. The clock-tree path arcs give that
+# insertion to the top's tree builder, and the outputs change that much after
+# the pin. The inputs keep the checks of a register at the pin, since the
+# tile's input wires take about as long as its tree.
+CLOCK_TREE_MAX_PS = 200.0
+CLOCK_TREE_MIN_PS = 170.0
 CLOCK_TO_OUTPUT_PS = 60.0
 OUTPUT_SLEW_PS = 20.0
 SETUP_PS = 30.0
@@ -47,8 +52,16 @@ def constraint(kind, value):
 
 def pin_body(name, direction, width):
     if name == "clk":
-        return (f"      direction : input;\n      clock : true;\n"
+        body = (f"      direction : input;\n      clock : true;\n"
                 f"      capacitance : {CLOCK_PIN_CAP_FF};\n")
+        for timing_type, value in (("min_clock_tree_path", CLOCK_TREE_MIN_PS),
+                                   ("max_clock_tree_path", CLOCK_TREE_MAX_PS)):
+            body += ("      timing() {\n        timing_sense : positive_unate;\n"
+                     f"        timing_type : {timing_type};\n"
+                     + constraint("cell_rise", value).replace("          ", "        ")
+                     + constraint("cell_fall", value).replace("          ", "        ")
+                     + "      }\n")
+        return body
     if direction == "input":
         body = f"      direction : input;\n      capacitance : {PIN_CAP_FF};\n"
         for timing_type, value in (("setup_rising", SETUP_PS), ("hold_rising", HOLD_PS)):
@@ -61,8 +74,8 @@ def pin_body(name, direction, width):
     return ("      direction : output;\n      max_capacitance : 40;\n"
             "      timing() {\n        related_pin : \"clk\";\n"
             "        timing_type : rising_edge;\n"
-            + constraint("cell_rise", CLOCK_TO_OUTPUT_PS).replace("          ", "        ")
-            + constraint("cell_fall", CLOCK_TO_OUTPUT_PS).replace("          ", "        ")
+            + constraint("cell_rise", CLOCK_TREE_MAX_PS + CLOCK_TO_OUTPUT_PS).replace("          ", "        ")
+            + constraint("cell_fall", CLOCK_TREE_MAX_PS + CLOCK_TO_OUTPUT_PS).replace("          ", "        ")
             + constraint("rise_transition", OUTPUT_SLEW_PS).replace("          ", "        ")
             + constraint("fall_transition", OUTPUT_SLEW_PS).replace("          ", "        ")
             + "      }\n")

@@ -1,0 +1,25 @@
+# anemone_lra settings from the clock tree on
+
+include $(PROJECT_ROOT)/flow/anemone_lra/config.mk
+include $(FLOW_COMMON)/closure/cts.mk
+
+# Macro views for each corner
+# The SRAMs have one view for every corner, which the constraints derate.
+export SLOW_MACRO_LIBS = $(TILE_SLOW_LIB) $(FAKERAM_LIBS)
+export FAST_MACRO_LIBS = $(TILE_FAST_LIB) $(FAKERAM_LIBS)
+
+# Clock trunk and H-tree to the tiles
+# SLVT BUFx12f about every 180 um, routed at twice the width and spacing,
+# bring the port to the tile pins in about 300 ps at SS (run record "Top:
+# clock trunk against the tile's width").
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/anemone_lra/closure/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/anemone_lra/closure/cts_post.tcl
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_SPACING = 180
+
+# Tree of the top's own sinks
+# The same bounds as the tile's tree: leaves of at most 24 sinks within
+# 20 um, a slew aim of 60 ps at SS and 30 ps of skew.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+	-max_slew 60 -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
+	-buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
