@@ -46,7 +46,7 @@ Targets
    * - ``check-utilization``
      - ``check_utilization.tcl``
      - cells, taps and macros over the core area
-     - 52% within 4 points
+     - 52% to the nearest point
    * - ``check-clock-tree``
      - ``check_clock_tree.tcl``
      - clock insertion and skew at the registers of all eight tiles, flat
@@ -322,10 +322,10 @@ A miss is listed under the figure's name without ``_mv``, for example
 Results on the routed tile
 --------------------------
 
-The tile's whole sign-off run (``build/signoff/lra_tile``) gave the figures
-below. The top has not been signed off yet, so the clock check across the
-tiles, the flat timing and the sums per placement cannot run, and each of
-them stops on its missing inputs.
+The tile's whole sign-off of run t11 (``build/signoff/lra_tile``) gave the
+figures below. The top has not been signed off yet, so the clock check
+across the tiles, the flat timing and the sums per placement cannot run, and
+each of them stops on its missing inputs.
 
 .. list-table::
    :header-rows: 1
@@ -336,30 +336,27 @@ them stops on its missing inputs.
      - Limit
    * - ``check-clock-tile``
      - ``clock_insertion_ss_ps``
-     - 207.8 ps
+     - 210.9 ps
      - 240 ps
    * - ``check-clock-tile``
      - ``clock_skew_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 49.0, 38.5, 37.6 ps
+     - 40.6, 30.2, 26.7 ps
      - 50 ps
    * - ``check-slvt``
      - ``slvt_share_pct``
-     - 7.3% (3,834 of 52,470 cells)
+     - 6.9%
      - 25%
    * - ``check-utilization``
      - ``utilization_pct``
-     - 50.3%
-     - 52% within 4 points
-   * - ``check-ir``
-     - tile's own drop at peak, VDD and VSS
-     - 4.38 and 4.89 mV
-     - part of 21 mV
+     - 50.3%, a miss
+     - 52% to the nearest point
 
-The skew inside the tile is within 1 ps of its limit at SS, between a
-register behind a register-file clock gate (latest) and one in the
-boundary cell (earliest). The tile's IR run was fed over its whole M6 pins,
-so ``check-ir`` will also report ``ir_lra_tile_feed`` until the tile's
-configuration feeds it at the crossings.
+The utilization misses because the die was sized before the clock tree and
+the hold buffers were built, and they added less than the tenth that was
+allowed for. A smaller tile changes the tile pitch and so the top's
+floorplan, and is left for the next floorplan revision. The tile's sign-off
+now feeds its IR run at the crossings of the top's M7 straps
+(``signoff/lra_tile_feeds.toml``).
 
 The flat script was also run on the tile alone, where it should agree with
 sign-off. It gave 31.7 ps of setup and 23.8 ps of hold at SS in the

@@ -1,10 +1,9 @@
 # Utilization of a level
 
-# The target is 52% of the core, and a layout more than 4 points away from it
-# fails: below, the die is larger than the tile needs, and above, repair and
-# the clock tree run short of room.
+# The target is 52% of the core, read to the nearest point: a layout more
+# than one point away from it fails.
 set target [expr {[info exists env(CHECK_UTIL_TARGET)] ? $env(CHECK_UTIL_TARGET) : 52.0}]
-set tolerance [expr {[info exists env(CHECK_UTIL_TOLERANCE)] ? $env(CHECK_UTIL_TOLERANCE) : 4.0}]
+set tolerance [expr {[info exists env(CHECK_UTIL_TOLERANCE)] ? $env(CHECK_UTIL_TOLERANCE) : 1.0}]
 proc give_up {reason} {
     puts "FAIL: cannot run: $reason"
     puts "0 passed, 1 failed"
