@@ -118,7 +118,7 @@ picture-final: $(FINISH_STAMP)
 
 # Continuous integration
 ci:
-	@echo "== sign-off of design, bench and mutants"
+	@echo "== sign-off of design, bench, coverage and mutants"
 	$(SIGNOFF) run signoff/lra_tile.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/lra_tile.bench
 	$(SIGNOFF) run signoff/anemone_lra.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/anemone_lra.bench
 	$(MAKE) DESIGN=lra_tile place equivalence early check-floorplan
