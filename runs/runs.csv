@@ -25,3 +25,5 @@ t10,lra_tile,604bd8d,route,,,,0,0,,,M5 straps every 2.7 um; flow's drop estimate
 t11,lra_tile,604bd8d,signoff,50.4,0.0,12.0,0,0,7368,52275,x8 clock leaves at least; every check passes but record; drop 0.31% at the M7 crossings; slew 54.4 ps (tile_route_2)
 p08,anemone_lra,not recorded,cts,-78.8,-11176.4,14.4,,,,54510,stand-in with 200 ps tile insertion; trunk and H-tree on the port; top's tree 140 ps after the tiles' registers (top_route_1)
 p09,anemone_lra,not recorded,route,-21.2,-55.8,-19.7,0,0,153077,55415,trunk held off the port while the tree is built; tile pins 303 ps; top 477 to 545 ps; reciprocal's local skew; FF hold -7.8; 19700 hold buffers (top_route_1)
+p10,anemone_lra,not recorded,route,-166.3,-39524.8,-0.7,0,0,,55415,trunk rule with double spacing only; tile pins priced 290 ps late before global route; dropped (top_route_1)
+p11,anemone_lra,not recorded,route,-33.0,-204.4,-7.7,0,0,,55415,setup margin 25 ps at global route; 21 endpoints; dropped (top_route_1)

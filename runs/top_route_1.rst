@@ -124,12 +124,40 @@ inputs of the same registers.
 Cells: 137,328 placed instances without fill and taps, of which about
 19,700 are hold buffers and 20,805 (15.1%) SLVT. Utilization 55%.
 
-The trunk's non-default rule asked for twice the least width, which no
+The trunk's non-default rule asks for twice the least width, which no
 entry of ASAP7's width tables gives on M4 to M7, so the router wrote
 1,895 um of it at the least width. The tile pins still came within
-300 ps at SS without the derate (289 ps). The flow's own drop analysis at
-the final report read 4.4% on VDD and 4.9% on VSS from its default sources
-and power, which is not the sign-off's figure.
+300 ps at SS without the derate (289 ps). The flow's own drop analysis
+in the final report read 4.4% on VDD and 4.9% on VSS from its default
+sources and power, which is not the sign-off's figure.
+
+Two later runs changed one thing each and were dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - p10
+     - the trunk's rule with double spacing only
+     - before global route the tile pins read 591 ps instead of 362 ps,
+       repair after the tree worked against that clock, and the routed
+       top missed by 166 ps on the dispatch bus into ``u_tile_3`` and
+       ``u_tile_7``
+   * - p11
+     - a setup margin of 25 ps for the repair on the global routes
+     - -33.0 ps and 21 endpoints after routing, against -21.2 ps and 4; hold
+       -7.7 ps at SS and -1.3 ps at FF
+
+The worst path of p11 shows what the hold repair costs on the collect bus:
+a result bit from ``u_tile_0`` crosses the die in 13 buffers to the
+grant's AND-OR and then passes 8 hold buffers (190 ps) that the nearer
+tiles' paths needed after the OR. The top's registers are clocked about
+30 ps after the stand-in tile's registers, and the stand-in's outputs
+change at 260 ps at every corner and on every path, so the short paths of
+the collect bus need hold buffers that the real tile's views may not ask
+for.
 
 Not checked: sign-off (no whole run), the real tile views, the scan chains
 after the hold buffers, and equivalence of the routed netlist.

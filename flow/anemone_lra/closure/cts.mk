@@ -9,9 +9,8 @@ export SLOW_MACRO_LIBS = $(TILE_SLOW_LIB) $(FAKERAM_LIBS)
 export FAST_MACRO_LIBS = $(TILE_FAST_LIB) $(FAKERAM_LIBS)
 
 # Clock trunk and H-tree to the tiles
-# SLVT BUFx12f about every 180 um, routed at twice the width and spacing,
-# bring the port to the tile pins in about 300 ps at SS (run record "Top:
-# clock trunk against the tile's width").
+# SLVT BUFx12f about every 180 um bring the port to the tile pins in about
+# 300 ps at SS.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/anemone_lra/closure/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/anemone_lra/closure/cts_post.tcl
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_SL

@@ -79,6 +79,10 @@ $trunk_input disconnect
 $trunk_input connect [odb::dbNet_create $block clock_trunk_held]
 
 # Route the trunk at twice the width and spacing, and keep it
+# The router keeps the least width, since ASAP7's width tables have no entry
+# at twice it, but the estimates before global route take the rule's width.
+# They then came within 60 ps of the routed trunk at the tile pins, and with
+# the spacing alone they put the pins 290 ps late.
 set trunk_nets {}
 set trunk_cells {}
 foreach inst [$block getInsts] {

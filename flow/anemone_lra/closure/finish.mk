@@ -4,6 +4,3 @@ include $(PROJECT_ROOT)/flow/anemone_lra/closure/route.mk
 
 # Resistance of the power layers for the final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/anemone_lra/closure/finish_layers.tcl
-
-# Macros without a layout of their own in the GDS, as one pattern
-export GDS_ALLOW_EMPTY = fakeram.*|lra_tile
