@@ -122,4 +122,5 @@ ci:
 	$(SIGNOFF) run signoff/lra_tile.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/lra_tile.bench
 	$(SIGNOFF) run signoff/anemone_lra.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/anemone_lra.bench
 	$(MAKE) DESIGN=lra_tile place equivalence early check-floorplan
+	$(MAKE) DESIGN=lra_tile finish views
 	$(MAKE) DESIGN=anemone_lra early

@@ -9,12 +9,17 @@ sdc = ["constraints/anemone_lra_func.sdc"]
 name = "shift"
 sdc = ["constraints/anemone_lra_shift.sdc"]
 
-# Tile views: the stand-in made from the tile's floorplan until the tile's
-# own timing views are written
+[files]
+synth = "build/anemone_lra/synth/anemone_lra.v"
+def = "build/anemone_lra/anemone_lra.final.def"
+gds = "build/anemone_lra/anemone_lra.gds"
+
+# Tile views, written from the routed tile one corner a session
 [[macro]]
 name = "lra_tile"
-lef = "build/anemone_lra/tile_stub/lra_tile.lef"
-lib = { slow = "build/anemone_lra/tile_stub/lra_tile_stub.lib", typical = "build/anemone_lra/tile_stub/lra_tile_stub.lib", fast = "build/anemone_lra/tile_stub/lra_tile_stub.lib" }
+lef = "build/lra_tile/views/lra_tile.lef"
+gds = "build/lra_tile/lra_tile.gds"
+lib = { slow = "build/lra_tile/views/lra_tile_slow.lib", typical = "build/lra_tile/views/lra_tile_typical.lib", fast = "build/lra_tile/views/lra_tile_fast.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
