@@ -245,7 +245,8 @@ Every gate is an ``lra_clock_gate`` with its test enable driven by
      - a word arrives from the bank
    * - ``u_collect/u_result_gate``
      - the collected result, 383 bits
-     - a result is taken
+     - the result buffer has space, whether or not the tile in turn has a
+       result
    * - ``u_res_out/u_out_gate``, ``u_res_out/u_skid_gate``
      - output and skid words, 373 bits each
      - the word is loaded

@@ -48,9 +48,13 @@ module lra_collect (
         end
     end
 
+    // Open the result gate whenever there is space
+    // The tiles' valid flags arrive late from across the spine, and the gate
+    // is clocked well ahead of its registers. A result loaded without a
+    // valid tile is never marked valid.
     lra_clock_gate u_result_gate (
         .clk         (clk),
-        .enable      (taken),
+        .enable      (space),
         .test_enable (test_enable),
         .gated_clk   (result_clk)
     );
