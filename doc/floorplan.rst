@@ -286,22 +286,23 @@ longest branch is about 890 um from the port, and the clock plan gives it
 300 ps from the port to the tile pins. The trunk has an SLVT BUFx12f beside
 the port, one where it turns into the spine and one about every 180 um after
 that, then one at the root, at each branch and at each tile centre. After
-detailed route the tile pins see the port 303 to 306 ps later at SS with the
-late derate, within 3 ps of each other (run record "Top: clock trunk, global
-and detailed route").
+detailed route on the tile's own views the tile pins see the port 316 to 318
+ps later at SS with the late derate, 301 ps without it, within 2 ps of each
+other (run record "Top: routed on the tile's own views").
 
 The top's own registers, clock gates and SRAM clock pins are not on the
-trunk. The tree builder makes their tree from the port and balances it
-against the tiles' registers, which lie the tile's own insertion (about
-200 ps at SS) behind the tile pins, so the top's registers are clocked
-about 500 ps after the port. The trunk is held off the port while the
-builder runs, because before global route every clock wire is priced as M5
-of the least width, which makes the trunk look twice as slow as it is, and
-the builder then delays the whole tree to match it.
+trunk. The tree builder makes their tree from the port while the trunk is
+held off it, and at the tree's own depth the top's registers are clocked
+about 510 ps after the port, within about 15 ps of the tiles' registers,
+which lie the tile's own insertion (about 190 ps at SS) behind the tile
+pins. With the trunk on the port, the builder balanced against the tiles'
+registers through it, but before global route every clock wire is priced
+as M5 of the least width, which makes the trunk look twice as slow as it
+is, and the builder then delayed the whole tree by some 140 ps.
 
 .. figure:: images/anemone_lra_routed.png
    :width: 100%
 
-   The routed top with stand-in tiles: the SRAMs' wires fill the two
+   The routed top, tiles as their abstracts: the SRAMs' wires fill the two
    channels, the dispatch and collect buses run along the spine's edges and
    drop to the tiles' ports, and sorted QR fills the west end.

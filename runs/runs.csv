@@ -27,3 +27,4 @@ p08,anemone_lra,not recorded,cts,-78.8,-11176.4,14.4,,,,54510,stand-in with 200 
 p09,anemone_lra,not recorded,route,-21.2,-55.8,-19.7,0,0,153077,55415,trunk held off the port while the tree is built; tile pins 303 ps; top 477 to 545 ps; reciprocal's local skew; FF hold -7.8; 19700 hold buffers (top_route_1)
 p10,anemone_lra,not recorded,route,-166.3,-39524.8,-0.7,0,0,,55415,trunk rule with double spacing only; tile pins priced 290 ps late before global route; dropped (top_route_1)
 p11,anemone_lra,not recorded,route,-33.0,-204.4,-7.7,0,0,,55415,setup margin 25 ps at global route; 21 endpoints; dropped (top_route_1)
+p12,anemone_lra,not recorded,route,-51.6,-1278.2,4.5,0,0,153254,57052,tile's own views (t11); collect gate opens on space; top 484 to 525 ps against tile registers near 510; tile pins 317 ps; router's extraction reads +11.0 (top_route_2)

@@ -13,20 +13,31 @@ ifeq ($(DESIGN),anemone_lra)
 SYNTH_BLACKBOXES := lra_tile
 
 # Tile views
-# Until the tile's flow writes its abstract and Liberty, a stand-in is made
-# from its port list: the tile's own floorplan, pin and grid scripts on a
-# netlist with ports only, and a Liberty view whose arcs are those of
-# registers at the pins. Make remakes the included stamp first, so the views
-# exist before any step reads them, and again when the tile's floorplan
-# changes.
+# The tile's own abstract, timing views and GDS come from its routed layout
+# (make DESIGN=lra_tile finish views). Where they do not exist, a stand-in
+# is made from its port list: the tile's own floorplan, pin and grid scripts
+# on a netlist with ports only, and a Liberty view whose arcs are those of
+# registers behind the tile's planned clock insertion. Make remakes the
+# included stamp first, so the stand-in exists before any step reads it, and
+# again when the tile's floorplan changes. Note that no stage is redone when
+# only the content of the views changes.
+TILE_VIEW_DIR ?= $(BUILD)/lra_tile/views
 TILE_STUB_DIR := $(BUILD)/anemone_lra/tile_stub
 TILE_FLOW_DIR := flow/lra_tile
 TILE_DIE := $(shell sed -n 's/^export DIE_AREA *?*= *//p' $(TILE_FLOW_DIR)/config.mk)
+ifneq ($(wildcard $(TILE_VIEW_DIR)/lra_tile.lef),)
+TILE_LEF ?= $(abspath $(TILE_VIEW_DIR)/lra_tile.lef)
+TILE_LIB ?= $(abspath $(TILE_VIEW_DIR)/lra_tile_slow.lib)
+TILE_SLOW_LIB ?= $(abspath $(TILE_VIEW_DIR)/lra_tile_slow.lib)
+TILE_FAST_LIB ?= $(abspath $(TILE_VIEW_DIR)/lra_tile_fast.lib)
+TILE_GDS ?= $(abspath $(wildcard $(BUILD)/lra_tile/lra_tile.gds))
+endif
 TILE_LEF ?= $(abspath $(TILE_STUB_DIR)/lra_tile.lef)
 TILE_LIB ?= $(abspath $(TILE_STUB_DIR)/lra_tile_stub.lib)
 TILE_SLOW_LIB ?= $(TILE_LIB)
 TILE_FAST_LIB ?= $(TILE_LIB)
-export TILE_LEF TILE_LIB TILE_SLOW_LIB TILE_FAST_LIB
+TILE_GDS ?=
+export TILE_LEF TILE_LIB TILE_SLOW_LIB TILE_FAST_LIB TILE_GDS
 
 ifeq ($(TILE_LEF),$(abspath $(TILE_STUB_DIR)/lra_tile.lef))
 -include $(TILE_STUB_DIR)/views.mk

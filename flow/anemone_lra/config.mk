@@ -14,8 +14,10 @@ export FAKERAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/l
 export FAKERAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(TILE_LEF) $(FAKERAM_LEFS)
 export ADDITIONAL_LIBS = $(TILE_LIB) $(FAKERAM_LIBS)
-# The GDS merge takes one pattern for the macros without a layout of their own
-export GDS_ALLOW_EMPTY = fakeram.*|lra_tile
+# The GDS merge takes the tile's layout where it exists, and one pattern for
+# the macros without a layout of their own
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = $(if $(TILE_GDS),fakeram.*,fakeram.*|lra_tile)
 
 # Floorplan
 # The die follows from the tile's size in geometry.tcl, derived in the
