@@ -121,7 +121,8 @@ CLOSURE_DIR := flow/$(DESIGN)/closure
 stage_files = $(sort $(wildcard flow/common/closure/$(1)*.tcl flow/common/closure/$(1).mk $(CLOSURE_DIR)/$(1).mk $(CLOSURE_DIR)/$(1)*.tcl))
 CTS_HASH := $(call content_hash,$(call stage_files,cts) $(SDC_FILES),$(PLACE_HASH))
 GRT_HASH := $(call content_hash,$(call stage_files,grt),$(CTS_HASH))
-ROUTE_HASH := $(call content_hash,$(call stage_files,route),$(GRT_HASH))
+ECO_SETTINGS := $(wildcard $(CLOSURE_DIR)/eco.mk)
+ROUTE_HASH := $(call content_hash,$(call stage_files,route) $(if $(ECO_SETTINGS),$(ECO_SETTINGS) tools/eco.tcl),$(GRT_HASH))
 FINISH_HASH := $(call content_hash,$(call stage_files,finish),$(ROUTE_HASH))
 CTS_STAMP := $(STAMPS)/cts-$(CTS_HASH)
 GRT_STAMP := $(STAMPS)/grt-$(GRT_HASH)
@@ -143,11 +144,24 @@ $(GRT_STAMP): $(CTS_STAMP)
 	cd $(CURDIR) && $(call ORFS_AT,$(CLOSURE_DIR)/grt.mk) do-5_1_grt
 	touch $@
 
-# Detailed route and filler cells
+# Detailed route, timing repair on the routed database and filler cells
+# A level with flow/LEVEL/closure/eco.mk gets the repair; its margins are set
+# there. The routed database before the repair is kept beside it.
 $(ROUTE_STAMP): $(GRT_STAMP)
 	@echo "== detailed route of $(TOP)"
 	rm -f $(STAMPS)/route-* $(STAMPS)/finish-*
-	cd $(CURDIR) && $(call ORFS_AT,$(CLOSURE_DIR)/route.mk) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cd $(CURDIR) && $(call ORFS_AT,$(CLOSURE_DIR)/route.mk) do-5_2_route
+ifneq ($(ECO_SETTINGS),)
+	@echo "== timing repair of the routed $(TOP)"
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_before_eco.odb
+	$(MAKE) --no-print-directory -f $(ECO_SETTINGS) -f tools/eco.mk eco \
+		ECO_DB=$(RESULTS)/5_2_route.odb ECO_SDC=$(FLOW_SDC) ECO_RC=$(PLATFORM_DIR)/setRC.tcl \
+		ECO_RCX=$(PLATFORM_DIR)/rcx_patterns.rules ECO_THREADS=$(NUM_CORES) ECO_DONT_USE='$(FLOW_DONT_USE)' \
+		ECO_SLOW_LIBS='$(call corner_libs,SS) $($(DESIGN)_SLOW_MACRO_LIBS)' \
+		ECO_FAST_LIBS='$(call corner_libs,FF) $($(DESIGN)_FAST_MACRO_LIBS)' \
+		LAYPNR=$(LAYPNR) ECO_LOG=$(LOGS)/5_2_eco.log
+endif
+	cd $(CURDIR) && $(call ORFS_AT,$(CLOSURE_DIR)/route.mk) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Metal fill, final report, GDS and the routed views that sign-off reads

@@ -1,0 +1,7 @@
+# Timing repair of a routed level, with the margins of its eco.mk
+
+.PHONY: eco
+eco:
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	$(LAYPNR) -exit -no_splash tools/eco.tcl > $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); exit 1; }
+	grep -A4 '^== ' $(ECO_LOG)

@@ -1,0 +1,42 @@
+# Timing repair on the routed database, before filler cells
+
+# Read both corners, with the macros' views of each
+define_corners slow fast
+foreach library $::env(ECO_SLOW_LIBS) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(ECO_FAST_LIBS) {
+    read_liberty -corner fast $library
+}
+read_db $::env(ECO_DB)
+source $::env(ECO_RC)
+
+# Read the constraints on the built tree
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_thread_count $::env(ECO_THREADS)
+set_dont_use $::env(ECO_DONT_USE)
+
+# Report before the repair
+set rules $::env(ECO_RCX)
+extract_parasitics -ext_model_file $rules
+puts "== before the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair setup, hold and limits on extracted wires, routing each round
+repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -extract_args [list -ext_model_file $rules]
+
+# Report after the repair
+extract_parasitics -ext_model_file $rules
+puts "== after the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+if {[check_placement] > 0} {
+    error "placement is not legal after the repair"
+}
+write_db $::env(ECO_DB)
