@@ -49,13 +49,42 @@ not their dates, so you can touch files freely.
    * - ``picture``
      - a picture of the placed layout
      - ``images/DESIGN.placed.png``
+   * - ``cts``
+     - clock tree, then setup and hold repair at SS and FF together on the
+       propagated clocks, with the constraints read again
+     - ``orfs/results/.../4_cts.odb``
+   * - ``grt``
+     - global route and repair on its parasitics
+     - ``orfs/results/.../5_1_grt.odb``
+   * - ``route``
+     - detailed route, the repair on the routed database where the level
+       asks for it, and filler cells
+     - ``orfs/results/.../5_route.odb``
+   * - ``finish``
+     - metal fill, the final report and the GDS
+     - ``DESIGN.final.def``, ``DESIGN.final.v``, ``DESIGN.gds``
+   * - ``views``
+     - the abstract and one timing view per corner, each written in a
+       session of its own from the function mode without input drivers
+     - ``views/``
+   * - ``picture-final``
+     - a picture of the routed layout
+     - ``images/DESIGN.final.png``
    * - ``ci``
      - everything that CI runs, for both levels
      -
 
-``cts``, ``route`` and ``finish`` stop with a message until those stages are
-written. Threads are set with ``NUM_CORES`` (4 by default), and ``BUILD``
-moves the whole tree elsewhere, for example to keep a trial run apart.
+Threads are set with ``NUM_CORES`` (4 by default), and ``BUILD`` moves the
+whole tree elsewhere, for example to keep a trial run apart. Each level keeps
+the settings of the stages from the clock tree on in
+``flow/LEVEL/closure/STAGE.mk``, and the hooks that both levels share lie in
+``flow/common/closure/``. A level with ``closure/eco.mk`` gets a timing
+repair on its routed database before the filler cells, with the router
+extracting and routing again after each round, and the margins set in that
+file. ``make signoff`` builds both levels to GDS, runs the sign-off command
+on each, the tile first, and then the project's checks, and ``make handoff``
+collects GDS, LEF, Liberty, netlist, SPEF and SDC of the last sign-off runs in
+``build/handoff/``.
 
 Tile floorplan
 --------------
@@ -150,8 +179,11 @@ Clocking
 passes the RTL's clock gates (the kit's ICG, with its test enable held open
 in shift mode) and a tree that is built in the clock tree stage. The tile's
 share of the clock plan is 240 ps of insertion at SS with the 5% late
-derate, clock gate included, and 50 ps of skew between its registers. Until
-the tree exists, timing is read with ideal clocks.
+derate, clock gate included, and 50 ps of skew between its registers. The
+tree is built of SLVT buffers of x8 to x16 with a skew bound of 30 ps, leaves
+of at most 24 sinks within 20 um and a slew aim of 45 ps at SS, and clock
+wires are estimated as M5 before routing. The routed tile of run t11 reaches
+its registers in 210.9 ps at SS with the late derate, with 40.6 ps of skew.
 
 Constraints
 -----------

@@ -6,6 +6,8 @@ anemone_lra_SDC_SOURCES := constraints/anemone_lra_common.sdc
 anemone_lra_MODE_SDC := constraints/anemone_lra_func.sdc constraints/anemone_lra_shift.sdc
 anemone_lra_MACRO_LIBS = $(TILE_LIB) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
 anemone_lra_MACRO_LEFS = $(TILE_LEF) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+anemone_lra_SLOW_MACRO_LIBS = $(TILE_SLOW_LIB) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
+anemone_lra_FAST_MACRO_LIBS = $(TILE_FAST_LIB) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
 
 ifeq ($(DESIGN),anemone_lra)
 
