@@ -21,6 +21,17 @@ lef = "build/lra_tile/views/lra_tile.lef"
 gds = "build/lra_tile/lra_tile.gds"
 lib = { slow = "build/lra_tile/views/lra_tile_slow.lib", typical = "build/lra_tile/views/lra_tile_typical.lib", fast = "build/lra_tile/views/lra_tile_fast.lib" }
 
+# Scan chains
+# The chains are stitched after the first global placement, through the
+# tiles' scan ports, which the synthesized netlist ties low. In the function
+# mode the tiles ignore their scan inputs, so these are held low for the
+# comparison.
+[[inserted]]
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement, through the tiles' scan ports"
+
 [[macro]]
 name = "fakeram7_256x256"
 
@@ -67,3 +78,42 @@ reason = "a matrix has at most four zero pivots at the load and nine swaps, so i
 module = "lra_tile_unload"
 text = ["diagonal_shift <= 0", "diagonal_shift > 13'sd19", "if (shift_left)", "if (shift_out)"]
 reason = "nonzero weights stay between 1 and 2^26, so s lies between 1 and 2^13 and every shift stays within its range"
+
+# Inputs that the registers never read
+# Every transfer is taken on htrans[1] alone, since a slave with single-cycle
+# responses treats SEQ and NONSEQ alike, and the widest register (delta) has
+# ten bits, so write data above bit 9 is dropped.
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "AHB-Lite transfers are told by htrans[1] alone, and no register is wider than ten bits"
+
+# Crossings between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cfg_req", "u_ahb_regs.ready_seen", "u_ahb_regs.status_req", "u_cfg_core.cfg_ack", "u_cfg_core.core_ready", "u_status_core.status_ack"]
+reason = "requests and acknowledges of the four-phase configuration and status handshakes, and the core-ready bit, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cfg_data"]
+to = ["u_cfg_core.pending_data"]
+reason = "the configuration word is held from the request until its acknowledge, and the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_core.snapshot"]
+to = ["u_ahb_regs.matrices_in", "u_ahb_regs.results_out", "u_ahb_regs.saturations", "u_ahb_regs.zero_pivots"]
+reason = "the status snapshot is held while the status request is up, and the fabric side takes it on the synchronized acknowledge"
+
+# Core reset
+# rst_n is asserted at any time and reaches the core's flip-flops through the
+# AND with the reset synchronizer's output, so that mat_ready and res_valid
+# fall in the cycle of the assertion. The synchronous resets take the
+# assertion at the next edge, and the release comes through the two-flop
+# synchronizer alone.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously through the AND of the reset synchronizer, released through its two flip-flops; a flip-flop that misses the first edge of an assertion takes it at the next, since the reset is held for many cycles"
