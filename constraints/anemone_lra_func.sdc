@@ -17,3 +17,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/anemone_lra_common.sdc
+
+# Scan inputs
+# With scan_en held low no flip-flop takes its scan input, which the sign-off
+# equivalence check of the layout against the RTL proves with scan_en at 0.
+# The shift mode times these paths at the shift clock, and their hold stays.
+set_false_path -setup -from [get_ports {scan_in[*]}]
