@@ -18,8 +18,10 @@ set_case_analysis 0 [get_ports test_mode]
 
 source constraints/anemone_lra_common.sdc
 
-# Scan inputs
+# Scan inputs of the top and of the tiles
 # With scan_en held low no flip-flop takes its scan input, which the sign-off
-# equivalence check of the layout against the RTL proves with scan_en at 0.
-# The shift mode times these paths at the shift clock, and their hold stays.
+# equivalence checks of the layout against the RTL prove with scan_en at 0,
+# the tile's at its own level. The shift mode times these paths at the shift
+# clock, and their hold stays.
 set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_pins {u_tile_*/scan_in[*]}]
