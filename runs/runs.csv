@@ -28,4 +28,4 @@ p09,anemone_lra,not recorded,route,-21.2,-55.8,-19.7,0,0,153077,55415,trunk held
 p10,anemone_lra,not recorded,route,-166.3,-39524.8,-0.7,0,0,,55415,trunk rule with double spacing only; tile pins priced 290 ps late before global route; dropped (top_route_1)
 p11,anemone_lra,not recorded,route,-33.0,-204.4,-7.7,0,0,,55415,setup margin 25 ps at global route; 21 endpoints; dropped (top_route_1)
 p12,anemone_lra,not recorded,route,-51.6,-1278.2,4.5,0,0,153254,57052,tile's own views (t11); collect gate opens on space; top 484 to 525 ps against tile registers near 510; tile pins 317 ps; router's extraction reads +11.0 (top_route_2)
-p13,anemone_lra,fe4dc65,signoff,-3.0,-3.0,9.1,0,0,,,repair on the routed database (router's reading -51.3/+4.5 to +31.4/+9.5 ps); whole sign-off: one setup miss into u_tile_2's scan input; gate-level runs stop on the tile's phase assertion (top_signoff_1)
+p13,anemone_lra,1fed45f,signoff,-3.0,-3.0,9.1,0,0,,,repair on the routed database (router's reading -51.3/+4.5 to +31.4/+9.5 ps); whole sign-off: one setup miss into u_tile_2's scan input; gate-level runs stop on the tile's phase assertion (top_signoff_1)
