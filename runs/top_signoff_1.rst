@@ -60,6 +60,13 @@ has no setup check into the tiles' scan inputs. Every other path met:
      - met
      - +9.1 ps
 
+By the time these records were written, p13's run had passed lock, size,
+design, structure, coverage, bench, crossings, placement, equivalence with
+the synthesized netlist and with the RTL, mutants, grid, macros,
+parasitics, electrical, corners, power and LVS, and failed gate-level
+simulation and slack; its routing, DRC, IR, clock, SDC and level checks had
+not yet reported, so they are not judged here.
+
 The gate-level runs fail in every test and from every start state. The
 first failure is the tile's 24-cycle phase assertion at the first clock
 edge of a run that starts from ones or a random state: at the top the tile
