@@ -326,8 +326,21 @@ module lra_tile_phase #(
              || (decide && decide_epoch != epoch);
     wire writing = (|u_we) || (|d_we) || (|t_we);
 
+    // The checks start after the first reset. A simulation that starts from
+    // random or all-ones values, as gate-level runs do, holds the registered
+    // reset of the tile high for its first edge, with busy set at random.
+    // Only the checks read this register, so synthesis drops it with its
+    // start value.
+    reg was_reset = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && busy) begin
+        if (!rst_n) begin
+            was_reset <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (was_reset && rst_n && busy) begin
             assert (!late) else $error("phase write arrived after its phase ended");
             assert (!writing || (age < PHASE_CYCLES)) else $error("phase write %0d cycles after the read of R", age);
             assert (!(|(reduce_u_we & cell_we))) else $error("two writers of one U entry in one cycle");
