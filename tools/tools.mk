@@ -52,7 +52,11 @@ EQ_DIR := $(OUT)/equivalence
 
 # Content hashes of the stages
 content_hash = $(shell { for file in $(1); do echo "$$file"; cat "$$file"; done; echo '$(2)'; } 2>&1 | sha256sum | cut -c1-16)
-SYNTH_HASH := $(call content_hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(TOP) $(TOOL_VERSIONS) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(SYNTH_EFFORT) $($(DESIGN)_KEEP))
+# A level's macro views count by content, so that the top is redone when the
+# tile's routed views change.
+MACRO_VIEWS = $($(DESIGN)_MACRO_LEFS) $($(DESIGN)_MACRO_LIBS)
+CORNER_MACRO_VIEWS = $($(DESIGN)_SLOW_MACRO_LIBS) $($(DESIGN)_FAST_MACRO_LIBS)
+SYNTH_HASH := $(call content_hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(MACRO_VIEWS),$(TOP) $(TOOL_VERSIONS) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(SYNTH_EFFORT) $($(DESIGN)_KEEP))
 FLOOR_HASH := $(call content_hash,$(FLOW_FILES) $(SDC_FILES),$(SYNTH_HASH) $(FLOW_DONT_USE))
 PLACE_HASH := $(call content_hash,$(FLOW_FILES),$(FLOOR_HASH))
 EQ_HASH := $(call content_hash,$(RTL_FILES) tools/drop_output.py,$(PLACE_HASH))
@@ -106,6 +110,9 @@ $(PLACE_STAMP): $(FLOOR_STAMP)
 	@echo "== placement of $(TOP)"
 	rm -f $(STAMPS)/place-*
 	$(ORFS) do-place do-3_6_place_repair_timing
+	# The clock tree starts from the flow's 3_place.odb, which is the layout
+	# before the repair: it takes the repaired one.
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	EXPORT_DB=$(RESULTS)/3_6_place_repair_timing.odb EXPORT_DEF=$(OUT)/$(TOP).placed.def \
 	EXPORT_NETLIST=$(OUT)/$(TOP).placed.v EXPORT_EQ_NETLIST=$(OUT)/$(TOP).placed_eq.v \
 	$(LAYPNR) -exit -no_splash flow/common/export.tcl > $(OUT)/export.log 2>&1 || \
@@ -119,11 +126,11 @@ $(PLACE_STAMP): $(FLOOR_STAMP)
 # stage change.
 CLOSURE_DIR := flow/$(DESIGN)/closure
 stage_files = $(sort $(wildcard flow/common/closure/$(1)*.tcl flow/common/closure/$(1).mk $(CLOSURE_DIR)/$(1).mk $(CLOSURE_DIR)/$(1)*.tcl))
-CTS_HASH := $(call content_hash,$(call stage_files,cts) $(SDC_FILES),$(PLACE_HASH))
+CTS_HASH := $(call content_hash,$(call stage_files,cts) tools/cts.mk $(SDC_FILES) $(CORNER_MACRO_VIEWS),$(PLACE_HASH))
 GRT_HASH := $(call content_hash,$(call stage_files,grt),$(CTS_HASH))
 ECO_SETTINGS := $(wildcard $(CLOSURE_DIR)/eco.mk)
 ROUTE_HASH := $(call content_hash,$(call stage_files,route) $(if $(ECO_SETTINGS),$(ECO_SETTINGS) tools/eco.tcl),$(GRT_HASH))
-FINISH_HASH := $(call content_hash,$(call stage_files,finish),$(ROUTE_HASH))
+FINISH_HASH := $(call content_hash,$(call stage_files,finish) $($(DESIGN)_MACRO_GDS),$(ROUTE_HASH))
 CTS_STAMP := $(STAMPS)/cts-$(CTS_HASH)
 GRT_STAMP := $(STAMPS)/grt-$(GRT_HASH)
 ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_HASH)
