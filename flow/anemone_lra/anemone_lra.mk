@@ -8,6 +8,7 @@ anemone_lra_MACRO_LIBS = $(TILE_LIB) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/
 anemone_lra_MACRO_LEFS = $(TILE_LEF) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 anemone_lra_SLOW_MACRO_LIBS = $(TILE_SLOW_LIB) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
 anemone_lra_FAST_MACRO_LIBS = $(TILE_FAST_LIB) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
+anemone_lra_MACRO_GDS = $(TILE_GDS)
 
 ifeq ($(DESIGN),anemone_lra)
 
@@ -21,8 +22,8 @@ SYNTH_BLACKBOXES := lra_tile
 # on a netlist with ports only, and a Liberty view whose arcs are those of
 # registers behind the tile's planned clock insertion. Make remakes the
 # included stamp first, so the stand-in exists before any step reads it, and
-# again when the tile's floorplan changes. Note that no stage is redone when
-# only the content of the views changes.
+# again when the tile's floorplan changes. The stages count the views by
+# content, so a new routed tile redoes the top from synthesis.
 TILE_VIEW_DIR ?= $(BUILD)/lra_tile/views
 TILE_STUB_DIR := $(BUILD)/anemone_lra/tile_stub
 TILE_FLOW_DIR := flow/lra_tile

@@ -30,7 +30,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # Scan flip-flops, swapped after the floorplan
-export SCAN_SWAP_TCL = $(PROJECT_ROOT)/flow/anemone_lra/scan_swap.tcl
+export SCAN_SWAP_TCL = $(FLOW_COMMON)/scan_swap.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/anemone_lra/floorplan_post.tcl
 
 # Pins

@@ -41,7 +41,12 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 # needs. Their setup gets the ten core periods of a shift cycle; their hold
 # stays at the same edge, so hold repair still reaches them. The scan
 # flip-flops appear only after the floorplan, which reads this file again
-# then.
+# then. Proof that the function mode does not need these paths within one
+# period: sign-off's equivalence check holds scan_en low, as the inserted
+# ports' entry of the sign-off configuration says, and proves the routed
+# netlist equal to the RTL, in which no scan input reaches a register or
+# an output. Sign-off's shift mode times the same paths at the shift clock
+# with no exception.
 set scan_data [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet -hierarchical */SE] \
   [get_pins {u_tile_*/scan_in[*] u_tile_*/scan_en u_tile_*/test_mode}]]
 set_multicycle_path 10 -setup -to $scan_data

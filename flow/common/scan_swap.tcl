@@ -1,4 +1,4 @@
-# Scan flip-flops in place of plain ones
+# Scan flip-flops in place of plain ones, macros aside
 
 # The kit's scan flip-flop SDFH has the pins of DFFHQN and adds SE and SI, so
 # each register is rebuilt under its own name with the same connections. The
@@ -50,7 +50,8 @@ foreach inst [$block getInsts] {
 set plain 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+    # SRAMs and hardened partitions have clocked pins too, but are macros.
+    if {![$master isBlock] && [$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
         utl::warn FLW 9103 "[$inst getName] ([$master getName]) stays off the scan chains"
         incr plain
     }

@@ -19,6 +19,8 @@ export CLOCK_TRUNK_SPACING = 180
 # Tree of the top's own sinks
 # The same bounds as the tile's tree: leaves of at most 24 sinks within
 # 20 um, a slew aim of 60 ps at SS and 30 ps of skew.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
-	-max_slew 60 -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
+CLOCK_TREE_SKEW = 30
+CLOCK_TREE_SLEW = 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CLOCK_TREE_TOOL_ARGS) \
+	-sink_clustering_size 24 -sink_clustering_max_diameter 20 \
 	-buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}

@@ -16,6 +16,9 @@ export POST_CTS_TCL = $(FLOW_COMMON)/closure/cts_post.tcl
 export CLOSURE_SDC = $(SDC_FILE)
 export CLOSURE_REPORTS = $(WORK_HOME)/closure
 
+# Skew and slew aims of the tree, which the layout tool's own options take
+include $(PROJECT_ROOT)/tools/cts.mk
+
 # Margins
 # Hold inside a partition reads a few picoseconds worse in flat timing than
 # alone, so repair keeps 15 ps in hand.

@@ -10,6 +10,8 @@ include $(FLOW_COMMON)/closure/cts.mk
 # gave 96 ps of slew at TT against the limit of 60 (run t08). Leaves of at
 # most 24 sinks within 20 um still gave 65 ps behind x4 buffers (run t09), so
 # the leaves are x8 at least and the slew aim at SS is 45 ps.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
-	-max_slew 45 -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
+CLOCK_TREE_SKEW = 30
+CLOCK_TREE_SLEW = 45
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CLOCK_TREE_TOOL_ARGS) \
+	-sink_clustering_size 24 -sink_clustering_max_diameter 20 \
 	-buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
