@@ -25,3 +25,6 @@ source constraints/anemone_lra_common.sdc
 # clock, and their hold stays.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_pins {u_tile_*/scan_in[*]}]
+# The same paths when both levels are read flat: the tile's pins are then
+# hierarchical, and the paths end at the tile's first scan flip-flops.
+set_false_path -setup -through [get_pins {u_tile_*/scan_in[*]}]
