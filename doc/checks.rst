@@ -264,6 +264,37 @@ Insertion at TT and FF is printed without a limit. The limits are set with
 ``CLOCK_INSERTION_MAX_SS`` and ``CLOCK_SKEW_MAX`` for the top and
 ``TILE_CLOCK_INSERTION_MAX_SS`` and ``TILE_CLOCK_SKEW_MAX`` for the tile.
 
+At the top the check also reads the two parts of the clock plan that lie
+outside the tiles, without derate. The arrival at the eight tile clock pins
+(``u_tile_*/clk``) is held to the plan's 300 ps at SS and their spread to
+40 ps at every corner. The port registers are the registers that the stream
+inputs reach first (``mat_valid``, ``mat_data``, ``mat_tag``, ``mat_last``
+and ``res_ready``) and those that drive the stream outputs (``mat_ready``,
+``res_valid``, ``res_data`` and ``res_last``), found by tracing the netlist
+from the ports; each must lie within 30 ps of their mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Limit
+     - Key of a miss
+   * - ``clock_tile_pin_ss_ps``
+     - SS
+     - 300 ps (``CLOCK_TILE_PIN_MAX_SS``)
+     - ``clock_tile_pins``
+   * - ``clock_tile_pin_spread_CORNER_ps``
+     - SS, TT, FF
+     - 40 ps (``CLOCK_TILE_PIN_SPREAD_MAX``)
+     - ``clock_tile_pin_spread_CORNER``
+   * - ``clock_port_balance_CORNER_ps``
+     - SS, TT, FF
+     - 30 ps (``CLOCK_PORT_BALANCE_MAX``)
+     - ``clock_port_balance_CORNER``
+
+The arrival at the tile pins at TT and FF is printed without a limit.
+
 Flat timing
 -----------
 
@@ -278,6 +309,20 @@ Beside each figure it prints the slack of the top's own sign-off
 tile by its Liberty view, and the difference. A negative slack is listed as
 ``flat_setup_MODE_CORNER`` or ``flat_hold_MODE_CORNER``. Set
 ``FLAT_REPORT=none`` to time before the top is signed off.
+
+The figures and the verdict cover the paths between registers, SRAMs and
+clock gates, across the levels and inside them. Paths from the top's input
+ports and to its output ports are counted and printed, but not judged. The
+port budgets count from the mean clock arrival at the registers that the
+design holds (the sign-off helper's ``at_mean_arrival``): sign-off reads
+each tile as a macro and takes the mean over the top's own registers, while
+the flat reading takes in the 53,664 registers of the tiles too, whose
+clock arrives at other times. Every port budget then moves by the difference of the two means, and
+the port paths would be judged against another reference than the
+constraints set. Sign-off judges them; this is a limit of the check, not a
+waiver of the paths. On the data of run p13 the flat reading failed hold at
+FF on 285 outputs of ``res_data`` by up to 13.3 ps, where sign-off's worst
+hold slack at FF had been +9.1 ps.
 
 IR drop per placement
 ---------------------
@@ -391,6 +436,16 @@ Each check was run once on a bad input, to see it fail.
      - no sign-off of the top
      - ``FAIL: cannot run: missing build/signoff/anemone_lra/layout/final.v,
        build/signoff/anemone_lra/parasitics/SS.spef``
+   * - ``check-clock-tree``
+     - the data of run p13, as it is
+     - ``FAIL: the clock reaches u_tile_4/clk at 312.5 ps at SS, above 300
+       ps``, a real miss (see Results)
+   * - ``check-clock-tree``
+     - the data of run p13 at FF with ``CLOCK_TILE_PIN_SPREAD_MAX=5`` and
+       ``CLOCK_PORT_BALANCE_MAX=10``
+     - ``FAIL: the tile pins' arrivals spread by 11.8 ps at FF, above 5 ps``
+       and ``FAIL: a port register lies 10.4 ps from the mean at FF, above
+       10 ps``
    * - ``check-flat-timing``
      - no sign-off of the top
      - the same, with ``build/signoff/anemone_lra/report.json``

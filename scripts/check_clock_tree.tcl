@@ -108,6 +108,109 @@ if {$skew > $skew_limit} {
     incr passed
 }
 
+# Arrival at the tiles' clock pins, without derate
+# The plan budgets 300 ps from the port to the tile pins at SS, and 40 ps of
+# spread among them at every corner. CLOCK_TILE_PINS names the pins.
+set tile_pin_pattern [setting CLOCK_TILE_PINS]
+if {$tile_pin_pattern ne ""} {
+    require_numbers {CLOCK_TILE_PIN_SPREAD_MAX}
+    set tile_pins [get_pins -quiet $tile_pin_pattern]
+    if {[llength $tile_pins] != [llength $block_instances]} {
+        give_up "[llength $tile_pins] pins match $tile_pin_pattern, for [llength $block_instances] tiles"
+    }
+    set values [arrivals $tile_pins arrival_max_rise]
+    lassign [lindex $values end] latest_value latest
+    lassign [lindex [arrivals $tile_pins arrival_min_rise] 0] earliest_value earliest
+    foreach entry $values {
+        puts "   [lindex $entry 1]: [format %.1f [lindex $entry 0]] ps"
+    }
+    set shown [format %.1f $latest_value]
+    puts "FIGURE clock_tile_pin_${corner_key}_ps $shown"
+    set tile_pin_limit [setting CLOCK_TILE_PIN_MAX]
+    if {$tile_pin_limit eq ""} {
+        puts "arrival at the tile pins at $corner is not judged"
+    } elseif {![string is double -strict $tile_pin_limit]} {
+        give_up "CLOCK_TILE_PIN_MAX is not a number: $tile_pin_limit"
+    } elseif {$latest_value > $tile_pin_limit} {
+        puts "FAIL: the clock reaches $latest at $shown ps at $corner, above $tile_pin_limit ps"
+        lappend pending [list clock_tile_pins \
+            "$shown ps at $corner at $latest, against $tile_pin_limit ps from the port to the tile pins"]
+        incr failed
+    } else {
+        puts "ok: the clock reaches every tile pin within $shown ps at $corner, within $tile_pin_limit ps"
+        incr passed
+    }
+    set spread [expr {$latest_value - $earliest_value}]
+    set spread_limit [setting CLOCK_TILE_PIN_SPREAD_MAX]
+    set shown [format %.1f $spread]
+    puts "FIGURE clock_tile_pin_spread_${corner_key}_ps $shown"
+    if {$spread > $spread_limit} {
+        puts "FAIL: the tile pins' arrivals spread by $shown ps at $corner, above $spread_limit ps"
+        lappend pending [list clock_tile_pin_spread_$corner "$shown ps at $corner against $spread_limit ps"]
+        incr failed
+    } else {
+        puts "ok: the tile pins' arrivals spread by $shown ps at $corner, within $spread_limit ps"
+        incr passed
+    }
+}
+
+# Port registers at both ends, without derate
+# The plan balances the registers that take the stream inputs (west) and
+# drive the stream outputs (east) to within 30 ps of their mean arrival.
+# CLOCK_PORT_INPUTS and CLOCK_PORT_OUTPUTS name the ports.
+set port_inputs [setting CLOCK_PORT_INPUTS]
+set port_outputs [setting CLOCK_PORT_OUTPUTS]
+if {$port_inputs ne "" || $port_outputs ne ""} {
+    require_numbers {CLOCK_PORT_BALANCE_MAX}
+    set balance_limit [setting CLOCK_PORT_BALANCE_MAX]
+    set port_clock_pins {}
+    set ends {}
+    if {$port_inputs ne ""} {
+        lappend ends [list west [get_fanout -flat -endpoints_only -from [get_ports $port_inputs]]]
+    }
+    if {$port_outputs ne ""} {
+        lappend ends [list east [get_fanin -flat -startpoints_only -to [get_ports $port_outputs]]]
+    }
+    foreach end $ends {
+        lassign $end side found
+        set count 0
+        foreach pin $found {
+            # Ports among them, such as a reset that gates an output, are
+            # no registers.
+            if {[catch {get_cells -quiet -of_objects $pin} instance] || $instance eq ""} {
+                continue
+            }
+            foreach clock_pin [get_pins -quiet -of_objects $instance -filter "is_register_clock"] {
+                dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+                incr count
+            }
+        }
+        puts "$count register clock pins at the $side end"
+        if {$count == 0} {
+            give_up "no register takes or drives the ports at the $side end"
+        }
+    }
+    set values [arrivals [dict values $port_clock_pins] arrival_max_rise]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $values {lindex $entry 0}]] / double([llength $values])}]
+    lassign [lindex $values 0] earliest_value earliest
+    lassign [lindex $values end] latest_value latest
+    set deviation [expr {max($latest_value - $mean, $mean - $earliest_value)}]
+    set shown [format %.1f $deviation]
+    puts "port registers: mean [format %.1f $mean] ps, earliest $earliest ([format %.1f $earliest_value] ps),\
+        latest $latest ([format %.1f $latest_value] ps)"
+    puts "FIGURE clock_port_balance_${corner_key}_ps $shown"
+    if {$deviation > $balance_limit} {
+        puts "FAIL: a port register lies $shown ps from the mean at $corner, above $balance_limit ps"
+        lappend pending [list clock_port_balance_$corner \
+            "$shown ps from the mean of [format %.1f $mean] ps at $corner against $balance_limit ps;\
+            earliest $earliest, latest $latest"]
+        incr failed
+    } else {
+        puts "ok: every port register lies within $shown ps of the mean at $corner, within $balance_limit ps"
+        incr passed
+    }
+}
+
 report_pending $pending
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

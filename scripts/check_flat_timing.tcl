@@ -38,11 +38,12 @@ read_levels $top $libs $sdc $top_netlist $top_spef $block_netlist $block_spef $b
 check_annotation
 
 # Failing endpoints of one kind of check, by the level they lie in
-proc failing {kind} {
+# Further arguments of report_checks narrow the paths, such as -from.
+proc failing {kind args} {
     global block_instances shown_endpoints
     set delay [expr {$kind eq "setup" ? "max" : "min"}]
     with_output_to_variable text {
-        report_checks -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 2
+        report_checks -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 2 {*}$args
     }
     set count 0
     set where [dict create]
@@ -92,7 +93,24 @@ proc signoff_slack {kind} {
     return [expr {1000.0 * $value}]
 }
 
-# Worst setup and hold slack
+# Paths from and to the top's ports, shown and set aside
+# Port budgets count from the mean clock arrival at the registers that the
+# design holds (the sign-off helper's at_mean_arrival). Sign-off reads each
+# tile as a macro, so its mean is over the top's own registers; read flat,
+# the mean takes in the 53,664 registers of the tiles too, which moves every
+# port budget by the difference of the two means. The port paths are then
+# judged against another reference than the constraints mean, so sign-off
+# judges them, and here they are listed and then left out.
+foreach kind {setup hold} {
+    foreach {side narrowing} [list "from the inputs" [list -from [all_inputs]] "to the outputs" [list -to [all_outputs]]] {
+        lassign [failing $kind {*}$narrowing] count worst
+        puts "$kind of the port paths $side: $count failing, not judged here"
+    }
+}
+set_false_path -from [all_inputs]
+set_false_path -to [all_outputs]
+
+# Worst setup and hold slack, register to register
 foreach kind {setup hold} {
     set slack [sta::worst_slack [expr {$kind eq "setup" ? "-max" : "-min"}]]
     if {![string is double -strict $slack] || abs($slack) > 1e6} {

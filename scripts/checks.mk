@@ -94,6 +94,15 @@ CHECK_TILE_INSTANCES ?= u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_INSERTION_MAX_SS ?= 595
 CLOCK_SKEW_MAX ?= 100
+# The plan's budget from the port to the tile pins, read at SS without
+# derate, and the spread among the tile pins at every corner
+CLOCK_TILE_PIN_MAX_SS ?= 300
+CLOCK_TILE_PIN_SPREAD_MAX ?= 40
+# The stream's port registers, west (matrices in, ready out) and east
+# (results out, ready in), within 30 ps of their mean at every corner
+CLOCK_PORT_INPUTS ?= mat_valid mat_data[*] mat_tag[*] mat_last res_ready
+CLOCK_PORT_OUTPUTS ?= mat_ready res_valid res_data[*] res_last
+CLOCK_PORT_BALANCE_MAX ?= 30
 check-clock-tree: SHELL := /bin/bash
 check-clock-tree: .SHELLFLAGS := -o pipefail -c
 check-clock-tree:
@@ -107,6 +116,10 @@ check-clock-tree:
 		CLOCK_BLOCK_NETLIST=$(CHECK_TILE_NETLIST) CLOCK_BLOCK_SPEF=$(subst CORNER,$(corner),$(CHECK_TILE_SPEF)) \
 		CLOCK_BLOCK_INSTANCES='$(CHECK_TILE_INSTANCES)' \
 		CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX_$(corner)) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
+		CLOCK_TILE_PINS='u_tile_*/clk' CLOCK_TILE_PIN_MAX=$(CLOCK_TILE_PIN_MAX_$(corner)) \
+		CLOCK_TILE_PIN_SPREAD_MAX=$(CLOCK_TILE_PIN_SPREAD_MAX) \
+		CLOCK_PORT_INPUTS='$(CLOCK_PORT_INPUTS)' CLOCK_PORT_OUTPUTS='$(CLOCK_PORT_OUTPUTS)' \
+		CLOCK_PORT_BALANCE_MAX=$(CLOCK_PORT_BALANCE_MAX) \
 		$(call timer_run,clock_tree_$(corner),scripts/check_clock_tree.tcl) || status=1;) \
 	$(call check_total,clock_tree_*); exit $$status
 
