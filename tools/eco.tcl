@@ -26,9 +26,21 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Price of area against period
+# A level's ECO_AREA_PER_PERIOD, in percent of area for 1% of the period,
+# lets the repair spend area where the core has room; it also closes the
+# ends within reach when the worst one stays open (set_opt_config of laypnr).
+set extra {}
+if {$::env(ECO_AREA_PER_PERIOD) ne ""} {
+    set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD) -close_reachable 1
+    # More rounds, and at the end of a narrow miss shorter late nets and
+    # later clocks at late registers
+    set extra [list -more_rounds -all_gains]
+}
+
 # Repair setup, hold and limits on extracted wires, routing each round
 repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] {*}$extra
 
 # Report after the repair
 extract_parasitics -ext_model_file $rules
