@@ -6,3 +6,11 @@
 # so hold keeps 5 ps in hand.
 ECO_HOLD_MARGIN = 5
 ECO_SETUP_MARGIN = 0
+
+# Price of area against period, in percent of area for 1% of the period
+# In p14 the repair left -32.8 ps on the paths from the dispatch registers to
+# u_tile_7's matrix inputs, the longest wires of the top, and stopped where
+# its default price made further steps cost more area than they gained,
+# with 680% of the cells' area still free in the core. The price for a core
+# with that much room is 10 to 30.
+ECO_AREA_PER_PERIOD = 20
