@@ -24,3 +24,13 @@ CLOCK_TREE_SLEW = 60
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CLOCK_TREE_TOOL_ARGS) \
 	-sink_clustering_size 24 -sink_clustering_max_diameter 20 \
 	-buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+
+# Useful skew for the dispatch word
+# The dispatch word drives the matrix inputs of all eight tiles, the longest
+# wires of the top, and its registers sat 260 ps behind the tile pins: the
+# routed repair left -32.5 ps at u_tile_7's inputs (p15). Their own inputs,
+# from the QR buffer's SRAMs, had 130 ps of setup and 67 ps of hold in hand
+# (p16), so their clock gate is moved up the tree until it comes about
+# 50 ps sooner. Nothing else on the tree moves.
+export CLOCK_EARLY_GATES = u_dispatch.u_word_gate.u_icg
+export CLOCK_EARLY_PS = 50

@@ -13,4 +13,7 @@ foreach iterm [$held getITerms] {
 }
 odb::dbNet_destroy $held
 
+# Clock the dispatch word early
+source $::env(PROJECT_ROOT)/flow/anemone_lra/closure/cts_early.tcl
+
 source $::env(FLOW_COMMON)/closure/cts_post.tcl
