@@ -1,7 +1,9 @@
 # Timing repair of a routed level, with the margins of its eco.mk
+# A level's ECO_SDC_FILE replaces the flow's constraints for the repair.
 
 .PHONY: eco
 eco:
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) \
+	ECO_SDC=$(or $(ECO_SDC_FILE),$(ECO_SDC)) \
 	$(LAYPNR) -exit -no_splash tools/eco.tcl > $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); exit 1; }
 	grep -A4 '^== ' $(ECO_LOG)
