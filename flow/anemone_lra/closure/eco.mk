@@ -5,7 +5,13 @@
 # 60 ps better in setup and 15 ps worse in hold than the flow's parasitics,
 # so hold keeps 5 ps in hand.
 ECO_HOLD_MARGIN = 5
-ECO_SETUP_MARGIN = 0
+# Sign-off's extraction read the paths from the west tiles to the collect
+# unit up to 15 ps worse than the repair's own in p17 (-6.4 ps against
+# +9.0 ps), so setup keeps 20 ps in hand.
+ECO_SETUP_MARGIN = 20
+
+# Constraints of the repair: the flow's, with the scan outputs at one period
+ECO_SDC_FILE = flow/anemone_lra/closure/eco.sdc
 
 # Price of area against period, in percent of area for 1% of the period
 # In p14 the repair left -32.8 ps on the paths from the dispatch registers to
