@@ -48,7 +48,7 @@ tile-feeds:
 
 # Sign-off of every level, the tile first, then the project's own checks
 # Every step runs even when one before it fails, and the target fails at the
-# end if any did.
+# end if any did. The utilization target is the tile's alone.
 LEVEL_CHECKS := check-clock-tile check-clock-tree check-flat-timing check-ir
 signoff:
 	@status=0; \
@@ -58,10 +58,11 @@ signoff:
 	$(MAKE) DESIGN=anemone_lra finish || status=1; \
 	$(SIGNOFF) run signoff/anemone_lra.toml -j $(NUM_CORES) || status=1; \
 	for level in lra_tile anemone_lra; do \
-		for check in check-scan-shift check-slvt check-utilization; do \
+		for check in check-scan-shift check-slvt; do \
 			$(MAKE) DESIGN=$$level SCAN_STAGE=final $$check || status=1; \
 		done; \
 	done; \
+	$(MAKE) DESIGN=lra_tile check-utilization || status=1; \
 	for check in $(LEVEL_CHECKS); do $(MAKE) $$check || status=1; done; \
 	test $$status -eq 0 || { echo "make signoff: some step failed, see above"; exit 1; }
 
