@@ -224,8 +224,8 @@ Verification
 ------------
 
 The arithmetic chapter and the bit-exact reference model come before the RTL.
-The testbenches are written from this specification by an engineer who did
-not write the RTL: one for the top and one for the tile. Each has a sustained
+The testbenches are written from this specification apart from the RTL:
+one for the top and one for the tile. Each has a sustained
 workload that keeps every tile busy and accesses both banks; the top's prints
 ``FIGURE matrix_interval_cycles N`` (goal at most 19) and the tile's
 ``FIGURE tile_interval_cycles N`` (goal at most 152). Other runs cover
@@ -236,3 +236,13 @@ each phase to 24 cycles. The project's own scripts cover a scan shift
 simulation through every chain, a four-state reset check, flat timing across
 the hierarchy, insertion delay and skew, tile utilization, the SLVT share and
 IR per tile placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d16edfd, which arms the tile's phase checks at
+the first reset, the last change that the first full pass through layout
+and sign-off called for (the top's gate-level runs of sign-off run p13).
+Line and branch coverage is at least 90% at both levels and runs in CI.
+From the freeze on, a change to ``rtl/`` needs a reason from a report, a
+review or a failing test, named in its commit.
