@@ -364,13 +364,11 @@ case with the key ``ir_lra_tile_feed``.
 A miss is listed under the figure's name without ``_mv``, for example
 ``ir_vdd_u_tile_3``.
 
-Results on the routed tile
---------------------------
+Results
+-------
 
-The tile's whole sign-off of run t11 (``build/signoff/lra_tile``) gave the
-figures below. The top has not been signed off yet, so the clock check
-across the tiles, the flat timing and the sums per placement cannot run, and
-each of them stops on its missing inputs.
+The figures below come from the whole sign-off runs of the tile (t12) and
+the top (p18), read from ``build/signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -381,30 +379,81 @@ each of them stops on its missing inputs.
      - Limit
    * - ``check-clock-tile``
      - ``clock_insertion_ss_ps``
-     - 210.9 ps
+     - 208.9 ps
      - 240 ps
    * - ``check-clock-tile``
      - ``clock_skew_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 40.6, 30.2, 26.7 ps
+     - 41.6, 32.3, 27.8 ps
      - 50 ps
+   * - ``check-clock-tree``
+     - ``clock_insertion_ss_ps``
+     - 520.9 ps
+     - 595 ps
+   * - ``check-clock-tree``
+     - ``clock_skew_ss_ps``, ``_tt_ps``, ``_ff_ps``
+     - 54.3, 43.8, 38.7 ps
+     - 100 ps
+   * - ``check-clock-tree``
+     - ``clock_tile_pin_ss_ps``
+     - 312.8 ps, a miss
+     - 300 ps
+   * - ``check-clock-tree``
+     - ``clock_tile_pin_spread_ss_ps``, ``_tt_ps``, ``_ff_ps``
+     - 14.4, 12.5, 11.6 ps
+     - 40 ps
+   * - ``check-clock-tree``
+     - ``clock_port_balance_ss_ps``, ``_tt_ps``, ``_ff_ps``
+     - 28.1, 19.8, 16.0 ps
+     - 30 ps
+   * - ``check-flat-timing``
+     - ``flat_setup_slack_MODE_CORNER_ps``
+     - func SS +17.2, func FF +399.9, shift SS +479.3, shift FF +728.1 ps
+     - 0
+   * - ``check-flat-timing``
+     - ``flat_hold_slack_MODE_CORNER_ps``
+     - func SS +25.5, func FF +10.3, shift SS +25.5, shift FF +12.9 ps
+     - 0
+   * - ``check-ir``
+     - ``ir_placement_worst_pct``
+     - 0.95% (``u_tile_0``, VDD; 6.68 mV)
+     - 3%
+   * - ``check-ir``
+     - ``ir_vdd_anemone_lra_mv``, ``ir_vss_anemone_lra_mv``
+     - 8.21 mV (1.17%), 6.32 mV
+     - 21 mV
+   * - ``check-scan-shift``
+     - ``scan_chains_passed``
+     - tile 2 of 2, top 17 of 17
+     - all
    * - ``check-slvt``
      - ``slvt_share_pct``
-     - 6.9%
+     - tile 4.7%, top 22.5%
      - 25%
    * - ``check-utilization``
      - ``utilization_pct``
-     - 50.3%, a miss
+     - tile 50.3%, a miss
      - 52% to the nearest point
+
+The flat figures leave out the port paths, as said above: at FF 195 of the
+top's outputs read hold misses in the flat reading, whose budgets count
+from another mean arrival, and sign-off passed them. The flat check ran
+with ``FLAT_REPORT=none`` while the top's sign-off was still running, so it
+printed no sign-off slack beside its figures.
 
 The utilization misses because the die was sized before the clock tree and
 the hold buffers were built, and they added less than the tenth that was
-allowed for. A smaller tile changes the tile pitch and so the top's
-floorplan, and is left for the next floorplan revision. The tile's sign-off
-now feeds its IR run at the crossings of the top's M7 straps
-(``signoff/lra_tile_feeds.toml``).
+allowed for. A tile of 171.72 x 85.86 um would come to about 52%, but it
+narrows the top's die from 900 to 855 um and the SRAM channels from 36 to
+21 um, which the top's floorplan has not been tried at. The tile pins miss
+the plan's 300 ps by 12.8 ps with the trunk of SLVT BUFx12f about every
+180 um; the trunk trials of ``runs/top_clock_trunk_1.rst`` point to closer
+steps and stronger cells at the root and branches, which would also move
+the tiles' registers earlier against the top's and need the top's repair
+again. The tile's sign-off feeds its IR run at the crossings of the top's
+M7 straps (``signoff/lra_tile_feeds.toml``).
 
-The flat script was also run on the tile alone, where it should agree with
-sign-off. It gave 31.7 ps of setup and 23.8 ps of hold at SS in the
+The flat script was also run on the tile alone (run t11), where it should
+agree with sign-off. It gave 31.7 ps of setup and 23.8 ps of hold at SS in the
 function mode, against sign-off's 31.9 and 23.8 ps, and the same hold at
 FF. At FF its setup was 15.8 ps below sign-off's on a path from ``rst_n`` to
 ``in_ready``, whose port budgets count from a reference register that the

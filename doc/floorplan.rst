@@ -288,7 +288,10 @@ the port, one where it turns into the spine and one about every 180 um after
 that, then one at the root, at each branch and at each tile centre. After
 detailed route on the tile's own views the tile pins see the port 316 to 318
 ps later at SS with the late derate, 301 ps without it, within 2 ps of each
-other (run record "Top: routed on the tile's own views").
+other (run record "Top: routed on the tile's own views"). On sign-off's
+extraction of run p18 the project's clock check reads 298.4 to 312.8 ps at
+SS without derate, 12.8 ps over the clock plan's 300 ps, a miss that stands
+in the pending list.
 
 The top's own registers, clock gates and SRAM clock pins are not on the
 trunk. The tree builder makes their tree from the port while the trunk is

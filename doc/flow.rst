@@ -182,8 +182,9 @@ share of the clock plan is 240 ps of insertion at SS with the 5% late
 derate, clock gate included, and 50 ps of skew between its registers. The
 tree is built of SLVT buffers of x8 to x16 with a skew bound of 30 ps, leaves
 of at most 24 sinks within 20 um and a slew aim of 45 ps at SS, and clock
-wires are estimated as M5 before routing. The routed tile of run t11 reaches
-its registers in 210.9 ps at SS with the late derate, with 40.6 ps of skew.
+wires are estimated as M5 before routing. The routed tile reaches
+its registers in 208.9 ps at SS with the late derate, with 41.6 ps of skew
+(run t12).
 
 Constraints
 -----------

@@ -29,3 +29,9 @@ p10,anemone_lra,not recorded,route,-166.3,-39524.8,-0.7,0,0,,55415,trunk rule wi
 p11,anemone_lra,not recorded,route,-33.0,-204.4,-7.7,0,0,,55415,setup margin 25 ps at global route; 21 endpoints; dropped (top_route_1)
 p12,anemone_lra,not recorded,route,-51.6,-1278.2,4.5,0,0,153254,57052,tile's own views (t11); collect gate opens on space; top 484 to 525 ps against tile registers near 510; tile pins 317 ps; router's extraction reads +11.0 (top_route_2)
 p13,anemone_lra,1fed45f,signoff,-3.0,-3.0,9.1,0,0,,,repair on the routed database (router's reading -51.3/+4.5 to +31.4/+9.5 ps); whole sign-off: one setup miss into u_tile_2's scan input; gate-level runs stop on the tile's phase assertion (top_signoff_1)
+t12,lra_tile,d16edfd,signoff,44.1,0.0,13.6,0,0,7367,52156,phase checks armed by the first reset; tree from the placement after its repair; SIGNOFF PASS; clock 208.9 ps and 41.6 ps skew at SS; SLVT 4.7%; utilization 50.3% (excerpt lra_tile_signoff)
+p14,anemone_lra,d16edfd,route,-32.8,-1774.8,9.8,0,,,,on t12's views; router's reading after its routed repair; -154.1 at global route; far tiles' matrix inputs (top_route_3)
+p15,anemone_lra,d16edfd,route,-32.5,-841.5,9.6,0,,,,routed repair with a higher price of area against period; whole sign-off stopped after gatesim and grid passed (top_route_3)
+p16,anemone_lra,d16edfd,route,-71.6,-684.5,7.8,0,,,,tree from the placement before its repair; dropped (top_route_3)
+p17,anemone_lra,d16edfd,signoff,-8.3,-32.8,12.9,0,,,,dispatch word's clock gate 43.4 ps sooner; router's reading +9.0/+13.1; sign-off stopped after slack: -6.4 ps u_tile_4 to collect and -8.3 ps at two scan outputs in the function mode (top_route_3)
+p18,anemone_lra,d16edfd,signoff,13.2,0.0,12.9,0,,,,p17 to detailed route; routed repair with 20 ps of setup in hand and the scan outputs at one period (router +28.7/+13.1); sign-off: 27 items passed; routing, DRC, levels and record not judged (run time); tile pins 312.8 ps (top_signoff_2)
