@@ -98,7 +98,11 @@ judged** for p18. A whole run of the top needs about four hours from its
 start at twelve jobs or more, with no second sign-off beside it (two at once
 ran out of memory, see p17).
 
-ROUTE_BLOCK
+The routing item, run alone with the level item (``--only routing,levels
+-j 3``), re-checked the layout window by window, one at a time at about two
+to three minutes each, and had read 22 windows after an hour when it was
+stopped at the end of the session. Neither item reported, so both stay
+not judged with the DRC.
 
 The project's checks on the same data: clock insertion 520.9 ps at SS
 with the late derate, skew across the tiles' registers 54.3, 43.8 and 38.7
