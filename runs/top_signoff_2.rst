@@ -100,7 +100,7 @@ ran out of memory, see p17).
 
 The routing item, run alone with the level item (``--only routing,levels
 -j 3``), re-checked the layout window by window, one at a time at about two
-to three minutes each, and had read 22 windows after an hour when it was
+to three minutes each, and had read 23 windows after an hour when it was
 stopped at the end of the session. Neither item reported, so both stay
 not judged with the DRC.
 
