@@ -1,5 +1,8 @@
 include = "signoff/anemone_lra.limits.toml"
 design = "design.json"
+# The top has 235,000 instances: its routing check reads the layout window by
+# window, and each tool gets four times its usual time before it counts as failed.
+patience = 4
 
 [[mode]]
 name = "func"
