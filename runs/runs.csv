@@ -34,4 +34,4 @@ p14,anemone_lra,d16edfd,route,-32.8,-1774.8,9.8,0,,,,on t12's views; router's re
 p15,anemone_lra,d16edfd,route,-32.5,-841.5,9.6,0,,,,routed repair with a higher price of area against period; whole sign-off stopped after gatesim and grid passed (top_route_3)
 p16,anemone_lra,d16edfd,route,-71.6,-684.5,7.8,0,,,,tree from the placement before its repair; dropped (top_route_3)
 p17,anemone_lra,d16edfd,signoff,-8.3,-32.8,12.9,0,,,,dispatch word's clock gate 43.4 ps sooner; router's reading +9.0/+13.1; sign-off stopped after slack: -6.4 ps u_tile_4 to collect and -8.3 ps at two scan outputs in the function mode (top_route_3)
-p18,anemone_lra,d16edfd,signoff,13.2,0.0,12.9,0,,,,p17 to detailed route; routed repair with 20 ps of setup in hand and the scan outputs at one period (router +28.7/+13.1); sign-off: 27 items passed; routing, DRC, levels and record not judged (run time); tile pins 312.8 ps (top_signoff_2)
+p18,anemone_lra,d16edfd,signoff,13.2,0.0,12.9,0,127,16615,,p17 to detailed route; routed repair with 20 ps of setup in hand and the scan outputs at one period (router +28.7/+13.1); whole sign-off to its verdict: SIGNOFF FAIL on drc alone (127 markers of M9.W.5 in 576 of 2880 windows: the 11.9 um M9 straps and 15 um bump landings); routing and levels passed; tile pins 312.8 ps (top_signoff_2; top_signoff_3)
