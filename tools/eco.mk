@@ -4,6 +4,7 @@
 .PHONY: eco
 eco:
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) \
+	ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_SDC=$(or $(ECO_SDC_FILE),$(ECO_SDC)) \
 	$(LAYPNR) -exit -no_splash tools/eco.tcl > $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); exit 1; }
 	grep -A4 '^== ' $(ECO_LOG)

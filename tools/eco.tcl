@@ -39,6 +39,11 @@ if {$::env(ECO_AREA_PER_PERIOD) ne ""} {
 }
 
 # Repair setup, hold and limits on extracted wires, routing each round
+# A level's ECO_ROUNDS sets the rounds of repair before the extra ones (3 by
+# default).
+if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne ""} {
+    lappend extra -rounds $::env(ECO_ROUNDS)
+}
 repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
     -extract_args [list -ext_model_file $rules] {*}$extra
 
