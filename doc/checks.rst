@@ -440,16 +440,16 @@ from another mean arrival, and sign-off passed them. The flat check ran
 with ``FLAT_REPORT=none`` while the top's sign-off was still running, so it
 printed no sign-off slack beside its figures.
 
-The utilization misses because the die was sized before the clock tree and
-the hold buffers were built, and they added less than the tenth that was
-allowed for. A tile of 171.72 x 85.86 um would come to about 52%, but it
-narrows the top's die from 900 to 855 um and the SRAM channels from 36 to
-21 um, which the top's floorplan has not been tried at. The tile pins miss
-the plan's 300 ps by 12.8 ps with the trunk of SLVT BUFx12f about every
-180 um; the trunk trials of ``runs/top_clock_trunk_1.rst`` point to closer
-steps and stronger cells at the root and branches, which would also move
-the tiles' registers earlier against the top's and need the top's repair
-again. The tile's sign-off feeds its IR run at the crossings of the top's
+The utilization missed in t12 because the die was sized before the clock
+tree and the hold buffers were built, and they added less than the tenth
+that was allowed for. The tile of run t13, 171.72 x 85.86 um, comes to
+52.2% and passed its whole sign-off; it narrows the top's die from 900 to
+855 um and the SRAM channels from 36 to 21 um. The tile pins missed the
+plan's 300 ps by 12.8 ps in p18, where the router kept the trunk at the
+least width; with the trunk at 0.16 um on M6 and M7 they came at 268.4 ps
+on the flow's own parasitics in run p24, which has not been through the
+top's sign-off (``runs/top_clock_trunk_2.rst``, ``runs/top_route_4.rst``).
+The tile's sign-off feeds its IR run at the crossings of the top's
 M7 straps (``signoff/lra_tile_feeds.toml``).
 
 The flat script was also run on the tile alone (run t11), where it should

@@ -1,13 +1,13 @@
 Floorplan
 =========
 
-anemone-lra is laid out as a 900 x 315 um die, nearly three times as wide
-as it is tall, with the eight tiles in two rows of four around a spine that
+anemone-lra is laid out as an 855 x 315 um die, 2.7 times as wide as it
+is tall, with the eight tiles in two rows of four around a spine that
 holds the top's own logic. Matrices enter at the west end, where sorted QR
 writes the two QR banks, and results leave at the east end, after the two
 result banks. Dispatch and collect run along the spine between the ends,
 and every tile's ports face the spine. The numbers below are for a tile of
-174.96 x 87.48 um, the die of the tile's current floorplan; the floorplan
+171.72 x 85.86 um, the die of the tile's current floorplan; the floorplan
 scripts read the tile's size from its LEF and derive everything else again,
 so you only rebuild when the tile changes.
 
@@ -39,13 +39,13 @@ in um.
      - Pins face
    * - ``lra_tile``, north row
      - ``u_tile_0`` to ``u_tile_3``
-     - 72.192 + 186.624 k
-     - 225.180
+     - 56.448 + 183.168 k
+     - 226.800
      - R0
      - south
    * - ``lra_tile``, south row
      - ``u_tile_4`` to ``u_tile_7``
-     - 72.192 + 186.624 k
+     - 56.448 + 183.168 k
      - 2.160
      - MX
      - north
@@ -63,13 +63,13 @@ in um.
      - east
    * - Result bank 0, 256x256 and 256x128
      - ``u_result_buffer.u_bank_0_low``, ``u_bank_0_high``
-     - 864.554, 843.514
+     - 819.572, 798.532
      - 2.160
      - R0
      - west
    * - Result bank 1, 256x256 and 256x128
      - ``u_result_buffer.u_bank_1_low``, ``u_bank_1_high``
-     - 864.554, 843.514
+     - 819.572, 798.532
      - 227.880
      - MX
      - west
@@ -135,8 +135,8 @@ straps cross them. Every tile sees the same crossings if the tile pitch is a
 whole number of M7 power pairs, each a whole number of M7 tracks (0.064 um),
 and if the pitch is also a multiple of 0.192 um, so that the tile's M5 pins
 fall on the top's M5 tracks. The widest channel up to 12 um that meets both
-is 11.664 um, with 27 pairs of 6.912 um (108 tracks) in a pitch of
-186.624 um. A row of four tiles is then 3 x 186.624 + 174.96 = 734.83 um.
+is 11.448 um, with 27 pairs of 6.784 um (106 tracks) in a pitch of
+183.168 um. A row of four tiles is then 3 x 183.168 + 171.72 = 721.22 um.
 
 Width
 -----
@@ -155,16 +155,16 @@ Width
    * - West channel, at least
      - 20
    * - Row of four tiles
-     - 734.83
+     - 721.22
    * - East channel, at least
      - 20
    * - Result bank: 256x128, gap, 256x256
      - 16.72 + 4.32 + 33.25
    * - Sum
-     - 866.7
+     - 853.1
 
-The die is rounded up to a whole bump pitch, 20 x 45 = 900 um, and the two
-channels share the spare width: 36.78 um in the west and 36.49 um in the
+The die is rounded up to a whole bump pitch, 19 x 45 = 855 um, and the two
+channels share the spare width: 21.04 um in the west and 20.86 um in the
 east. Each channel holds the registers that drive its SRAMs, with room for
 the five hold buffers that each fakeram input needs at every corner, and
 the wires from the pins to the spine.
@@ -180,18 +180,19 @@ Three bounds set the height, and the largest wins:
    * - Bound
      - um
    * - Two tile rows and a spine of at least 40 um, with margins
-     - 2 x 87.48 + 40 + 4.32 = 219.3
+     - 2 x 85.86 + 40 + 4.32 = 216.0
    * - Two SRAMs and a mouth of at least 40 um for the stream pins
      - 2 x 84 + 40 + 4.32 = 212.3
    * - One third of the width
-     - 300
+     - 285
 
 The height is rounded up to seven bump pitches, 315 um, so the die is
-2.9:1. The spine runs from y = 89.64 to 225.18 um (135.5 um) between the
+2.7:1. The spine runs from y = 88.02 to 226.80 um (138.8 um) between the
 tile rows, and its mouths between the SRAMs run from y = 86.16 to
-227.88 um (141.7 um) at both ends. Had the die kept only the first bound, it
-would have been 4.1:1. The spine then has far more room than the top's
-logic needs, which the clock trunk and the repair of the long wires can use.
+227.88 um (141.7 um) at both ends. Had the die kept only the first bound,
+rounded up to five bump pitches (225 um), it would have been 3.8:1. The
+spine then has far more room than the top's logic needs, which the clock
+trunk and the repair of the long wires can use.
 
 Placing the SRAMs in the spine instead, in R0, would have kept the die near
 3:1 as well, but it needs a spine of at least 88 um with the buses crossing
@@ -203,7 +204,7 @@ Spine tracks
 ------------
 
 All east-west wiring of the top runs in the spine on M2, M4 and M6: the
-tiles own M1 to M6, and M7 runs north to south. Over the spine's 135.5 um
+tiles own M1 to M6, and M7 runs north to south. Over the spine's 138.8 um
 there are:
 
 .. list-table::
@@ -214,20 +215,20 @@ there are:
      - Tracks over the spine
    * - M2 (7 tracks per 0.27 um row)
      - 25.9
-     - 3,514
+     - 3,598
    * - M4 (0.048 um)
      - 20.8
-     - 2,824
+     - 2,891
    * - M6 (0.064 um)
      - 15.6
-     - 2,118
+     - 2,168
    * - Sum
      -
-     - 8,456
+     - 8,657
 
 The M6 power straps of the spine take about 300 of these. The shared
 dispatch bus carries about 255 wires and the collect bus about 383, so the
-two buses need 638 tracks through the whole length, 8% of the spine, before
+two buses need 638 tracks through the whole length, 7% of the spine, before
 the local logic. The first global route counts the nets that cross the
 spine at cuts every 20 um; ``make DESIGN=anemone_lra
 anemone_lra-placed-report`` writes them to ``placed_report/spine.txt``.
@@ -252,25 +253,25 @@ Pins
      - M4, M6
    * - ``clk``
      - south
-     - x = 53.8 um, under the west channel
+     - x = 45.9 um, under the west channel
      - M5
    * - ``hclk``
      - south
-     - x = 439.6 um, under the middle channel of the south row
+     - x = 417.1 um, under the middle channel of the south row
      - M5
    * - ``rst_n``
      - south
-     - x = 438.6 um, beside ``hclk``
+     - x = 416.1 um, beside ``hclk``
      - M5
    * - ``h*``, ``scan_*``, ``test_mode``
      - south
-     - x = 399.6 to 479.6 um
+     - x = 377.1 to 457.1 um
      - M5
 
 The core reset enters on the south edge because it reaches both
 ``mat_ready`` on the west edge and ``res_valid`` on the east edge within the
 cycle, 500 ps after ``rst_n``. From the middle channel of the south row the
-wire runs along the spine, about 530 um to ``mat_ready`` and 550 um to
+wire runs along the spine, about 500 um to ``mat_ready`` and 530 um to
 ``res_valid``, which is why both outputs sit at the south ends of their
 mouths.
 
@@ -279,29 +280,46 @@ Clock
 
 ``clk`` enters at the southwest corner, under the west channel, which
 carries the trunk north into the spine. The trunk then runs east to the
-spine's middle at x = 439.6 um and branches as an H-tree: to x = 253.0 and
-626.2 um, then to the four tile centres at x = 159.7, 346.3, 532.9 and 719.5
-um, and 68 um north and south to the clock pins of each pair of tiles. The
-longest branch is about 890 um from the port, and the clock plan gives it
+spine's middle at x = 417.1 um and branches as an H-tree: to x = 233.9 and
+600.2 um, then to the four tile centres at x = 142.3, 325.5, 508.6 and 691.8
+um, and 69 um north and south to the clock pins of each pair of tiles. The
+longest branch is about 870 um from the port, and the clock plan gives it
 300 ps from the port to the tile pins. The trunk has an SLVT BUFx12f beside
 the port, one where it turns into the spine and one about every 180 um after
 that, then one at the root, at each branch and at each tile centre. After
-detailed route on the tile's own views the tile pins see the port 316 to 318
-ps later at SS with the late derate, 301 ps without it, within 2 ps of each
-other (run record "Top: routed on the tile's own views"). On sign-off's
-extraction of run p18 the project's clock check reads 298.4 to 312.8 ps at
-SS without derate, 12.8 ps over the clock plan's 300 ps, a miss that stands
-in the pending list.
+detailed route on the tile's own views, on the 900 um die of run p12, the
+tile pins see the port 316 to 318 ps later at SS with the late derate,
+301 ps without it, within 2 ps of each other (run record "Top: routed on the
+tile's own views"). On sign-off's extraction of run p18, also on the 900 um
+die, the project's clock check reads 298.4 to 312.8 ps at SS without
+derate, 12.8 ps over the clock plan's 300 ps, a miss that stands in the
+pending list. There the trunk's rule asked for twice the least width, which
+the layers' tables of widths lack, and the router kept the least width on
+every wire of it. The trunk's rule now takes entries of those tables,
+0.16 um on M6 and M7 (0.12 um on M4 and M5), and clock nets that reach no
+register or macro route on M6 and M7. On the 855 um die, with the flow's
+own parasitics, the tile pins then see the port 268.4 ps later at SS at
+the latest (run p24; run records "Top: the clock trunk at a width that the
+router keeps" and "Top: the tile of 52%, the wide trunk, and the clock of
+the long buses"). That layout has not been through sign-off.
 
 The top's own registers, clock gates and SRAM clock pins are not on the
 trunk. The tree builder makes their tree from the port while the trunk is
-held off it, and at the tree's own depth the top's registers are clocked
-about 510 ps after the port, within about 15 ps of the tiles' registers,
-which lie the tile's own insertion (about 190 ps at SS) behind the tile
-pins. With the trunk on the port, the builder balanced against the tiles'
-registers through it, but before global route every clock wire is priced
-as M5 of the least width, which makes the trunk look twice as slow as it
-is, and the builder then delayed the whole tree by some 140 ps.
+held off it. At the tree's own depth, on the 900 um die of run p12, the
+top's registers are clocked about 510 ps after the port, within about 15 ps
+of the tiles' registers, which lie the tile's own insertion (about 190 ps
+at SS) behind the tile pins. With the trunk on the port, the builder
+balanced against the tiles' registers through it, but before global route
+every clock wire is priced as M5 of the least width, which makes the trunk
+look twice as slow as it is, and the builder then delayed the whole tree by
+some 140 ps.
+
+The tree builder does not balance gated branches against each other. A
+hook after the tree (``CLOCK_EARLY_GATES``) moves chosen clock gates and
+registers up the tree: the dispatch word's gate about 150 ps, so that the
+word reaches the far tiles in time, and on the 855 um die the matrix
+input's gates about 40 ps and its 20 ungated port registers one level,
+which holds the port registers at both ends within 30 ps of their mean.
 
 .. figure:: images/anemone_lra_routed.png
    :width: 100%

@@ -6,7 +6,7 @@ at the top. Its flow takes the RTL through synthesis, a floorplan with its
 pins, taps and power grid, scan insertion, placement and a first timing
 repair, and it checks the result against the RTL and against the floorplan
 targets below. Clock tree, routing and the views for the top follow as later
-stages. The tools that run each step are listed in ``tools/README.rst``. The
+stages. The tools that run each step are listed in "Tools", section "Steps", in the tools folder. The
 flow scripts themselves use only OpenROAD's commands and the variables of the
 OpenROAD flow scripts.
 
@@ -89,11 +89,12 @@ collects GDS, LEF, Liberty, netlist, SPEF and SDC of the last sign-off runs in
 Tile floorplan
 --------------
 
-The die is derived from the first synthesis of the complete tile. Synthesis
-gives 6,362 um2 of cells and the swap to scan flip-flops adds 497 um2.
-Repair, hold buffers and the clock tree are expected to add about a tenth,
-so the tile holds about 7,545 um2 at the end, which asks for a core of
-14,510 um2 at 52% utilization.
+The die is sized in run t13 on the routed area of run t12. Synthesis gives
+6,362 um2 of cells and the swap to scan flip-flops adds 497 um2. Repair,
+hold buffers and the clock tree brought the routed tile of run t12 to
+7,416 um2, 50.3% of its core of 14,743 um2, so 52% utilization asks for a
+core of 14,262 um2. The largest core of a die of exactly 2:1 within that
+area is the one below, where 7,416 um2 come to 52.3%.
 
 .. list-table::
    :header-rows: 1
@@ -101,13 +102,14 @@ so the tile holds about 7,545 um2 at the end, which asks for a core of
    * - Quantity
      - Value
    * - Core
-     - 3,200 sites by 316 rows, 172.80 x 85.32 um (14,743 um2)
+     - 3,140 sites by 310 rows, 169.56 x 83.70 um (14,192 um2)
    * - Margin between core and die
      - 1.08 um (four rows) on every side
    * - Die
-     - 174.96 x 87.48 um, exactly 2:1
-   * - Utilization after placement
-     - 47% (6,914 um2), expected 51% after the clock tree
+     - 171.72 x 85.86 um, exactly 2:1
+   * - Utilization after routing
+     - 52.2% (run t13), against 50.3% on the 174.96 x 87.48 um die of
+       run t12
 
 .. figure:: images/lra_tile_placed.png
 
@@ -131,7 +133,7 @@ order and partly in the middle of the tile. Each of its four cells therefore
 gets a fence at the north edge of the core, from west to east: the boundary
 cell, then rotation cells 1, 2 and 3. Each fence is as wide as the cell's
 share of the array's area, and the band is as tall as the array's area
-needs at the density of the whole core (about 47 um of the 85 um core). The
+needs at the density of the whole core (about 46 um of the 84 um core). The
 fences find the cells by name, because synthesis keeps the boundary and
 rotation cell modules and their cells carry the instance path. Size
 reduction and the phase engine settle between the bands.
@@ -182,9 +184,9 @@ share of the clock plan is 240 ps of insertion at SS with the 5% late
 derate, clock gate included, and 50 ps of skew between its registers. The
 tree is built of SLVT buffers of x8 to x16 with a skew bound of 30 ps, leaves
 of at most 24 sinks within 20 um and a slew aim of 45 ps at SS, and clock
-wires are estimated as M5 before routing. The routed tile reaches
-its registers in 208.9 ps at SS with the late derate, with 41.6 ps of skew
-(run t12).
+wires are estimated as M5 before routing. On the 174.96 x 87.48 um die of
+run t12, the routed tile reaches its registers in 208.9 ps at SS with the
+late derate, with 41.6 ps of skew.
 
 Constraints
 -----------

@@ -9,7 +9,7 @@ the interface chapter.
 Outline and pins
 ----------------
 
-The die is about 900 x 315 um for a tile of 174.96 x 87.48 um, and the
+The die is about 855 x 315 um for a tile of 171.72 x 85.86 um, and the
 floorplan chapter derives it again whenever the tile changes. The matrix
 stream enters on the west edge and the result stream leaves on the east
 edge, each within the height of the spine. AHB-Lite, scan, ``test_mode``,

@@ -44,6 +44,9 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/anemone_lra/bumps.tcl
 
 # Routing: M8 and M9 carry power only
 export MAX_ROUTING_LAYER = M7
+# Clock nets that reach no register or macro, the trunk and the upper levels
+# of the top's tree, route on M6 and M7, where the trunk's wide rule holds.
+export MIN_CLK_ROUTING_LAYER = M6
 
 # Placement
 # The top's chains each end in a tile chain, so they have a stitch of their own.

@@ -200,14 +200,15 @@ proc geometry::bumps {} {
   return $list
 }
 
-# Feed points for the drop analysis: nine on each bump, 5 um apart
+# Feed points for the drop analysis: on each bump, three on each of its four
+# strips, 5 um apart
 proc geometry::sources {net} {
   set points {}
   foreach bump [bumps] {
     lassign $bump name x y
     if {$name ne $net} continue
     foreach dx {-5 0 5} {
-      foreach dy {-5 0 5} { lappend points [format {["M9", %.1f, %.1f]} [expr {$x + $dx}] [expr {$y + $dy}]] }
+      foreach dy {-4.95 -1.65 1.65 4.95} { lappend points [format {["M9", %.1f, %.1f]} [expr {$x + $dx}] [expr {$y + $dy}]] }
     }
   }
   return "sources.$net = \[[join $points {, }]\]"

@@ -32,13 +32,22 @@ set m8_spacing [expr {$m8_pair / 2 - $m8_width}]
 set m8_offset [expr {fmod($bump_pitch / 2 - $m8_pair / 4 - $core_y0 + 10 * $m8_pair, $m8_pair)}]
 
 # Place the M9 straps between the bump columns
-# A VDD strap runs just east of each bump column and a VSS strap just west of
-# it, 2.2 um clear of the 15 um bumps; each bump's landing reaches sideways
-# to the strap of its own net, which the grid chapter shows.
-set m9_width 11.9
-set m9_vdd_offset [expr {$bump_pitch / 2 + 9.5 + $m9_width / 2 - $core_x0}]
-set m9_vss_offset [expr {$bump_pitch / 2 - 9.5 - $m9_width / 2 - $core_x0}]
-if {$m9_vss_offset < $m9_width / 2} { error "pdn: the first VSS strap on M9 falls outside the core" }
+# A group of four VDD straps runs just east of each bump column and a group
+# of four VSS straps just west of it, 2 um clear of the 15 um bumps; each
+# bump's landing reaches sideways into the group of its own net, which the
+# grid chapter shows. The deck allows M9 no wider than 2 um (M9.W.5): the
+# 11.9 um straps of run p18 broke it, so each group is four straps of 2 um,
+# 1.3 um apart, in the same 11.9 um.
+set m9_width 2.0
+set m9_count 4
+set m9_step 3.3
+set m9_vdd_offsets {}
+set m9_vss_offsets {}
+for {set strap 0} {$strap < $m9_count} {incr strap} {
+  lappend m9_vdd_offsets [expr {$bump_pitch / 2 + 9.5 + $m9_width / 2 + $strap * $m9_step - $core_x0}]
+  lappend m9_vss_offsets [expr {$bump_pitch / 2 - 9.5 - $m9_width / 2 - $strap * $m9_step - $core_x0}]
+}
+if {[lindex $m9_vss_offsets end] < $m9_width / 2} { error "pdn: the first VSS strap on M9 falls outside the core" }
 
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -54,8 +63,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$pair / 4 - 0.12
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $pair -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pair -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -offset $m9_vdd_offset -nets VDD
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -offset $m9_vss_offset -nets VSS
+foreach offset $m9_vdd_offsets {
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -offset $offset -nets VDD
+}
+foreach offset $m9_vss_offsets {
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -offset $offset -nets VSS
+}
 
 # Join the layers
 # Cut pitches keep V6 and V8 arrays at the deck's spacing.

@@ -9,12 +9,12 @@ export SDC_FILE = $(PROJECT_ROOT)/flow/lra_tile/flow.sdc
 
 # Floorplan
 # Synthesis gives 6,362 um2 and the scan swap adds 497 um2. Repair, hold
-# buffers and the clock tree add about a tenth, so 7,545 um2 at 52% wants a
-# core of 14,510 um2. A die of exactly 2:1 with a margin of four rows on every
-# side takes a core of 3,200 sites by 316 rows (172.80 x 85.32 um, 14,743 um2,
-# 51% at that area) in a die of 174.96 x 87.48 um.
-export DIE_AREA = 0 0 174.96 87.48
-export CORE_AREA = 1.08 1.08 173.88 86.40
+# buffers and the clock tree brought the routed tile to 7,416 um2 (run t12),
+# so 52% wants a core of 14,262 um2. A die of exactly 2:1 with a margin of
+# four rows on every side takes a core of 3,140 sites by 310 rows (169.56 x
+# 83.70 um, 14,192 um2, 52.3% at that area) in a die of 171.72 x 85.86 um.
+export DIE_AREA = 0 0 171.72 85.86
+export CORE_AREA = 1.08 1.08 170.64 84.78
 
 # Fences, pins and power grid
 export PRE_PDN_TCL = $(PROJECT_ROOT)/flow/lra_tile/guide.tcl

@@ -31,6 +31,28 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CLOCK_TREE_TOOL_A
 # routed repair left -32.5 ps at u_tile_7's inputs (p15). Their own inputs,
 # from the QR buffer's SRAMs, had 130 ps of setup and 67 ps of hold in hand
 # (p16), so their clock gate is moved up the tree until it comes about
-# 50 ps sooner. Nothing else on the tree moves.
-export CLOCK_EARLY_GATES = u_dispatch.u_word_gate.u_icg
-export CLOCK_EARLY_PS = 50
+# 50 ps sooner. Nothing else on the tree moves. The wide trunk of p19 brought
+# the tiles' registers 38 ps sooner against the top's tree, and the dispatch
+# word into u_tile_7 missed by 44.4 ps after the routed repair (p19). With the
+# gate 97 ps sooner the registers came 44 ps sooner and the word still missed
+# by 33.3 ps, while its own inputs from the QR buffer kept 139 ps of setup and
+# 156 ps of hold (p20): the gate now aims at 150 ps sooner.
+#
+# Balance of the port registers
+# The tree builder does not balance gated branches against each other: in
+# p21 the registers behind the matrix input's two gates came 60 ps after
+# those of the result output (about 511 against 452 ps), and the port
+# registers spread 48.5 ps from their mean, against the plan's 30 ps. With
+# the input's gates 30 ps sooner (p22) they spread 30.1 ps: the input's
+# ungated registers (mat_in's skid and block control, cfg_core's enable and
+# status_core's matrix count, about 500 ps) and the output's (about 442 ps)
+# lie at the two ends of the top's tree, 59 ps apart. The input's gates now
+# come about 40 ps sooner, which pulls the mean down, and its ungated port
+# registers each hang one level higher on the tree, about 30 ps sooner: at
+# an aim of 15 ps half of them stayed, since one level is 28 to 30 ps.
+export CLOCK_EARLY_GATES = u_dispatch.u_word_gate.u_icg \
+	u_mat_in.u_skid_gate.u_icg:40 u_mat_in.u_out_gate.u_icg:40 \
+	u_mat_in.skid_select*:30 u_mat_in.skid_valid*:30 u_mat_in.out_valid*:30 \
+	u_mat_in.boundary*:30 u_mat_in.block_count*:30 u_cfg_core.cfg_enable*:30 \
+	u_cfg_core.cfg_valid*:30 u_cfg_core.pending?_*:30 u_status_core.matrix_step*:30
+export CLOCK_EARLY_PS = 150

@@ -78,11 +78,14 @@ set trunk_input [[$block findInst $previous] findITerm A]
 $trunk_input disconnect
 $trunk_input connect [odb::dbNet_create $block clock_trunk_held]
 
-# Route the trunk at twice the width and spacing, and keep it
-# The router keeps the least width, since ASAP7's width tables have no entry
-# at twice it, but the estimates before global route take the rule's width.
-# They then came within 60 ps of the routed trunk at the tile pins, and with
-# the spacing alone they put the pins 290 ps late.
+# Route the trunk wide, on M6 and M7, and keep it
+# The widths are entries of the layers' tables of widths, 0.12 um on M4 and M5
+# and 0.16 um (five tracks' worth) on M6 and M7, with the spacing that the
+# tables give wires that wide. At twice the least width, which the tables
+# lack, the router kept the least width on every wire of the trunk and the
+# tile pins came 312.8 ps after the port (run p18). Routed alone on the placed
+# top of p18, the wide trunk on M6 and M7 brought the pins 27 ps sooner than
+# the same trunk at the least width (runs/top_clock_trunk_2.rst).
 set trunk_nets {}
 set trunk_cells {}
 foreach inst [$block getInsts] {
@@ -91,7 +94,7 @@ foreach inst [$block getInsts] {
     lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
   }
 }
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }

@@ -20,3 +20,10 @@ ECO_SDC_FILE = flow/anemone_lra/closure/eco.sdc
 # with 680% of the cells' area still free in the core. The price for a core
 # with that much room is 10 to 30.
 ECO_AREA_PER_PERIOD = 20
+
+# Rounds of repair
+# In p19 the repair still gained 40 to 90 ps a round when its three rounds
+# were spent (-243.9, -152.1, -85.8, -46.5 ps), and stopped at -44.4 ps on
+# the dispatch word into u_tile_7 and the west tiles' results into the
+# collect unit.
+ECO_ROUNDS = 6
