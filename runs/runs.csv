@@ -35,7 +35,7 @@ p15,anemone_lra,d16edfd,route,-32.5,-841.5,9.6,0,,,,routed repair with a higher 
 p16,anemone_lra,d16edfd,route,-71.6,-684.5,7.8,0,,,,tree from the placement before its repair; dropped (top_route_3)
 p17,anemone_lra,d16edfd,signoff,-8.3,-32.8,12.9,0,,,,dispatch word's clock gate 43.4 ps sooner; router's reading +9.0/+13.1; sign-off stopped after slack: -6.4 ps u_tile_4 to collect and -8.3 ps at two scan outputs in the function mode (top_route_3)
 p18,anemone_lra,d16edfd,signoff,13.2,0.0,12.9,0,127,16615,,p17 to detailed route; routed repair with 20 ps of setup in hand and the scan outputs at one period (router +28.7/+13.1); whole sign-off to its verdict: SIGNOFF FAIL on drc alone (127 markers of M9.W.5 in 576 of 2880 windows: the 11.9 um M9 straps and 15 um bump landings); routing and levels passed; tile pins 312.8 ps (top_signoff_2; top_signoff_3)
-t13,lra_tile,d16edfd,views,23.9,,,0,0,7408,52277,die 171.72 x 85.86 um sized on t12's routed area; utilization 52.2%; figures of the router at global route; not yet through sign-off (top_route_4)
+t13,lra_tile,d16edfd,signoff,44.4,0.0,12.5,0,0,7363,52277,die 171.72 x 85.86 um sized on t12's routed area; utilization 52.2%; SIGNOFF PASS with its record row; clock 204.0 ps and 38.1 ps skew at SS; SLVT 8.9% (excerpt lra_tile_signoff; top_route_4)
 p19,anemone_lra,d16edfd,route,-44.4,-5667.4,12.4,0,0,,,t13's views; die 855 um; trunk rule 0.16 um on M6 and M7 and upper clock nets on M6 and M7; tile pins 268.9 ps on the flow's parasitics; dispatch word into u_tile_7 -300 ps at global route (top_route_4)
 p20,anemone_lra,d16edfd,route,-33.3,-3521.0,9.3,0,0,,,dispatch word's gate 97 ps sooner; six rounds of routed repair; dispatch into u_tile_7 and west tiles into collect still short (top_route_4)
 p21,anemone_lra,d16edfd,route,33.9,0.0,7.1,0,0,,,dispatch word's gate 152 ps sooner; routed repair closed in two rounds; port registers 48.5 ps from their mean (top_route_4)

@@ -14,15 +14,15 @@ anemone_lra,synth_cells,56560
 anemone_lra,timed_endpoints,49695
 anemone_lra,wire_length_um,2.15423e+06
 lra_tile,bench_tile_interval_cycles,144
-lra_tile,cell_area_um2,7366.87
-lra_tile,core_area_um2,14743.3
-lra_tile,die_area_um2,15305.5
+lra_tile,cell_area_um2,7363.12
+lra_tile,core_area_um2,14192.2
+lra_tile,die_area_um2,14743.9
 lra_tile,excepted_endpoints,0
 lra_tile,exceptions,4
-lra_tile,hold_slack_ns,0.013581
+lra_tile,hold_slack_ns,0.012491
 lra_tile,period_ns,1
-lra_tile,power_mw,13.8158
-lra_tile,setup_slack_ns,0.044143
+lra_tile,power_mw,13.8103
+lra_tile,setup_slack_ns,0.044424
 lra_tile,synth_cells,44465
 lra_tile,timed_endpoints,27604
-lra_tile,wire_length_um,293302
+lra_tile,wire_length_um,288532

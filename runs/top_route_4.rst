@@ -37,6 +37,13 @@ the 7,416 um2 that t12 came to after routing. Everything else is t12's.
      - 52.2% (cells 7,363.1 um2, taps 45.4 um2)
      - 52,277
 
+t13's whole sign-off passed every check with its record row (setup
++44.4 ps, hold +12.5 ps, 13.81 mW, 1,399 s;
+``runs/excerpts/lra_tile_signoff.txt``), and the project's checks on its
+sign-off data read a clock insertion of 204.0 ps at SS with the late derate
+and 38.1, 30.9 and 28.5 ps of skew at SS, TT and FF, an SLVT share of 8.9%,
+52.2% utilization, and both scan chains of 3,354 bits shifting through.
+
 The top's floorplan follows the tile's abstract: the die narrows from 900 to
 855 um (19 bump pitches), the tile pitch from 186.624 to 183.168 um (27 M7
 pairs of 6.784 um), the channels beside the SRAMs from 36.8 to 21.0 um, and
