@@ -436,9 +436,12 @@ the top (p18), read from ``build/signoff``.
 
 The flat figures leave out the port paths, as said above: at FF 195 of the
 top's outputs read hold misses in the flat reading, whose budgets count
-from another mean arrival, and sign-off passed them. The flat check ran
-with ``FLAT_REPORT=none`` while the top's sign-off was still running, so it
-printed no sign-off slack beside its figures.
+from another mean arrival, and sign-off passed them. Run again once the
+top's sign-off of p18 had ended, the flat check printed the same figures
+with sign-off's beside them: flat hold is 2.6 to 2.9 ps worse than
+sign-off's on the tile's view (+25.5 against +28.4 ps at SS, +10.3 against
++12.9 ps at FF in the function mode), and flat setup 4.0 ps better at SS
+(+17.2 against +13.2 ps).
 
 The utilization missed in t12 because the die was sized before the clock
 tree and the hold buffers were built, and they added less than the tenth
