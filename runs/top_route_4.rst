@@ -203,4 +203,49 @@ the wide straps, which sign-off does not judge). This is no sign-off of
 the rule: the whole DRC item runs with the top's whole sign-off.
 
 p24 is the layout that the flow now builds. It has not been through the
-whole sign-off; what sign-off said of it so far is below.
+whole sign-off. Sign-off ran four of its checks on it, on t13's views
+(``--only parasitics,slack,ir,electrical``, six jobs, 3,353 s, in its own
+output folder): all passed.
+
+.. list-table:: Sign-off of p24, four checks
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Worst hold
+   * - func, SS
+     - +45.1 ps
+     - +25.9 ps
+   * - func, TT
+     - +217.0 ps
+     - +14.5 ps
+   * - func, FF
+     - +268.3 ps
+     - +9.1 ps
+   * - shift, SS
+     - +46.0 ps
+     - +25.9 ps
+   * - shift, TT
+     - +218.5 ps
+     - +14.5 ps
+   * - shift, FF
+     - +268.3 ps
+     - +9.1 ps
+
+Its IR item read 6.70 mV (0.96%) of static drop, fed over the strips under
+the bumps (268 pin shapes of VDD, 264 of VSS). The project's checks on
+these sign-off data of p24 and t13 all passed:
+
+- ``check-clock-tree``: insertion 492.0, 397.2 and 347.7 ps; skew 49.4,
+  40.9 and 37.7 ps; tile pins at up to 284.4, 237.0 and 212.4 ps (spread
+  12.8, 10.9 and 9.8 ps); port registers within 21.8, 12.5 and 14.2 ps of
+  their mean, at SS, TT and FF. On sign-off's parasitics the tile pins read
+  16 ps later than on the flow's.
+- ``check-flat-timing``: setup +44.0 ps and hold +25.9 ps in the function
+  mode at SS, hold +9.1 ps at FF, every session met.
+- ``check-ir``: the worst tile placement at 0.97% (``u_tile_3``, VDD).
+- ``check-slvt``: 24.6% of the top's cells are SLVT, against 25%.
+- ``check-scan-shift``: all 17 chains of the routed netlist shift through.
+
+DRC, LVS, routing, the gate-level runs and the rest of the whole sign-off
+have not run on p24.
