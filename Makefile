@@ -7,6 +7,9 @@ SIGNOFF ?= signoff
 # Jobs of the sign-off command in make signoff; the layout steps keep
 # NUM_CORES, at which their runs repeat exactly
 SIGNOFF_JOBS ?= $(NUM_CORES)
+# Further options of the whole sign-off runs in make signoff: --record
+# renews the levels' rows of runs/signoff.csv after a change that moves them
+SIGNOFF_ARGS ?=
 
 # Level settings
 include flow/lra_tile/lra_tile.mk
@@ -57,9 +60,9 @@ signoff:
 	@status=0; \
 	$(MAKE) DESIGN=lra_tile finish views || status=1; \
 	$(MAKE) tile-feeds && git diff --exit-code --stat signoff/lra_tile_feeds.toml || status=1; \
-	$(SIGNOFF) run signoff/lra_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/lra_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) DESIGN=anemone_lra finish || status=1; \
-	$(SIGNOFF) run signoff/anemone_lra.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/anemone_lra.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for level in lra_tile anemone_lra; do \
 		for check in check-scan-shift check-slvt; do \
 			$(MAKE) DESIGN=$$level SCAN_STAGE=final $$check || status=1; \
