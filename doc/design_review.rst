@@ -113,8 +113,9 @@ yet.
      - serious
      - An M7 pitch that divides the tile pitch, and the tile's IR fed at the
        crossings; see R6.
-     - Per-placement sum (``make check-ir``), written; sign-off ``ir`` has
-       not run at either level, so it cannot run yet.
+     - Per-placement sum (``make check-ir``) on sign-off's IR data: at
+       most 0.95% at 1.25 times peak for t12 and p18, 0.97% for t13 and
+       p24 (see R6).
    * - 12
      - ``rst_n`` asserted 0.3 ns into a cycle leaves ``mat_ready`` high at
        the next edge, and the source counts a transfer that is dropped.
