@@ -56,3 +56,7 @@ export CLOCK_EARLY_GATES = u_dispatch.u_word_gate.u_icg \
 	u_mat_in.boundary*:30 u_mat_in.block_count*:30 u_cfg_core.cfg_enable*:30 \
 	u_cfg_core.cfg_valid*:30 u_cfg_core.pending?_*:30 u_status_core.matrix_step*:30
 export CLOCK_EARLY_PS = 150
+# Moved registers on one net that see more slew than this (at the slow corner)
+# get a buffer of their own; sign-off allows 60 ps at TT, about 80 at SS
+export CLOCK_EARLY_SLEW_PS = 50
+export CLOCK_EARLY_BUFFER = BUFx12f_ASAP7_75t_SL

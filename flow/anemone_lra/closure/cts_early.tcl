@@ -6,6 +6,15 @@
 # at its clock pin comes nearest to CLOCK_EARLY_PS ps before the one that the
 # tree builder gave it; an entry given as PATTERN:PS aims at PS ps of its
 # own. The repair that follows mends the hold of the registers' own inputs.
+#
+# Registers hung on a higher net load its buffer on top of the buffers that it
+# drives already. In p24, fifteen port registers moved onto one net of a
+# BUFx4f that drives seven leaf buffers, and their clock pins saw 130 ps of
+# slew at SS and 96 ps at TT, where sign-off allows 60 ps at TT. So where
+# the moved registers on one net see more than CLOCK_EARLY_SLEW_PS ps of slew,
+# they get a buffer of their own (CLOCK_EARLY_BUFFER) at their centroid,
+# whose input then climbs the tree in the same way, to the net that brings
+# their mean arrival nearest their mean aim.
 
 proc early_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
@@ -30,7 +39,25 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+proc early_slew {pin} {
+  set value [get_property $pin slew_max]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    utl::error FLW 9158 "[get_full_name $pin] has no clock slew ($value)"
+  }
+  return $value
+}
+
+proc early_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [early_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 set block [ord::get_db_block]
+# Moved registers by the net that they now hang on: {pin aim} each
+set early_moved [dict create]
 foreach entry $::env(CLOCK_EARLY_GATES) {
   lassign [split $entry :] pattern early
   if {$early eq ""} {
@@ -87,5 +114,77 @@ foreach entry $::env(CLOCK_EARLY_GATES) {
     }
     utl::info FLW 9154 [format "%s: clock from %.1f to %.1f ps (aim %.1f), on %s, %d nets tried" \
       $name $start [early_arrival $sta_pin] $goal [[lindex $best 0] getName] [llength $tried]]
+    # A clock gate's own clock pin is no register's, and the dispatch word
+    # gate hangs on the trunk's nets, where its buffer could climb no further
+    # and would only come later
+    if {[lindex $best 0] ne [lindex $tried 0 0] && ![string match ICG* [[$gate getMaster] getName]]} {
+      dict lappend early_moved [[lindex $best 0] getName] [list $sta_pin $goal]
+    }
   }
+}
+
+# A buffer of their own for moved registers that see too much slew
+set early_count 0
+dict for {net_name moved} $early_moved {
+  set pins [lmap item $moved {lindex $item 0}]
+  set slew 0.0
+  foreach pin $pins {
+    set slew [expr {max($slew, [early_slew $pin])}]
+  }
+  if {$slew <= $::env(CLOCK_EARLY_SLEW_PS)} {
+    continue
+  }
+  set goal 0.0
+  set x 0.0
+  set y 0.0
+  foreach item $moved {
+    set goal [expr {$goal + [lindex $item 1] / [llength $moved]}]
+    set box [[sta::sta_to_db_inst [get_cells -of_objects [lindex $item 0]]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $moved]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $moved]}]
+  }
+  set units [$block getDbUnitsPerMicron]
+  set start [early_mean $pins]
+  set buffer [insert_buffer -buffer_cell $::env(CLOCK_EARLY_BUFFER) -load_pins $pins \
+    -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+    -buffer_name clkbuf_early_$early_count -net_name clknet_early_$early_count]
+  incr early_count
+  if {[catch {get_full_name $buffer} buffer_name]} {
+    set buffer_name [$buffer getName]
+  }
+  set buffer [$block findInst $buffer_name]
+  set input [$buffer findITerm A]
+  estimate_parasitics -placement
+  set now [early_mean $pins]
+  set tried [list [list [$input getNet] $now]]
+  while {$now > $goal} {
+    set driver [early_driver [$input getNet]]
+    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set up [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $up
+    estimate_parasitics -placement
+    set now [early_mean $pins]
+    lappend tried [list $up $now]
+  }
+  set best [lindex $tried 0]
+  foreach try $tried {
+    if {abs([lindex $try 1] - $goal) < abs([lindex $best 1] - $goal)} {
+      set best $try
+    }
+  }
+  if {[$input getNet] ne [lindex $best 0]} {
+    $input disconnect
+    $input connect [lindex $best 0]
+    estimate_parasitics -placement
+  }
+  set after 0.0
+  foreach pin $pins {
+    set after [expr {max($after, [early_slew $pin])}]
+  }
+  utl::info FLW 9157 [format "%s: %d cells from %s, slew %.1f to %.1f ps, mean clock %.1f to %.1f ps (aim %.1f), on %s" \
+    [$buffer getName] [llength $pins] $net_name $slew $after $start [early_mean $pins] $goal \
+    [[lindex $best 0] getName]]
 }
