@@ -320,6 +320,13 @@ registers up the tree: the dispatch word's gate about 150 ps, so that the
 word reaches the far tiles in time, and on the 855 um die the matrix
 input's gates about 40 ps and its 20 ungated port registers one level,
 which holds the port registers at both ends within 30 ps of their mean.
+Hung straight on the higher net, fifteen of those registers loaded a
+BUFx4f that already drove seven leaf buffers, and their clock pins saw
+96 ps of slew at TT in p24's whole sign-off, against 60 ps. Registers moved
+onto one net that see more than 50 ps of slew at SS in the flow's estimate
+now get a BUFx12f of their own at their centroid, whose input climbs the
+tree as the registers did, to the net that brings their mean arrival
+nearest their aim.
 
 .. figure:: images/anemone_lra_routed.png
    :width: 100%
