@@ -367,8 +367,11 @@ A miss is listed under the figure's name without ``_mv``, for example
 Results
 -------
 
-The figures below come from the whole sign-off runs of the tile (t12) and
-the top (p18), read from ``build/signoff``.
+The figures below come from the whole sign-off runs of the tile (t13) and
+the top (p25) in ``make signoff`` of commit 34486e3, read from
+``build/signoff`` (run record "Top: whole sign-off of p24 and p25 in make
+signoff"). The earlier figures of t12 and p18 stand in that run's
+records.
 
 .. list-table::
    :header-rows: 1
@@ -379,47 +382,47 @@ the top (p18), read from ``build/signoff``.
      - Limit
    * - ``check-clock-tile``
      - ``clock_insertion_ss_ps``
-     - 208.9 ps
+     - 204.0 ps
      - 240 ps
    * - ``check-clock-tile``
      - ``clock_skew_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 41.6, 32.3, 27.8 ps
+     - 38.1, 30.9, 28.5 ps
      - 50 ps
    * - ``check-clock-tree``
      - ``clock_insertion_ss_ps``
-     - 520.9 ps
+     - 492.3 ps
      - 595 ps
    * - ``check-clock-tree``
      - ``clock_skew_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 54.3, 43.8, 38.7 ps
+     - 50.5, 42.0, 38.8 ps
      - 100 ps
    * - ``check-clock-tree``
      - ``clock_tile_pin_ss_ps``
-     - 312.8 ps, a miss
+     - 284.7 ps
      - 300 ps
    * - ``check-clock-tree``
      - ``clock_tile_pin_spread_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 14.4, 12.5, 11.6 ps
+     - 13.9, 11.9, 10.8 ps
      - 40 ps
    * - ``check-clock-tree``
      - ``clock_port_balance_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 28.1, 19.8, 16.0 ps
+     - 49.0 and 33.5 ps, misses; 24.6 ps
      - 30 ps
    * - ``check-flat-timing``
      - ``flat_setup_slack_MODE_CORNER_ps``
-     - func SS +17.2, func FF +399.9, shift SS +479.3, shift FF +728.1 ps
+     - func SS +24.9, func FF +370.6, shift SS +831.7, shift FF +911.5 ps
      - 0
    * - ``check-flat-timing``
      - ``flat_hold_slack_MODE_CORNER_ps``
-     - func SS +25.5, func FF +10.3, shift SS +25.5, shift FF +12.9 ps
+     - func SS +26.2, func FF +10.6, shift SS +26.2, shift FF +12.0 ps
      - 0
    * - ``check-ir``
      - ``ir_placement_worst_pct``
-     - 0.95% (``u_tile_0``, VDD; 6.68 mV)
+     - 0.97% (``u_tile_3``, VDD; 6.76 mV)
      - 3%
    * - ``check-ir``
      - ``ir_vdd_anemone_lra_mv``, ``ir_vss_anemone_lra_mv``
-     - 8.21 mV (1.17%), 6.32 mV
+     - 7.10 mV (1.01%), 8.37 mV (1.20%)
      - 21 mV
    * - ``check-scan-shift``
      - ``scan_chains_passed``
@@ -427,31 +430,28 @@ the top (p18), read from ``build/signoff``.
      - all
    * - ``check-slvt``
      - ``slvt_share_pct``
-     - tile 4.7%, top 22.5%
+     - tile 8.9%; top 25.2%, a miss
      - 25%
    * - ``check-utilization``
      - ``utilization_pct``
-     - tile 50.3%, a miss
+     - tile 52.2%
      - 52% to the nearest point
 
-The flat figures leave out the port paths, as said above: at FF 195 of the
-top's outputs read hold misses in the flat reading, whose budgets count
-from another mean arrival, and sign-off passed them. Run again once the
-top's sign-off of p18 had ended, the flat check printed the same figures
-with sign-off's beside them: flat hold is 2.6 to 2.9 ps worse than
-sign-off's on the tile's view (+25.5 against +28.4 ps at SS, +10.3 against
-+12.9 ps at FF in the function mode), and flat setup 4.0 ps better at SS
-(+17.2 against +13.2 ps).
+The flat figures leave out the port paths, as said above; sign-off
+judges them. In p25 flat hold equals sign-off's on the tile's view within
+1.1 ps (+26.2 at SS, +10.6 against +11.7 ps at FF in the function mode),
+and flat setup reads 1.4 ps better at SS (+24.9 against +23.5 ps). In p18
+flat hold was 2.6 to 2.9 ps worse than sign-off's.
 
-The utilization missed in t12 because the die was sized before the clock
-tree and the hold buffers were built, and they added less than the tenth
-that was allowed for. The tile of run t13, 171.72 x 85.86 um, comes to
-52.2% and passed its whole sign-off; it narrows the top's die from 900 to
-855 um and the SRAM channels from 36 to 21 um. The tile pins missed the
-plan's 300 ps by 12.8 ps in p18, where the router kept the trunk at the
-least width; with the trunk at 0.16 um on M6 and M7 they came at 268.4 ps
-on the flow's own parasitics in run p24, which has not been through the
-top's sign-off (``runs/top_clock_trunk_2.rst``, ``runs/top_route_4.rst``).
+The utilization missed in t12 (50.3%) because the die was sized before the
+clock tree and the hold buffers were built. The tile of t13, 171.72 x
+85.86 um, comes to 52.2%; it narrows the top's die from 900 to 855 um. The
+tile pins missed the plan's 300 ps by 12.8 ps in p18, where the router kept
+the trunk at the least width; with the trunk at 0.16 um on M6 and M7 they
+read 284.7 ps in p25. The port registers met in p24 (21.8 ps at SS) but miss
+in p25, whose two buffers against clock slew made 19 of them 30 to 40 ps
+late; the SLVT share grew from 24.6% in p24 to 25.2% in p25 with the
+repair's buffers. Both stand in ``signoff/pending``.
 The tile's sign-off feeds its IR run at the crossings of the top's
 M7 straps (``signoff/lra_tile_feeds.toml``).
 

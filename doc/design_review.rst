@@ -104,9 +104,9 @@ yet.
      - Budgets of 300 ps to the tile pins and 240 ps inside the tile, so
        567 ps with the derate.
      - Insertion and skew script (``make check-clock-tree``), run on the
-       sign-off data of p18: 520.9 ps with the derate against 595 ps; the
-       tile pins at 312.8 ps, 12.8 ps over their 300 ps budget (pending),
-       and 208.9 ps inside the tile (t12).
+       sign-off data of p25: 492.3 ps with the derate against 595 ps; the
+       tile pins at 284.7 ps against their 300 ps budget (p18 read 312.8
+       ps), and 204.0 ps inside the tile (t13, ``make check-clock-tile``).
    * - 11
      - The M6 run between the top's M7 crossings lies in neither level's IR
        figure.
@@ -114,8 +114,8 @@ yet.
      - An M7 pitch that divides the tile pitch, and the tile's IR fed at the
        crossings; see R6.
      - Per-placement sum (``make check-ir``) on sign-off's IR data: at
-       most 0.95% at 1.25 times peak for t12 and p18, 0.97% for t13 and
-       p24 (see R6).
+       most 0.95% at 1.25 times peak for t12 and p18, 0.97% for t13 with
+       p24 and with p25 (see R6).
    * - 12
      - ``rst_n`` asserted 0.3 ns into a cycle leaves ``mat_ready`` high at
        the next edge, and the source counts a transfer that is dropped.

@@ -65,7 +65,10 @@ and the scan shift check of the project accounts for it.
 Hand-off views
 --------------
 
-The block is not signed off yet. The views that exist come from placement:
-the placed DEF and netlist of each level. The GDS, the tile's abstract and
-timing model, SPEF and the one-page grid description with measured IR figures
-come with the routed layout.
+Both levels passed their whole sign-off runs in run p25 (top) and t13
+(tile), in ``make signoff`` of commit 34486e3; two targets of the plan that
+sign-off does not measure are still missed (the port registers' clock
+balance and the top's SLVT share, see ``signoff/pending``). ``make handoff``
+collects from the last sign-off runs, in ``build/handoff/``: each level's
+GDS, netlist, SPEF for each corner and SDC for both modes, and the tile's
+abstract LEF and a Liberty view for each corner.
