@@ -19,8 +19,10 @@ set_thread_count $::env(ECO_THREADS)
 set_dont_use $::env(ECO_DONT_USE)
 
 # Report before the repair
+# The extraction reaches timing only with -for_timing; without it the report
+# before the repair read the wires as absent.
 set rules $::env(ECO_RCX)
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $rules -for_timing
 puts "== before the repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -47,8 +49,14 @@ if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne ""} {
 repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
     -extract_args [list -ext_model_file $rules] {*}$extra
 
+# Threshold recovery on the repaired wires, where the level's eco.mk asks
+# for it
+extract_parasitics -ext_model_file $rules -for_timing
+if {[info exists ::env(ECO_VT_RECOVER)] && $::env(ECO_VT_RECOVER) ne ""} {
+    source $::env(ECO_VT_RECOVER)
+}
+
 # Report after the repair
-extract_parasitics -ext_model_file $rules
 puts "== after the repair"
 report_worst_slack -max
 report_worst_slack -min
