@@ -27,3 +27,17 @@ ECO_AREA_PER_PERIOD = 20
 # the dispatch word into u_tile_7 and the west tiles' results into the
 # collect unit.
 ECO_ROUNDS = 6
+
+# Threshold recovery after the repair
+# p25 left 25.2% of the top's standard cells in SLVT, against the plan's
+# 25%; 14,372 of its 34,992 SLVT cells were buffers of the slew and load
+# repair, most of them off the critical paths. SLVT cells with 60 ps of setup
+# slack or more take their LVT twin, most slack first, until at most 24% are
+# SLVT (a point in hand, since the share is counted again on the final
+# layout); no batch may bring the worst setup slack under the repair's
+# margin of 20 ps.
+ECO_VT_RECOVER = flow/common/closure/eco_vt_recover.tcl
+VT_RECOVER_SHARE = 24.0
+VT_RECOVER_SLACK_PS = 60
+VT_RECOVER_SETUP_PS = $(ECO_SETUP_MARGIN)
+VT_RECOVER_BATCH = 500
