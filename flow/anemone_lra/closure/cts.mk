@@ -59,4 +59,15 @@ export CLOCK_EARLY_PS = 150
 # Moved registers on one net that see more slew than this (at the slow corner)
 # get a buffer of their own; sign-off allows 60 ps at TT, about 80 at SS
 export CLOCK_EARLY_SLEW_PS = 50
-export CLOCK_EARLY_BUFFER = BUFx12f_ASAP7_75t_SL
+# Cells of that buffer, strongest first, and nets that its input may climb:
+# the search keeps the pair that brings the port registers nearest their
+# mean in the flow's estimate, the plan's balance read as the project's
+# clock-tree check reads it (CLOCK_PORT_INPUTS and CLOCK_PORT_OUTPUTS there)
+export CLOCK_EARLY_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+	BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+export CLOCK_EARLY_CLIMB = 3
+# Where no pair meets CLOCK_EARLY_SLEW_PS, pairs within this of the least
+# slew are the choice
+export CLOCK_EARLY_SLEW_GIVE_PS = 5
+export CLOCK_EARLY_PORT_INPUTS = mat_valid mat_data[*] mat_tag[*] mat_last res_ready
+export CLOCK_EARLY_PORT_OUTPUTS = mat_ready res_valid res_data[*] res_last

@@ -12,9 +12,8 @@
 # BUFx4f that drives seven leaf buffers, and their clock pins saw 130 ps of
 # slew at SS and 96 ps at TT, where sign-off allows 60 ps at TT. So where
 # the moved registers on one net see more than CLOCK_EARLY_SLEW_PS ps of slew,
-# they get a buffer of their own (CLOCK_EARLY_BUFFER) at their centroid,
-# whose input then climbs the tree in the same way, to the net that brings
-# their mean arrival nearest their mean aim.
+# they get a buffer of their own at their centroid, whose cell and input net
+# are chosen to bring the port registers nearest their mean (below).
 
 proc early_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
@@ -123,29 +122,99 @@ foreach entry $::env(CLOCK_EARLY_GATES) {
   }
 }
 
-# A buffer of their own for moved registers that see too much slew
-set early_count 0
-dict for {net_name moved} $early_moved {
-  set pins [lmap item $moved {lindex $item 0}]
+# Port registers of the plan's balance
+# The registers that take the stream inputs or drive the stream outputs,
+# found as the project's clock-tree check finds them.
+proc early_port_pins {} {
+  set found {}
+  if {$::env(CLOCK_EARLY_PORT_INPUTS) ne ""} {
+    lappend found {*}[get_fanout -flat -endpoints_only -from [get_ports $::env(CLOCK_EARLY_PORT_INPUTS)]]
+  }
+  if {$::env(CLOCK_EARLY_PORT_OUTPUTS) ne ""} {
+    lappend found {*}[get_fanin -flat -startpoints_only -to [get_ports $::env(CLOCK_EARLY_PORT_OUTPUTS)]]
+  }
+  set pins [dict create]
+  foreach pin $found {
+    if {[catch {get_cells -quiet -of_objects $pin} instance] || $instance eq ""} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects $instance -filter "is_register_clock"] {
+      dict set pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  if {[dict size $pins] == 0} {
+    utl::error FLW 9160 "no register takes or drives the ports $::env(CLOCK_EARLY_PORT_INPUTS) $::env(CLOCK_EARLY_PORT_OUTPUTS)"
+  }
+  return [dict values $pins]
+}
+
+# Largest distance of a port register's arrival from their mean
+proc early_spread {pins} {
+  set mean [early_mean $pins]
+  set spread 0.0
+  foreach pin $pins {
+    set spread [expr {max($spread, abs([early_arrival $pin] - $mean))}]
+  }
+  return $spread
+}
+
+proc early_worst_slew {pins} {
   set slew 0.0
   foreach pin $pins {
     set slew [expr {max($slew, [early_slew $pin])}]
   }
+  return $slew
+}
+
+# A buffer of their own for moved registers that see too much slew
+# Its cell and the net that drives it are chosen together: each cell of
+# CLOCK_EARLY_BUFFERS on the net that the registers climbed to and on up to
+# CLOCK_EARLY_CLIMB nets above it through the tree builder's buffers. The
+# pairs whose slew at the registers stays within CLOCK_EARLY_SLEW_PS, or
+# within CLOCK_EARLY_SLEW_GIVE_PS of the least that any pair gives where
+# none does, are the choice; of them, the pair that brings the port registers
+# nearest their mean (the plan's balance) is kept, and of pairs within
+# 0.5 ps of that, the one with the least slew. Each buffer is chosen with
+# the others as they stand, in two passes, since each moves the mean.
+#
+# In p25 a BUFx12f on the net that the registers had climbed to put them 30
+# to 50 ps after the other port registers in sign-off. Where the registers
+# lie far apart, the slew comes from the wire more than from the cell: in
+# the first search, no pair brought the fifteen registers of
+# clknet_13_0__f_clk under 66.9 ps, and choosing the least slew alone took
+# the highest net, 85 ps early, with the port registers 64.3 ps from their
+# mean in the flow's estimate.
+set early_ports [early_port_pins]
+set early_masters {}
+foreach name $::env(CLOCK_EARLY_BUFFERS) {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 9159 "no cell $name among CLOCK_EARLY_BUFFERS"
+  }
+  lappend early_masters $master
+}
+utl::info FLW 9161 [format "port registers: %d, %.1f ps from their mean before their own buffers" \
+  [llength $early_ports] [early_spread $early_ports]]
+
+# Insert the buffers at their registers' centroids
+set early_count 0
+set early_buffers {}
+dict for {net_name moved} $early_moved {
+  set pins [lmap item $moved {lindex $item 0}]
+  set slew [early_worst_slew $pins]
   if {$slew <= $::env(CLOCK_EARLY_SLEW_PS)} {
     continue
   }
-  set goal 0.0
   set x 0.0
   set y 0.0
   foreach item $moved {
-    set goal [expr {$goal + [lindex $item 1] / [llength $moved]}]
     set box [[sta::sta_to_db_inst [get_cells -of_objects [lindex $item 0]]] getBBox]
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $moved]}]
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $moved]}]
   }
   set units [$block getDbUnitsPerMicron]
   set start [early_mean $pins]
-  set buffer [insert_buffer -buffer_cell $::env(CLOCK_EARLY_BUFFER) -load_pins $pins \
+  set buffer [insert_buffer -buffer_cell [[lindex $early_masters 0] getName] -load_pins $pins \
     -location [list [expr {$x / $units}] [expr {$y / $units}]] \
     -buffer_name clkbuf_early_$early_count -net_name clknet_early_$early_count]
   incr early_count
@@ -154,37 +223,69 @@ dict for {net_name moved} $early_moved {
   }
   set buffer [$block findInst $buffer_name]
   set input [$buffer findITerm A]
-  estimate_parasitics -placement
-  set now [early_mean $pins]
-  set tried [list [list [$input getNet] $now]]
-  while {$now > $goal} {
-    set driver [early_driver [$input getNet]]
+  # Nets to try, from the registers' own upwards
+  set nets [list [$input getNet]]
+  while {[llength $nets] <= $::env(CLOCK_EARLY_CLIMB)} {
+    set driver [early_driver [lindex $nets end]]
     if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
       break
     }
-    set up [[[$driver getInst] findITerm A] getNet]
-    $input disconnect
-    $input connect $up
-    estimate_parasitics -placement
-    set now [early_mean $pins]
-    lappend tried [list $up $now]
+    lappend nets [[[$driver getInst] findITerm A] getNet]
   }
-  set best [lindex $tried 0]
-  foreach try $tried {
-    if {abs([lindex $try 1] - $goal) < abs([lindex $best 1] - $goal)} {
-      set best $try
+  lappend early_buffers [list $buffer $pins $nets $net_name $slew $start]
+}
+if {[llength $early_buffers] > 0} {
+  estimate_parasitics -placement
+}
+
+# Choose each buffer's cell and net
+foreach pass {1 2} {
+  foreach entry $early_buffers {
+    lassign $entry buffer pins nets
+    set input [$buffer findITerm A]
+    set tries {}
+    foreach net $nets {
+      $input disconnect
+      $input connect $net
+      foreach master $early_masters {
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        lappend tries [list $net $master [early_worst_slew $pins] [early_mean $pins] [early_spread $early_ports]]
+      }
+    }
+    set least [tcl::mathfunc::min {*}[lmap try $tries {lindex $try 2}]]
+    set allowed [expr {max($::env(CLOCK_EARLY_SLEW_PS), $least + $::env(CLOCK_EARLY_SLEW_GIVE_PS))}]
+    set best ""
+    foreach try $tries {
+      lassign $try - - try_slew - try_spread
+      if {$try_slew > $allowed} {
+        continue
+      }
+      if {$best eq ""} {
+        set best $try
+        continue
+      }
+      lassign $best - - best_slew - best_spread
+      if {$try_spread < $best_spread - 0.5 || ($try_spread < $best_spread + 0.5 && $try_slew < $best_slew)} {
+        set best $try
+      }
+    }
+    lassign $best best_net best_master
+    $input disconnect
+    $input connect $best_net
+    $buffer swapMaster $best_master
+    estimate_parasitics -placement
+    foreach try $tries {
+      lassign $try net master try_slew try_mean try_spread
+      utl::info FLW 9162 [format "pass %d, %s as %s on %s: slew %.1f ps, mean clock %.1f ps, port registers %.1f ps from their mean" \
+        $pass [$buffer getName] [$master getName] [$net getName] $try_slew $try_mean $try_spread]
     }
   }
-  if {[$input getNet] ne [lindex $best 0]} {
-    $input disconnect
-    $input connect [lindex $best 0]
-    estimate_parasitics -placement
-  }
-  set after 0.0
-  foreach pin $pins {
-    set after [expr {max($after, [early_slew $pin])}]
-  }
-  utl::info FLW 9157 [format "%s: %d cells from %s, slew %.1f to %.1f ps, mean clock %.1f to %.1f ps (aim %.1f), on %s" \
-    [$buffer getName] [llength $pins] $net_name $slew $after $start [early_mean $pins] $goal \
-    [[lindex $best 0] getName]]
 }
+foreach entry $early_buffers {
+  lassign $entry buffer pins nets net_name slew start
+  utl::info FLW 9157 [format "%s: %d cells from %s, slew %.1f to %.1f ps, mean clock %.1f to %.1f ps, as %s on %s" \
+    [$buffer getName] [llength $pins] $net_name $slew [early_worst_slew $pins] $start [early_mean $pins] \
+    [[$buffer getMaster] getName] [[[$buffer findITerm A] getNet] getName]]
+}
+utl::info FLW 9163 [format "port registers %.1f ps from their mean after their own buffers" [early_spread $early_ports]]
