@@ -169,6 +169,38 @@ module lra_tile_tb;
     return text;
   endfunction
 
+  // Parts of a result word, one number each
+  localparam int PARTS = 56;
+  localparam int UPPER_ROW [6] = '{0, 0, 0, 1, 1, 2};
+  localparam int UPPER_COLUMN [6] = '{1, 2, 3, 2, 3, 3};
+  logic [382:0] part_mask [PARTS];
+  int part_low [PARTS];
+  string part_name [PARTS];
+
+  function automatic void name_part(input int n, input int low, input int width, input string name);
+    part_mask[n] = ((383'd1 << width) - 383'd1) << low;
+    part_low[n] = low;
+    part_name[n] = name;
+  endfunction
+
+  initial begin
+    name_part(0, 0, 12, "tag");
+    for (int k = 0; k < 4; k++)
+      name_part(1 + k, 12 + 2 * k, 2, $sformatf("order[%0d]", k));
+    for (int e = 0; e < 16; e++)
+      for (int half = 0; half < 2; half++)
+        name_part(5 + 2 * e + half, 20 + 10 * e + 5 * half, 5,
+                  $sformatf("t[%0d][%0d] %s", e % 4, e / 4, half == 1 ? "imaginary" : "real"));
+    for (int k = 0; k < 4; k++)
+      name_part(37 + k, 180 + 12 * k, 12, $sformatf("r[%0d][%0d]", k, k));
+    for (int e = 0; e < 12; e++)
+      name_part(41 + e, 228 + 12 * e, 12,
+                $sformatf("r[%0d][%0d] %s", UPPER_ROW[e / 2], UPPER_COLUMN[e / 2], e % 2 == 1 ? "imaginary" : "real"));
+    name_part(53, 372, 1, "last");
+    name_part(54, 373, 4, "zero_pivots");
+    name_part(55, 377, 6, "saturations");
+  end
+
   // Stream state
   int source_queue [$];
   int source_gap_percent = 0;
@@ -191,6 +223,7 @@ module lra_tile_tb;
   bit in_reset = 1'b1;
   bit result_held = 1'b0;
   logic [382:0] held_data = '0;
+  logic [382:0] last_result = '0;
 
   task automatic check_result();
     int index;
@@ -211,9 +244,30 @@ module lra_tile_tb;
         $display("  want %096h", want);
       end
     end
+    last_result = out_data;
     if (results_total < LOG_SIZE)
       result_cycle[results_total] = cycle;
     results_total++;
+  endtask
+
+  // Check out_data between results. The unload writes each part into the
+  // output register once, so a part may only go from its value in the last
+  // result (zero after a reset) to its value in the next.
+  task automatic check_between();
+    logic [382:0] from_last;
+    logic [382:0] from_next;
+    logic [382:0] next_result;
+
+    from_last = out_data ^ last_result;
+    if (from_last == '0)
+      return;
+    next_result = expected_index.size() > 0 ? result_store[expected_index[0]][382:0] : last_result;
+    from_next = out_data ^ next_result;
+    for (int n = 0; n < PARTS; n++)
+      if ((from_last & part_mask[n]) != '0 && (from_next & part_mask[n]) != '0)
+        fail($sformatf("%s is 0x%0h with out_valid low, after 0x%0h and before 0x%0h", part_name[n],
+                       (out_data & part_mask[n]) >> part_low[n], (last_result & part_mask[n]) >> part_low[n],
+                       (next_result & part_mask[n]) >> part_low[n]));
   endtask
 
   // Gaps come in runs of 1 to 16 cycles so that both short and long gaps occur
@@ -257,6 +311,7 @@ module lra_tile_tb;
         fail("in_ready or out_valid high while rst_n is low");
       expected_index.delete();
       result_held = 1'b0;
+      last_result = '0;
       in_reset = 1'b1;
       if (!in_valid)
         present_next();
@@ -278,6 +333,8 @@ module lra_tile_tb;
       end
       result_held = out_valid && !out_ready;
       held_data = out_data;
+      if (!out_valid)
+        check_between();
 
       if (out_valid && out_ready)
         check_result();
