@@ -324,9 +324,16 @@ Hung straight on the higher net, fifteen of those registers loaded a
 BUFx4f that already drove seven leaf buffers, and their clock pins saw
 96 ps of slew at TT in p24's whole sign-off, against 60 ps. Registers moved
 onto one net that see more than 50 ps of slew at SS in the flow's estimate
-now get a BUFx12f of their own at their centroid, whose input climbs the
-tree as the registers did, to the net that brings their mean arrival
-nearest their aim.
+now get a buffer of their own at their centroid. Left as a BUFx12f on the
+net that the registers had climbed to (p25), that buffer put them 30 to
+50 ps after the other port registers in sign-off. Its cell (BUFx12f down to
+BUFx2) and input net (that net or up to three above) are now chosen
+together, as the pair that brings all 1,193 port registers nearest their
+mean in the flow's estimate while the slew stays within bounds. In p26 both
+buffers are BUFx12f one net higher, and sign-off's parasitics put the port
+registers within 21.5 ps of their mean at SS. The fifteen registers of the
+larger group lie up to 42 um apart, so the wire and not the cell sets their
+slew (67 ps at SS in the estimate with any cell).
 
 .. figure:: images/anemone_lra_routed.png
    :width: 100%

@@ -81,7 +81,13 @@ the settings of the stages from the clock tree on in
 ``flow/common/closure/``. A level with ``closure/eco.mk`` gets a timing
 repair on its routed database before the filler cells, with the router
 extracting and routing again after each round, and the margins set in that
-file. ``make signoff`` builds both levels to GDS, runs the sign-off command
+file. Its ``ECO_VT_RECOVER`` names a script that runs on the repaired wires
+in the same session: at the top, SLVT cells with at least 60 ps of setup
+slack take their LVT twin, which has the same outline and pins, until at
+most 24% of the standard cells are SLVT, a point under the plan's 25%
+because the final layout is counted again. A batch that brings the worst
+setup slack under the repair's 20 ps margin, lowers hold or adds a limit
+miss is put back. ``make signoff`` builds both levels to GDS, runs the sign-off command
 on each, the tile first, and then the project's checks, and ``make handoff``
 collects GDS, LEF, Liberty, netlist, SPEF and SDC of the last sign-off runs in
 ``build/handoff/``.
