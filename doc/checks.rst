@@ -368,10 +368,11 @@ Results
 -------
 
 The figures below come from the whole sign-off runs of the tile (t13) and
-the top (p25) in ``make signoff`` of commit 34486e3, read from
-``build/signoff`` (run record "Top: whole sign-off of p24 and p25 in make
-signoff"). The earlier figures of t12 and p18 stand in that run's
-records.
+the top (p26) in ``make signoff`` of commit ff9a537, read from
+``build/signoff`` (run record "Top: port-register balance and SLVT share
+met in p26"). The figures of p25 stand in the record "Top: whole sign-off
+of p24 and p25 in make signoff", and the earlier ones of t12 and p18 in
+theirs.
 
 .. list-table::
    :header-rows: 1
@@ -390,31 +391,31 @@ records.
      - 50 ps
    * - ``check-clock-tree``
      - ``clock_insertion_ss_ps``
-     - 492.3 ps
+     - 487.8 ps
      - 595 ps
    * - ``check-clock-tree``
      - ``clock_skew_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 50.5, 42.0, 38.8 ps
+     - 53.9, 45.3, 42.1 ps
      - 100 ps
    * - ``check-clock-tree``
      - ``clock_tile_pin_ss_ps``
-     - 284.7 ps
+     - 280.3 ps
      - 300 ps
    * - ``check-clock-tree``
      - ``clock_tile_pin_spread_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 13.9, 11.9, 10.8 ps
+     - 17.2, 15.2, 14.1 ps
      - 40 ps
    * - ``check-clock-tree``
      - ``clock_port_balance_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 49.0 and 33.5 ps, misses; 24.6 ps
+     - 21.5, 17.3, 16.9 ps
      - 30 ps
    * - ``check-flat-timing``
      - ``flat_setup_slack_MODE_CORNER_ps``
-     - func SS +24.9, func FF +370.6, shift SS +831.7, shift FF +911.5 ps
+     - func SS +27.8, func FF +370.8, shift SS +830.8, shift FF +911.4 ps
      - 0
    * - ``check-flat-timing``
      - ``flat_hold_slack_MODE_CORNER_ps``
-     - func SS +26.2, func FF +10.6, shift SS +26.2, shift FF +12.0 ps
+     - func SS +25.6, func FF +8.1, shift SS +25.6, shift FF +8.1 ps
      - 0
    * - ``check-ir``
      - ``ir_placement_worst_pct``
@@ -430,7 +431,7 @@ records.
      - all
    * - ``check-slvt``
      - ``slvt_share_pct``
-     - tile 8.9%; top 25.2%, a miss
+     - tile 8.9%; top 22.1%
      - 25%
    * - ``check-utilization``
      - ``utilization_pct``
@@ -438,20 +439,21 @@ records.
      - 52% to the nearest point
 
 The flat figures leave out the port paths, as said above; sign-off
-judges them. In p25 flat hold equals sign-off's on the tile's view within
-1.1 ps (+26.2 at SS, +10.6 against +11.7 ps at FF in the function mode),
-and flat setup reads 1.4 ps better at SS (+24.9 against +23.5 ps). In p18
-flat hold was 2.6 to 2.9 ps worse than sign-off's.
+judges them. In p26 flat hold equals sign-off's on the tile's view at FF
+(+8.1 ps in the function mode), and flat setup reads 1.4 ps better at SS
+(+27.8 against +26.4 ps). In p25 flat hold was 1.1 ps worse than
+sign-off's at FF, and in p18 2.6 to 2.9 ps worse.
 
 The utilization missed in t12 (50.3%) because the die was sized before the
 clock tree and the hold buffers were built. The tile of t13, 171.72 x
 85.86 um, comes to 52.2%; it narrows the top's die from 900 to 855 um. The
 tile pins missed the plan's 300 ps by 12.8 ps in p18, where the router kept
 the trunk at the least width; with the trunk at 0.16 um on M6 and M7 they
-read 284.7 ps in p25. The port registers met in p24 (21.8 ps at SS) but miss
-in p25, whose two buffers against clock slew made 19 of them 30 to 40 ps
-late; the SLVT share grew from 24.6% in p24 to 25.2% in p25 with the
-repair's buffers. Both stand in ``signoff/pending``.
+read 284.7 ps in p25 and 280.3 ps in p26. The port registers met in p24
+(21.8 ps at SS) but missed in p25, whose two buffers against clock slew
+made 19 of them 30 to 40 ps late. p26 chooses those buffers' cells and nets
+for the balance and meets at 21.5 ps. The SLVT share grew from 24.6% in p24
+to 25.2% in p25 with the repair's buffers and is 22.1% in p26.
 The tile's sign-off feeds its IR run at the crossings of the top's
 M7 straps (``signoff/lra_tile_feeds.toml``).
 

@@ -104,8 +104,8 @@ yet.
      - Budgets of 300 ps to the tile pins and 240 ps inside the tile, so
        567 ps with the derate.
      - Insertion and skew script (``make check-clock-tree``), run on the
-       sign-off data of p25: 492.3 ps with the derate against 595 ps; the
-       tile pins at 284.7 ps against their 300 ps budget (p18 read 312.8
+       sign-off data of p26: 487.8 ps with the derate against 595 ps; the
+       tile pins at 280.3 ps against their 300 ps budget (p18 read 312.8
        ps), and 204.0 ps inside the tile (t13, ``make check-clock-tile``).
    * - 11
      - The M6 run between the top's M7 crossings lies in neither level's IR
@@ -115,7 +115,7 @@ yet.
        crossings; see R6.
      - Per-placement sum (``make check-ir``) on sign-off's IR data: at
        most 0.95% at 1.25 times peak for t12 and p18, 0.97% for t13 with
-       p24 and with p25 (see R6).
+       p24, p25 and p26 (see R6).
    * - 12
      - ``rst_n`` asserted 0.3 ns into a cycle leaves ``mat_ready`` high at
        the next edge, and the source counts a transfer that is dropped.

@@ -65,10 +65,9 @@ and the scan shift check of the project accounts for it.
 Hand-off views
 --------------
 
-Both levels passed their whole sign-off runs in run p25 (top) and t13
-(tile), in ``make signoff`` of commit 34486e3; two targets of the plan that
-sign-off does not measure are still missed (the port registers' clock
-balance and the top's SLVT share, see ``signoff/pending``). ``make handoff``
+Both levels passed their whole sign-off runs in run p26 (top) and t13
+(tile), in ``make signoff`` of commit ff9a537, which also met every target
+of the plan that sign-off does not measure. ``make handoff``
 collects from the last sign-off runs, in ``build/handoff/``: each level's
 GDS, netlist, SPEF for each corner and SDC for both modes, and the tile's
 abstract LEF and a Liberty view for each corner.

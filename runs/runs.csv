@@ -43,3 +43,5 @@ p22,anemone_lra,d16edfd,route,34.6,0.0,7.6,0,0,,,matrix input's gates 30 ps soon
 p23,anemone_lra,d16edfd,route,33.4,0.0,6.3,0,0,,,matrix input's gates 40 ps sooner and its ungated port registers one level higher; every clock target met on the flow's parasitics (port registers 20.8 ps from their mean) (top_route_4)
 p24,anemone_lra,d16edfd,signoff,45.1,0.0,9.1,0,0,,,p23 with M9 straps and bump landings in strips of 2 um (M9.W.5); sign-off of parasitics slack IR and electrical alone: all passed (setup +45.1 ps func SS; hold +9.1 ps FF; IR 0.96%); tile pins 284.4 ps and every clock target met on sign-off's parasitics; DRC and the rest of the whole sign-off not run at first; later the whole sign-off in make signoff from a fresh clone of c119391: SIGNOFF FAIL on clocks alone (slew 96.5 ps at TT on 16 port-register clock pins against 60); DRC and the 27 other checks passed (top_route_4; top_signoff_4)
 p25,anemone_lra,d16edfd,signoff,23.5,0.0,11.7,0,0,16633,,p24 with a BUFx12f of its own for the 19 moved port registers (clock slew); make signoff from a fresh clone of 34486e3: SIGNOFF PASS (29 passed) with its record row; tile pins 284.7 ps; project's checks miss port registers 49.0 and 33.5 ps from their mean at SS and TT and SLVT 25.2%; flat timing and IR pass (top_signoff_4)
+p26a,anemone_lra,d16edfd,route,41.6,0.0,6.3,,,,150458,first search of the port registers' buffer over cell and net; where no pair met the slew bound it took the least slew and so the highest net (85 ps early; port registers 64.3 ps from their mean in the flow's estimate); figures of the routed repair's own extraction; not committed and not signed off (top_signoff_5)
+p26,anemone_lra,d16edfd,signoff,26.4,0.0,8.1,0,0,17097,150362,committed search (0b1a38d) and threshold recovery after the routed repair (096a24e; share already 22.1% so nothing swapped); make signoff from fresh clones of 0b1a38d and ff9a537 (same DEFs and figures): SIGNOFF PASS (29 passed) and every project check met: port registers 21.5/17.3/16.9 ps from their mean; SLVT 22.1%; 11701 more cells than p25 from the global-route repair (top_signoff_5)
