@@ -69,7 +69,7 @@ fresh clone of commit 0b1a38d rebuilt both levels (tile t13 again, to the
 same figures) and ran from 15:44 to 17:05 UTC on 2026-12-22 (81 min 43 s),
 and ended with exit 0: both whole sign-off runs passed and every project
 check met its target. The top's sign-off took 3,887 s at twelve jobs while
-two bench and mutant runs shared the machine.
+two bench and mutant runs ran beside it.
 
 .. code-block:: text
 
