@@ -63,3 +63,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_matrix_interval_cycles"
 max = 19.0
+
+# Outline at RTL freeze: 855 x 315 um, two rows of four tiles around the spine, SRAM columns at both ends
+[[goal]]
+figure = "die_area_um2"
+max = 269400

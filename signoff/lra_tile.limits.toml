@@ -29,3 +29,8 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_tile_interval_cycles"
 max = 152
+
+# Outline at RTL freeze: 171.72 x 85.86 um, the 2:1 die that holds the routed tile at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14750
