@@ -165,13 +165,19 @@ check-flat-timing:
 	$(call check_total,flat_*); exit $$status
 
 # IR drop at the top and at each tile placement, from both levels' sign-off runs
+# The tile's report and both DEFs are read beside the ir folders and follow
+# them.
 IR_TOP_DIR ?= $(SIGNOFF_OUT)/anemone_lra/ir
 IR_TILE_DIR ?= $(SIGNOFF_OUT)/lra_tile/ir
-IR_TILE_REPORT ?= $(SIGNOFF_OUT)/lra_tile/report.json
+IR_TILE_REPORT ?= $(IR_TILE_DIR)/../report.json
+IR_TILE_DEF ?= $(IR_TILE_DIR)/../layout/final.def
+IR_TOP_DEF ?= $(IR_TOP_DIR)/../layout/final.def
+IR_TILE_FEEDS ?= signoff/lra_tile_feeds.toml
 check-ir: SHELL := /bin/bash
 check-ir: .SHELLFLAGS := -o pipefail -c
 check-ir:
 	@echo "== IR drop at the top and at each tile placement"
 	@mkdir -p $(CHECK_OUT) && rm -f $(CHECK_OUT)/ir.pending
 	@python3 -u scripts/check_ir_placements.py --top-ir $(IR_TOP_DIR) --tile-ir $(IR_TILE_DIR) \
-		--tile-report $(IR_TILE_REPORT) --pending $(CHECK_OUT)/ir.pending 2>&1 | tee $(CHECK_OUT)/ir.log
+		--tile-report $(IR_TILE_REPORT) --tile-def $(IR_TILE_DEF) --top-def $(IR_TOP_DEF) \
+		--tile-feeds $(IR_TILE_FEEDS) --pending $(CHECK_OUT)/ir.pending 2>&1 | tee $(CHECK_OUT)/ir.log
