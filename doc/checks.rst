@@ -65,8 +65,9 @@ Targets
      - no negative slack
    * - ``check-ir``
      - ``check_ir_placements.py``
-     - static drop of the top's own cells, and of the top and the tile
-       added for each tile placement, at 1.25 times peak power
+     - static drop of the top's own cells, and for each tile placement the
+       top's drop raised by the tile's crossing-current ratio plus the
+       tile's own, at 1.25 times peak power
      - at most 21 mV (3% of 0.7 V) on each rail
 
 The scripts are in ``scripts/`` and the targets in ``scripts/checks.mk``,
@@ -117,8 +118,10 @@ parasitics path stands for ``SS``, ``TT`` or ``FF``.
      - ``build/signoff/anemone_lra/report.json``
    * - ``IR_TOP_DIR``, ``IR_TILE_DIR``
      - ``ir`` under each level's sign-off folder
-   * - ``IR_TILE_REPORT``
-     - ``build/signoff/lra_tile/report.json``
+   * - ``IR_TILE_REPORT``, ``IR_TILE_DEF``, ``IR_TOP_DEF``
+     - ``report.json`` and ``layout/final.def`` beside the ``ir`` folders
+   * - ``IR_TILE_FEEDS``
+     - ``signoff/lra_tile_feeds.toml``
    * - ``CHECKED_DEF``
      - the level's latest DEF, see below
 
@@ -328,19 +331,39 @@ IR drop per placement
 ---------------------
 
 The check reads ``VDD.voltage.csv`` and ``VSS.voltage.csv`` under ``ir/`` of
-both levels' sign-off runs, the solvers' logs beside them and the tile's
-``report.json``. Every drop is taken against the supply that the log
-states, and the worst drop in each file must be the one that its log
-states, which catches a file that is cut or belongs to another run. Both
-rails of a level must name the same instances.
+both levels' sign-off runs, the solvers' logs beside them, the tile's
+``VDD.current.csv`` and ``VSS.current.csv``, its ``report.json``, both final
+DEFs and the tile's feed points. Every drop is taken against the supply
+that the log states, and the worst drop in each file must be the one that
+its log states, which catches a file that is cut or belongs to another run.
+Both rails of a level must name the same instances.
 
-For each of the eight tile instances the script takes the top's worst drop
-at the instance's supply terminals, adds the tile's worst drop from its feed
-points to any cell, and scales the sum by 1.25, since static drop is linear
-in current and sign-off's runs are at peak power. The two worst points need
+The tile's current enters its grid where the top's M7 straps cross its M6
+pins. For each feed point the script sums the branch currents at the M6
+node nearest to it on its strap, which is the node that the solver feeds.
+The current file holds magnitudes only, but every branch at a feed node
+carries current away from it (towards it on VSS), so the sum is the
+current fed there. The check cannot run unless the current file holds as
+many branches as its log states, every feed point carries current, and the
+crossings of each rail add up to the tile's power over 0.7 V within 0.2%.
+The script prints the count, highest and mean of the crossing currents,
+their ratio, and where the highest lie in the tile, over which fence of the
+Givens array if any.
+
+The top's run spreads each tile's power evenly over its pins, while most of
+it enters over the Givens array. For each of the eight tile instances the
+script therefore multiplies the top's drop at the instance's supply
+terminal by the ratio of the highest crossing current to the mean, adds the
+tile's worst drop from its feed points to any cell, and scales the sum by
+1.25, since sign-off's runs are at peak power. Static drop is linear in
+current and no crossing carries more than the ratio times the mean, so the
+product bounds the top's share at any crossing. The two worst points need
 not lie together, so the sum bounds the drop whichever way the tile is
-turned, the mirrored south row included. The top's own cells and SRAMs are
-judged alone against the same limit.
+turned, the mirrored south row included. The figure is a bound, not a solve
+with the crossing currents applied in the top's run. Note that the top's
+run reports one supply terminal for each tile, near its middle, and the
+top's share is read there. The top's own cells and SRAMs are judged alone,
+from the top's run as it stands, against the same limit.
 
 The tile's drop counts from its feed points only when the tile's run is fed
 where the top's M7 straps cross its M6 pins (``power.sources`` in the tile's
@@ -356,6 +379,10 @@ case with the key ``ir_lra_tile_feed``.
      - Contents
    * - ``ir_vdd_anemone_lra_mv``, ``ir_vss_anemone_lra_mv``
      - worst of the top's own cells, in mV at 1.25 times peak
+   * - ``ir_vdd_crossing_max_ua``, ``ir_vdd_crossing_mean_ua``,
+       ``ir_vdd_crossing_ratio``
+     - the tile's highest and mean crossing current on VDD, in uA, and
+       their ratio (the same for VSS)
    * - ``ir_vdd_u_tile_N_mv``, ``ir_vss_u_tile_N_mv``
      - drop at placement N, in mV at 1.25 times peak
    * - ``ir_placement_worst_mv``, ``ir_placement_worst_pct``
@@ -418,8 +445,12 @@ theirs.
      - func SS +25.6, func FF +8.1, shift SS +25.6, shift FF +8.1 ps
      - 0
    * - ``check-ir``
+     - ``ir_vdd_crossing_ratio``, ``ir_vss_crossing_ratio``
+     - 4.19 (132.46 over 31.62 uA), 4.71 (154.88 over 32.88 uA)
+     - none
+   * - ``check-ir``
      - ``ir_placement_worst_pct``
-     - 0.97% (``u_tile_3``, VDD; 6.76 mV)
+     - 2.90% (``u_tile_7``, VSS; 20.27 mV), a bound
      - 3%
    * - ``check-ir``
      - ``ir_vdd_anemone_lra_mv``, ``ir_vss_anemone_lra_mv``
@@ -455,7 +486,11 @@ made 19 of them 30 to 40 ps late. p26 chooses those buffers' cells and nets
 for the balance and meets at 21.5 ps. The SLVT share grew from 24.6% in p24
 to 25.2% in p25 with the repair's buffers and is 22.1% in p26.
 The tile's sign-off feeds its IR run at the crossings of the top's
-M7 straps (``signoff/lra_tile_feeds.toml``).
+M7 straps (``signoff/lra_tile_feeds.toml``). The highest crossing currents
+of both rails lie on the southernmost M6 strap of the north band, over the
+boundary cell, and the band's crossings carry about 60% of the tile's
+current. Raised by their ratio, the worst placement reads 2.90%, where the
+plain sum of the two levels read 0.97%.
 
 The flat script was also run on the tile alone (run t11), where it should
 agree with sign-off. It gave 31.7 ps of setup and 23.8 ps of hold at SS in the
@@ -533,6 +568,26 @@ Each check was run once on a bad input, to see it fail.
        trial
      - ``FAIL: cannot run: the worst drop in .../VDD.voltage.csv is 30.854
        mV, where its log states 17.600 mV: ...``
+   * - ``check-ir``
+     - the tile's ``VDD.current.csv`` cut after 400,000 lines
+     - ``FAIL: cannot run: .../VDD.current.csv holds 399999 branches, where
+       its log states 519666: the file is cut or from another run``
+   * - ``check-ir``
+     - the same file cut inside line 310152
+     - ``FAIL: cannot run: cannot read line 310152 of .../VDD.current.csv:
+       M1,``
+   * - ``check-ir``
+     - the same file with both branches of the highest crossing set to zero
+     - ``FAIL: cannot run: .../VDD.current.csv gives no current at the feed
+       point (55.952, 40.034)``
+   * - ``check-ir``
+     - the same file with one of those branches doubled
+     - ``FAIL: cannot run: the crossings of VDD carry 19.819 mA, not the
+       19.729 mA of the run: ...``
+   * - ``check_ir_placements.py``
+     - ``--limit-pct 2.85``
+     - ``FAIL ir_vss_u_tile_7: 20.27 mV (2.90%) is above 19.9 mV``, and the
+       same for ``u_tile_3`` on both rails and ``u_tile_7`` on VDD
    * - ``check-ir``
      - no sign-off of the top
      - ``FAIL: cannot run: missing build/signoff/anemone_lra/ir/VDD.voltage.csv,

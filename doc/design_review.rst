@@ -188,12 +188,14 @@ yet.
        Givens array draws most of the current, so a reported 1.8% can be
        2.7% where it sits.
      - serious
-     - The currents at each M6/M7 crossing are taken from the tile's IR run
-       and applied at the same crossings in the top's run, mirrored for the
-       south row.
+     - The top's drop at each placement is multiplied by the ratio of the
+       tile's highest M6/M7 crossing current to the mean, taken from the
+       tile's own IR run, and the tile's own worst drop is added. Static
+       drop is linear in current, so this bounds the drop at the hottest
+       crossing in both rows. The crossing currents are not applied in the
+       top's run.
      - Per-placement IR script (``make check-ir``), run on the sign-off
-       data of t12 and p18: at most 0.95% at 1.25 times peak. The currents
-       at the crossings are not taken from the tile's run; instead the
-       script adds the tile's own worst drop from its feed points to the
-       top's worst drop at each placement's supply pins, which bounds the
-       drop wherever the Givens array sits.
+       data of t13 and p26 (``make signoff`` of ff9a537): ratio 4.19 on VDD
+       and 4.71 on VSS, with the highest crossings over the boundary cell,
+       and at most 2.90% at 1.25 times peak (``u_tile_7``, VSS). This is a
+       bound, not a solve.
