@@ -127,7 +127,7 @@ $(PLACE_STAMP): $(FLOOR_STAMP)
 CLOSURE_DIR := flow/$(DESIGN)/closure
 stage_files = $(sort $(wildcard flow/common/closure/$(1)*.tcl flow/common/closure/$(1).mk $(CLOSURE_DIR)/$(1).mk $(CLOSURE_DIR)/$(1)*.tcl))
 CTS_HASH := $(call content_hash,$(call stage_files,cts) tools/cts.mk $(SDC_FILES) $(CORNER_MACRO_VIEWS),$(PLACE_HASH))
-GRT_HASH := $(call content_hash,$(call stage_files,grt),$(CTS_HASH))
+GRT_HASH := $(call content_hash,$(call stage_files,grt) $(wildcard tools/grt.*),$(CTS_HASH))
 ECO_SETTINGS := $(wildcard $(CLOSURE_DIR)/eco.mk)
 ROUTE_HASH := $(call content_hash,$(call stage_files,route) $(if $(ECO_SETTINGS),$(ECO_SETTINGS) tools/eco.tcl tools/eco.mk $(wildcard $(CLOSURE_DIR)/eco*.sdc flow/common/closure/eco*.tcl)),$(GRT_HASH))
 FINISH_HASH := $(call content_hash,$(call stage_files,finish) $($(DESIGN)_MACRO_GDS),$(ROUTE_HASH))
