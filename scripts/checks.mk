@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: check-reset-x check-scan-shift check-slvt check-utilization check-clock-tree check-clock-tile check-flat-timing check-ir
+.PHONY: report-instances check-reset-x check-scan-shift check-slvt check-utilization check-clock-tree check-clock-tile check-flat-timing check-ir
 
 CHECKS_DIR = $(OUT)/checks
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -72,6 +72,10 @@ check-utilization:
 	@mkdir -p $(CHECK_OUT) && rm -f $(CHECK_OUT)/utilization_$(DESIGN).pending
 	@CHECK_DEF=$(CHECKED_DEF) CHECK_LEFS='$(ALL_LEFS)' \
 		$(call check_run,utilization_$(DESIGN),$(OPENROAD) -exit -no_splash scripts/check_utilization.tcl)
+
+# Instances of the latest layout by kind and place
+report-instances:
+	@REPORT_DEF=$(CHECKED_DEF) REPORT_LEFS='$(ALL_LEFS)' $(OPENROAD) -exit -no_splash scripts/report_instances.tcl
 
 # Liberty of each corner
 # The SRAMs have a typical view only, which serves every corner.
