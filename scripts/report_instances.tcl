@@ -119,3 +119,64 @@ foreach kind $kinds {
     incr total_slvt $slvt($kind)
 }
 puts [format "%-18s %8d %10.1f %7.1f" total $total $total_area [expr {100.0 * $total_slvt / $total}]]
+
+# Name what a hold buffer's chain ends at
+proc hold_end_of {inst} {
+    set seen {}
+    set queue [list $inst]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach sink [$net getITerms] {
+                if {![$sink isInputSignal]} {
+                    continue
+                }
+                set sink_inst [$sink getInst]
+                set sink_master [[$sink_inst getMaster] getName]
+                if {[string match hold* [$sink_inst getName]]} {
+                    lappend queue $sink_inst
+                } elseif {$sink_master eq "lra_tile"} {
+                    return tile_inputs
+                } elseif {[string match fakeram* $sink_master]} {
+                    return sram_inputs
+                } elseif {[[$sink getMTerm] getName] eq "SI"} {
+                    return scan_inputs
+                } elseif {[[$sink_inst getMaster] isSequential]} {
+                    return register_data
+                } else {
+                    lappend queue $sink_inst
+                }
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                return output_ports
+            }
+        }
+    }
+    return other
+}
+
+# Count the hold buffers by what they serve
+set ends {tile_inputs sram_inputs scan_inputs register_data output_ports other}
+foreach end $ends {
+    set served($end) 0
+}
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        incr served([hold_end_of $inst])
+    }
+}
+puts "hold buffers by the first pin that their chain reaches:"
+foreach end $ends {
+    puts [format "  %-16s %8d" $end $served($end)]
+}
