@@ -275,3 +275,302 @@ Continuous integration
 ``.ci/run`` runs ``make ci``: design and bench sign-off of both levels, the
 tile through placement, its equivalence check and early sign-off, early
 sign-off of the top's synthesized netlist, and the floorplan check.
+
+Closure record
+--------------
+
+The tile passed sign-off in run t13 and the top in run p26. The table below
+lists the classes of violation that both levels met on the way, from the
+first routed runs (t08 and p08) to those sign-off runs, each with its cause,
+the change that cleared it, the commit of that change and the runs before
+and after it. A figure belongs to the run named beside it. Where neither the
+run records nor the commit history name a commit, the table says "not
+recorded". Trials that were dropped (p10, p11, p16 and p26a) left the flow
+as it was and have no row of their own. The last row came after p26. For the reports
+behind a row, you can read the run records in ``runs/``, where
+``runs/runs.csv`` lists every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 34 28 10 6 6
+
+   * - Level
+     - Class
+     - Cause
+     - Fix
+     - Commit
+     - Before
+     - After
+   * - tile
+     - clock slew
+     - The tree builder filled leaves with up to 63 sinks (95.5 ps at TT in
+       t08, against 60 ps), and x4 leaf buffers still gave 65.1 ps in t09.
+     - Leaves hold at most 24 sinks within 20 um, leaf buffers are x8 or
+       larger, and the slew aim is 45 ps at SS.
+     - 8f18015
+     - t08, t09
+     - t11
+   * - tile
+     - IR drop
+     - M6 pairs 10.8 um apart over the port band dropped 0.70% at two leaf
+       buffers in t08, and rails fed by M5 straps 5.4 um apart still dropped
+       0.64% at the branch buffers in t09, against 0.6%.
+     - M6 pairs every 5.4 um over the port band and M5 straps every 2.7 um.
+       The tile's sign-off feeds each rail at the crossings of the top's M7
+       straps.
+     - 8f18015, 7365f40
+     - t08, t09
+     - t11
+   * - tile
+     - record row
+     - Sign-off had no record row of the tile's figures (t08).
+     - A sign-off run of t11 that records its figures wrote the first row.
+     - d6091c5
+     - t08
+     - t11
+   * - tile
+     - utilization
+     - The die was sized before the clock tree and hold buffers, which added
+       less area than allowed for (50.3% after routing in t12, against 52%).
+     - The die is 171.72 x 85.86 um, sized on the routed area of t12.
+     - 5e05a15
+     - t11, t12
+     - t13
+   * - top
+     - setup
+     - With the trunk on the port, the tree builder put the top's own sinks
+       some 140 ps after the tiles' registers (-78.8 ps after repair in
+       p08).
+     - The trunk is held off the port while the builder runs and is joined
+       to it again before repair.
+     - 2b622a3
+     - p08
+     - p09
+   * - top
+     - setup
+     - The input register's word gates opened on ``mat_valid``, which
+       arrives 450 ps after the mean clock, and their enables missed by
+       82 ps in p08.
+     - The gates open whenever a slot could take a word.
+     - 4a55356
+     - p08
+     - p09
+   * - top
+     - scan
+     - ``scan_en`` into the ``hclk`` flip-flops fell under the 1,000 ps bound
+       on crossings, which counts from the core clock's mean arrival after
+       the tree (p08).
+     - The flow's constraints give these paths ten core periods, as they do
+       the other shift paths.
+     - 2b622a3
+     - p08
+     - p09
+   * - top
+     - overflow
+     - The repair at global route left 200 edges (p09) and 1,540 edges
+       (p12) over the adjusted capacity, all with free tracks. The records
+       give no cause.
+     - None was needed, because detailed route ended with no violation in
+       both runs.
+     - none
+     - p09, p12
+     - p09, p12
+   * - top
+     - setup
+     - Four registers of sorted QR's reciprocal missed by 21.2 ps in p09,
+       about 30 ps of it the late derate on clock branches that part 178 ps
+       from the port. In p12, 57 bits of the collect bus missed by up to
+       51.6 ps (flow's parasitics) behind hold buffers that the repair had
+       placed after the grant's OR.
+     - Timing is repaired on the routed database, with extraction and
+       routing after each round.
+     - e72e350, 3328a34
+     - p09, p12
+     - p13
+   * - top
+     - hold
+     - The scan inputs of the same reciprocal registers missed by 19.7 ps at
+       SS and 7.8 ps at FF in p09, and p12 read -4.8 ps at SS in the
+       router's extraction.
+     - The same repair on the routed database (+9.1 ps at FF in p13's
+       sign-off).
+     - e72e350, 3328a34
+     - p09, p12
+     - p13
+   * - top
+     - electrical limits
+     - The routed repair found limits broken on 296 pins of p12's routed
+       database. The records give no cause.
+     - The same repair left 3, and sign-off's electrical check passed on
+       p13.
+     - e72e350, 3328a34
+     - p12
+     - p13
+   * - top
+     - setup
+     - With the tile's own views, ``out_valid`` changes 290 to 311 ps after
+       the tile pin, so the collect unit's gate, which opened on the tiles'
+       valid flags, missed by 92 ps after placement repair (p12).
+     - The gate opens whenever the result buffer has space.
+     - 1fed45f
+     - p12, before the change
+     - p12
+   * - top
+     - sign-off configuration
+     - Structure, crossings and equivalence failed in p12 on the unread AHB
+       inputs, the crossings between ``clk`` and ``hclk`` and of the core
+       reset, and the scan stitched after synthesis, which the top's sign-off
+       configuration did not list.
+     - The configuration lists them, and the comparison holds ``scan_en``
+       at 0 with the tiles' scan inputs low.
+     - 2296a14
+     - p12
+     - p13
+   * - top
+     - scan
+     - The function mode timed setup from the scan inputs (-176.8 ps in p12)
+       and into the tiles' scan inputs (-3.0 ps in p13), paths that no
+       flip-flop takes with ``scan_en`` low.
+     - The function mode has no setup check on these paths, in sign-off and
+       in the flat reading.
+     - 37ead24, fe4dc65, c4f4798
+     - p12, p13
+     - p17
+   * - top
+     - gate-level runs
+     - The tile's 24-cycle phase assertion fired at the first clock edge from
+       a start of ones or random values, while the tile's registered reset
+       was still high (p13).
+     - The tile's phase checks are armed by the first reset.
+     - d16edfd
+     - p13
+     - p15
+   * - top
+     - synthesized cells
+     - Synthesis on the tile's own views counted 57,052 cells in p12,
+       against 57,000.
+     - The target is judged on sign-off's own count, 54,743 cells in p13,
+       which its size check passed.
+     - not recorded
+     - p12
+     - p13
+   * - top
+     - setup
+     - The dispatch word's registers were clocked 260 ps behind the tile
+       pins, so the word missed at the matrix inputs of ``u_tile_7`` and
+       ``u_tile_3`` by up to 32.8 ps after the routed repair (p14).
+     - After the tree, the word's clock gate moves up the top's tree, 43.4 ps
+       sooner in p17.
+     - e382e3a
+     - p14, p15, p16
+     - p17
+   * - top
+     - setup
+     - The routed repair's own extraction read 15 ps better than sign-off's
+       on the west tiles' results into the collect unit (-6.4 ps from
+       ``u_tile_4`` in p17's sign-off).
+     - The routed repair keeps 20 ps of setup in hand.
+     - 5fa9785
+     - p17
+     - p18
+   * - top
+     - scan
+     - The flow's constraints gave the scan outputs ten periods, where
+       sign-off's function mode gives them one (-8.3 ps on two scan outputs
+       in p17).
+     - The routed repair times the scan outputs of ``clk`` at one period.
+     - 5fa9785
+     - p17
+     - p18
+   * - top
+     - DRC markers
+     - The routing item had not reported after an hour in p18's first whole
+       run, and the 184 markers of its first strips, most of them on
+       end-of-line rules, moved with the grid of the check.
+     - No change of the layout was needed. With four times the tools'
+       time-outs the item passed all five of its items.
+     - c4a47dc
+     - p18, first run
+     - p18, complete run
+   * - top
+     - M9 width
+     - The grid's 11.9 um M9 straps and 15 um bump landings broke the
+       deck's 2 um maximum width (M9.W.5, 127 markers in 576 of 2,880
+       windows in p18).
+     - The M9 straps and the landings are drawn as strips of 2 um.
+     - 5e05a15
+     - p18
+     - p24
+   * - top
+     - tile clock pins
+     - The trunk's rule asked for twice the least width, which the layers'
+       tables of widths lack, so the router kept the least width (312.8 ps in
+       p18, against 300 ps).
+     - The trunk's rule takes 0.16 um on M6 and M7 from those tables, and
+       clock nets that reach no register or macro route on M6 and M7.
+     - 5e05a15
+     - p18
+     - p24
+   * - top
+     - setup
+     - The wide trunk brought the tiles' registers 38 ps sooner against the
+       top's own tree, so the dispatch word missed at ``u_tile_7`` again
+       (-44.4 ps in p19, -33.3 ps in p20).
+     - The word's clock gate aims at 150 ps sooner.
+     - 5e05a15
+     - p19, p20
+     - p21
+   * - top
+     - port-register balance
+     - The tree builder does not balance gated branches, so the registers
+       behind the matrix input's two clock gates came about 60 ps after the
+       output's (48.5 ps from the mean in p21, flow's parasitics). The
+       ungated port registers at both ends then lay 59 ps apart on the tree
+       (30.1 ps in p22).
+     - The input's gates move 40 ps up the tree, and its 20 ungated port
+       registers hang one level higher.
+     - 5e05a15
+     - p21, p22
+     - p23
+   * - top
+     - clock slew
+     - Fifteen port registers that the flow moves up the tree hung on the
+       net of a BUFx4f that already drove seven leaf buffers, and four more
+       on a BUFx8 (96.5 ps at TT on 16 clock pins in p24's sign-off, against
+       60 ps).
+     - Registers moved onto one net whose slew passes 50 ps at SS get a
+       BUFx12f of their own at their centroid.
+     - 003472a
+     - p24
+     - p25
+   * - top
+     - port-register balance
+     - The two buffers added against the clock slew stayed on the nets that
+       their 19 registers had climbed to, so their own delay came on top
+       (49.0 ps at SS and 33.5 ps at TT in p25).
+     - Each buffer tries six cells on its net and up to three nets above,
+       and keeps the pair that brings the port registers nearest their mean
+       within the slew bound.
+     - 0b1a38d
+     - p25
+     - p26
+   * - top
+     - SLVT share
+     - The slew and load repair (14,372 buffers) and the setup repair
+       (11,275) took SLVT cells, most of them off the critical paths (25.2%
+       in p25, against 25%).
+     - After the routed repair, SLVT cells with 60 ps of setup slack take
+       their LVT twin until at most 24% are SLVT. p26 came to 22.1% before
+       that step, so it swapped no cell there.
+     - 9388221, 096a24e
+     - p25
+     - p26
+   * - top
+     - repair buffers at global route
+     - The router buffered the nets that run into or over the tiles against
+       crosstalk (43,167 buffers at p26's first global-route repair, setup
+       from -80 to -567 ps).
+     - The repair at global route runs without that buffering.
+     - 3cb2f68, with the tools hook 355a99f
+     - p26
+     - p27
