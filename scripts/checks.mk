@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: report-instances check-reset-x check-scan-shift check-slvt check-utilization check-clock-tree check-clock-tile check-flat-timing check-ir
+.PHONY: report-instances drc-windows check-reset-x check-scan-shift check-slvt check-utilization check-clock-tree check-clock-tile check-flat-timing check-ir
 
 CHECKS_DIR = $(OUT)/checks
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -76,6 +76,13 @@ check-utilization:
 # Instances of the latest layout by kind and place
 report-instances:
 	@REPORT_DEF=$(CHECKED_DEF) REPORT_LEFS='$(ALL_LEFS)' $(OPENROAD) -exit -no_splash scripts/report_instances.tcl
+
+# Share of the die that DRC runs have drawn
+# DRC_RUNS names the drc folders of sign-off runs under several seeds, and
+# DRC_WINDOWS the die's count of windows from sign-off's note.
+PYTHON_EXE ?= python3
+drc-windows:
+	@$(PYTHON_EXE) scripts/drc_windows.py --windows $(DRC_WINDOWS) $(DRC_RUNS)
 
 # Liberty of each corner
 # The SRAMs have a typical view only, which serves every corner.
