@@ -15,26 +15,44 @@ def fail(reason):
     sys.exit(1)
 
 
-def window_centre(path):
-    """Centre of the region that every layer of a window shares."""
+def die_grid(width, height, windows):
+    """Columns and rows of the windows, as near the die's aspect as the count allows."""
+    pairs = [(columns, windows // columns) for columns in range(1, windows + 1) if windows % columns == 0]
+    return min(pairs, key=lambda pair: abs(pair[0] / pair[1] - width / height))
+
+
+def window_cell(path, windows):
+    """Column and row of the die's grid that a window covers."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    left, bottom, right, upper = None, None, None, None
+    die = None
+    centres = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if (info.layer, info.datatype) == BOUNDARY:
-            continue
         box = top.dbbox_per_layer(index)
         if box.empty():
             continue
-        left = box.left if left is None else max(left, box.left)
-        bottom = box.bottom if bottom is None else max(bottom, box.bottom)
-        right = box.right if right is None else min(right, box.right)
-        upper = box.top if upper is None else min(upper, box.top)
-    if left is None or left >= right or bottom >= upper:
-        fail(f"{path} has no region that its layers share")
-    return round((left + right) / 2, 1), round((bottom + upper) / 2, 1)
+        if (info.layer, info.datatype) == BOUNDARY:
+            die = box
+            continue
+        centres.append(box.center())
+    if die is None or not centres:
+        fail(f"{path} has no die boundary or no shapes")
+    columns, rows = die_grid(die.width(), die.height(), windows)
+    pitch_x = die.width() / columns
+    pitch_y = die.height() / rows
+
+    # Take the cell that most layers' centres fall in, since shapes that
+    # cross the window, such as straps, reach beyond it on some layers
+    votes = {}
+    for centre in centres:
+        cell = (int((centre.x - die.left) // pitch_x), int((centre.y - die.bottom) // pitch_y))
+        votes[cell] = votes.get(cell, 0) + 1
+    cell, count = max(votes.items(), key=lambda item: item[1])
+    if count * 2 <= len(centres):
+        fail(f"{path}: no cell holds most of its layers' centres ({votes})")
+    return cell
 
 
 def main():
@@ -49,9 +67,9 @@ def main():
         files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
         if not files:
             fail(f"{folder} holds no window")
-        centres = {window_centre(path) for path in files}
+        centres = {window_cell(path, args.windows) for path in files}
         if len(centres) != len(files):
-            fail(f"{folder} has {len(files)} windows but {len(centres)} distinct centres")
+            fail(f"{folder} has {len(files)} windows but {len(centres)} distinct cells")
         new = len(centres - drawn)
         drawn |= centres
         print(f"{folder}: {len(files)} windows, {new} not drawn before, "
