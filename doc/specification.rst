@@ -199,7 +199,9 @@ mirrored for the south row, so that the Givens array's hot spot is carried
 into the top's figure. A script of the project adds the two drops for each of
 the eight placements at 1.25 times peak. Peak load is the testbench's
 sustained run, with every tile busy and both banks accessed each cycle. SRAM
-power for IR is 5 mW per 256x256 and 3 mW per 256x128 macro.
+power for IR is 5 mW per 256x256 and 3 mW per 256x128 macro. An SRAM is
+enabled only in the cycles in which it is written or read (Top level, Chip
+enables).
 
 Budgets at SS
 -------------

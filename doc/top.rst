@@ -76,6 +76,33 @@ matrix of a block, so every later stage sees the same framing as
 Bit 255 of a QR bank is written as zero. Bits 127:117 of a result bank's
 upper macro are unused.
 
+Chip enables
+~~~~~~~~~~~~
+
+An SRAM has its chip enable (``ce_in``) asserted only in a cycle in which it
+is written or read. In every other cycle the enable is low, so a bank that
+waits, or whose partner is being filled or drained, draws only leakage. The
+power and IR figures rest on this rule. The write enable (``we_in``) of a bank
+is high while the bank is not full, so an enabled cycle of a bank that is not
+full is a write and one of a full bank is a read. Both memories of a result
+bank share one enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM (bank *b*)
+     - Written in a cycle in which
+     - Read in a cycle in which
+   * - ``u_qr_buffer/u_bank_b``
+     - the buffer takes a QR word (``wr_valid`` and ``wr_ready``) and bank
+       *b* is the one being filled
+     - dispatch raises ``rd_en`` and bank *b* is the one being read
+   * - ``u_result_buffer/u_bank_b_low``, ``u_result_buffer/u_bank_b_high``
+     - collect raises ``wr_valid`` and bank *b* is the one being filled
+     - the east edge raises ``rd_en`` and bank *b* is the one being read
+
+The SRAM testbench checks this rule on all six SRAMs at every ``clk`` edge.
+
 Order and rates
 ---------------
 
