@@ -882,6 +882,8 @@ module anemone_lra_tb;
     bit error;
     longint released_at;
     int after_reset;
+    int low_cycles;
+    int held;
 
     load_case("delta_low", slot);
     if (case_delta[slot] == DELTA_RESET[9:0])
@@ -917,6 +919,34 @@ module anemone_lra_tb;
     wait_accepted(after_reset + 1, 2000);
     $display("%s: first matrix after reset taken %0d cycles after release", test_name,
              accept_cycle[after_reset] - released_at);
+    wait_drained(case_size[slot] * 40 + 20000);
+    wait_config();
+    check_case_counters(slot);
+
+    // Reset again once the stall has reached the west edge, so that every tile holds a result that collect cannot take
+    @(negedge clk);
+    sink_stall = 1'b1;
+    for (int i = 0; i < 8; i++)
+      queue_matrices(slot, 32 * i, 32, 1'b1);
+    low_cycles = 0;
+    for (int waited = 0; waited < 20000 && low_cycles < 500; waited++) begin
+      @(negedge clk);
+      low_cycles = mat_ready ? 0 : low_cycles + 1;
+    end
+    if (low_cycles < 500)
+      fail("mat_ready did not stay low for 500 cycles with res_ready low");
+    held = expected_index.size();
+    assert_core_reset();
+    $display("%s: second rst_n at cycle %0d with res_ready low, %0d results held in the core", test_name, cycle,
+             held);
+    @(negedge clk);
+    source_queue.delete();
+    sink_stall = 1'b0;
+
+    // None of the held results may leave, and the next case must run as after the first reset
+    release_core_reset();
+    @(negedge clk);
+    queue_case(slot, case_size[slot]);
     wait_drained(case_size[slot] * 40 + 20000);
     wait_config();
     check_case_counters(slot);

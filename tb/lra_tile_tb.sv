@@ -206,6 +206,7 @@ module lra_tile_tb;
   int source_gap_percent = 0;
   int presented_index = 0;
   int sink_ready_percent = 100;
+  bit sink_stall = 1'b0;
   bit source_level = 1'b1;
   int source_run = 0;
   bit sink_level = 1'b1;
@@ -283,6 +284,8 @@ module lra_tile_tb;
   endfunction
 
   function automatic bit sink_wants();
+    if (sink_stall)
+      return 1'b0;
     if (sink_ready_percent >= 100)
       return 1'b1;
     if (sink_run == 0) begin
@@ -525,6 +528,7 @@ module lra_tile_tb;
     int slot;
     int accepted_before;
     int waiting;
+    int waited;
 
     load_case("tile_workload", slot);
     @(negedge clk);
@@ -554,6 +558,30 @@ module lra_tile_tb;
     rst_n = 1'b0;
     wait_cycles(2);
     queue_slot(slot, 21, 2);
+    wait_cycles(2);
+    first_cycle_transfer = 1'b1;
+    rst_n = 1'b1;
+    wait_drained(3 * 400 + 2000);
+
+    // Reset while a result waits with out_ready low, and see that it is dropped
+    @(negedge clk);
+    sink_stall = 1'b1;
+    queue_slot(slot, 30, 3);
+    waited = 0;
+    while (!out_valid && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    if (!out_valid)
+      fail("no result held with out_ready low before the third reset");
+    rst_n = 1'b0;
+    $display("%s: rst_n low at cycle %0d with a result held and %0d outstanding", test_name, cycle,
+             expected_index.size());
+    wait_cycles(4);
+    source_queue.delete();
+    sink_stall = 1'b0;
+    queue_slot(slot, 40, 2);
     wait_cycles(2);
     first_cycle_transfer = 1'b1;
     rst_n = 1'b1;
