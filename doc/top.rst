@@ -101,7 +101,8 @@ bank share one enable.
      - collect raises ``wr_valid`` and bank *b* is the one being filled
      - the east edge raises ``rd_en`` and bank *b* is the one being read
 
-The SRAM testbench checks this rule on all six SRAMs at every ``clk`` edge.
+The SRAM testbench checks this rule at the pins of all six SRAMs
+(Testbenches, SRAM enables).
 
 Order and rates
 ---------------

@@ -62,9 +62,9 @@ input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
 
 # SRAM chip-enable checks
-# The checks read the buffers and the macros' pins inside the design, which
-# the design's own testbench may not do because it also runs on netlists, so
-# they stand in a testbench of their own that runs the main one inside it.
+# The checks are bound to the macros inside the design, which the design's
+# own testbench may not reach because it also runs on netlists, so they
+# stand in a testbench of their own that runs the main one inside it.
 [[extra_bench]]
 top = "anemone_lra_sram_tb"
 files = ["tb/models/ICGx1_ASAP7_75t_R.v", "tb/anemone_lra_tb.sv", "tb/anemone_lra_sram_tb.sv"]

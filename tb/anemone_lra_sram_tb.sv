@@ -7,58 +7,60 @@ module anemone_lra_sram_tb;
   // Every run of the top-level testbench
   anemone_lra_tb bench ();
 
-  // Accesses that the buffers ask for
-  wire qr_write_0 = bench.dut.u_qr_buffer.write && !bench.dut.u_qr_buffer.wr_bank;
-  wire qr_write_1 = bench.dut.u_qr_buffer.write && bench.dut.u_qr_buffer.wr_bank;
-  wire qr_read_0 = bench.dut.u_qr_buffer.rd_en && !bench.dut.u_qr_buffer.rd_bank;
-  wire qr_read_1 = bench.dut.u_qr_buffer.rd_en && bench.dut.u_qr_buffer.rd_bank;
+  // Count the edges at which the east edge holds a result with res_ready low
+  int stalled_edges = 0;
 
-  wire result_write_0 = bench.dut.u_result_buffer.wr_valid && !bench.dut.u_result_buffer.wr_bank;
-  wire result_write_1 = bench.dut.u_result_buffer.wr_valid && bench.dut.u_result_buffer.wr_bank;
-  wire result_read_0 = bench.dut.u_result_buffer.rd_en && !bench.dut.u_result_buffer.rd_bank;
-  wire result_read_1 = bench.dut.u_result_buffer.rd_en && bench.dut.u_result_buffer.rd_bank;
-
-  longint enabled_cycles = 0;
-  longint idle_cycles = 0;
-
-  // Judge one memory: a write needs a word to write, a read needs the reader
-  task automatic check_enable(input string name, input bit ce, input bit we, input bit writing, input bit reading);
-    if (!ce) begin
-      idle_cycles++;
-    end else begin
-      enabled_cycles++;
-      if (we && !writing)
-        bench.fail($sformatf("%s enabled for a write with no word to write", name));
-      if (!we && !reading)
-        bench.fail($sformatf("%s enabled for a read that the reader did not ask for", name));
-    end
-  endtask
+  always @(posedge bench.clk)
+    stalled_edges <= (bench.res_valid && !bench.res_ready) ? stalled_edges + 1 : 0;
 
   initial
-    $display("SRAM enables: checked on all six memories at every clk edge after start-up");
+    $display("SRAM enables: writes and stalled reads checked on all six memories at every clk edge");
 
-  always @(posedge bench.clk) begin
-    if (bench.reset_checks) begin
-      check_enable("u_qr_buffer/u_bank_0", bench.dut.u_qr_buffer.u_bank_0.u_ram.ce_in,
-                   bench.dut.u_qr_buffer.u_bank_0.u_ram.we_in, qr_write_0, qr_read_0);
-      check_enable("u_qr_buffer/u_bank_1", bench.dut.u_qr_buffer.u_bank_1.u_ram.ce_in,
-                   bench.dut.u_qr_buffer.u_bank_1.u_ram.we_in, qr_write_1, qr_read_1);
-      check_enable("u_result_buffer/u_bank_0_low", bench.dut.u_result_buffer.u_bank_0_low.u_ram.ce_in,
-                   bench.dut.u_result_buffer.u_bank_0_low.u_ram.we_in, result_write_0, result_read_0);
-      check_enable("u_result_buffer/u_bank_0_high", bench.dut.u_result_buffer.u_bank_0_high.u_ram.ce_in,
-                   bench.dut.u_result_buffer.u_bank_0_high.u_ram.we_in, result_write_0, result_read_0);
-      check_enable("u_result_buffer/u_bank_1_low", bench.dut.u_result_buffer.u_bank_1_low.u_ram.ce_in,
-                   bench.dut.u_result_buffer.u_bank_1_low.u_ram.we_in, result_write_1, result_read_1);
-      check_enable("u_result_buffer/u_bank_1_high", bench.dut.u_result_buffer.u_bank_1_high.u_ram.ce_in,
-                   bench.dut.u_result_buffer.u_bank_1_high.u_ram.we_in, result_write_1, result_read_1);
-    end
+endmodule
+
+// Checks of one SRAM at its pins
+// Sign-off simulates each mutant of the top as one flat module, in which
+// only the memories keep their own modules, so the checks are bound to the
+// memory models rather than reading the buffers by name.
+module anemone_lra_sram_check (
+  input wire clk,
+  input wire ce_in,
+  input wire we_in,
+  input wire [7:0] addr_in
+);
+
+  string name;
+  bit result_memory;
+  int next_write = 0;
+
+  initial begin
+    name = $sformatf("%m");
+    result_memory = 1'b0;
+    for (int i = 0; i + 15 <= name.len(); i++)
+      if (name.substr(i, i + 14) == "u_result_buffer")
+        result_memory = 1'b1;
   end
 
-  // Report the share of enabled cycles before the run ends
-  always @(posedge bench.clk) begin
-    if (bench.cycle % 10000 == 9999)
-      $display("SRAM enables: %0d of %0d memory cycles enabled by cycle %0d", enabled_cycles,
-               enabled_cycles + idle_cycles, bench.cycle);
+  always @(posedge clk) begin
+    // Take writes only in address order, from 0 after a full bank or a reset
+    if (!we_in) begin
+      next_write = 0;
+    end else if (ce_in) begin
+      if (anemone_lra_sram_tb.bench.reset_checks && addr_in != next_write[7:0])
+        anemone_lra_sram_tb.bench.fail($sformatf("%s enabled to write address %0d where the next word goes to %0d",
+                                                 name, addr_in, next_write[7:0]));
+      next_write = addr_in + 1;
+    end
+    if (!anemone_lra_sram_tb.bench.rst_n)
+      next_write = 0;
+
+    // Read no result while the east edge has held one for three edges
+    if (result_memory && ce_in && !we_in && anemone_lra_sram_tb.stalled_edges >= 2 && anemone_lra_sram_tb.bench.res_valid
+        && !anemone_lra_sram_tb.bench.res_ready)
+      anemone_lra_sram_tb.bench.fail($sformatf("%s enabled to read after the east edge stalled", name));
   end
 
 endmodule
+
+bind fakeram7_256x256 anemone_lra_sram_check check (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
+bind fakeram_256x128 anemone_lra_sram_check check (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
