@@ -281,3 +281,5 @@ tools-present:
 		command -v "$$tool" > /dev/null || { echo "the tool $$tool is not installed"; exit 1; }; \
 	done
 	@echo "every tool of the build is installed"
+
+include tools/proofs.mk
