@@ -101,8 +101,8 @@ bank share one enable.
      - collect raises ``wr_valid`` and bank *b* is the one being filled
      - the east edge raises ``rd_en`` and bank *b* is the one being read
 
-The SRAM testbench checks this rule at the pins of all six SRAMs
-(Testbenches, SRAM enables).
+The SRAM testbench checks the writes of all six SRAMs and the reads of the
+result SRAMs against this rule (Testbenches, SRAM enables).
 
 Order and rates
 ---------------
