@@ -113,9 +113,11 @@ yet.
      - serious
      - An M7 pitch that divides the tile pitch, and the tile's IR fed at the
        crossings; see R6.
-     - Per-placement sum (``make check-ir``) on sign-off's IR data: at
-       most 0.95% at 1.25 times peak for t12 and p18, 0.97% for t13 with
-       p24, p25 and p26 (see R6).
+     - Per-placement bound (``make check-ir``) on sign-off's IR data,
+       with the top's share raised by the tile's crossing-current ratio:
+       at most 2.90% at 1.25 times peak for t13 with p26 and with p27. The
+       plain sum that ran before read 0.95% for t12 and p18 and 0.97% for
+       t13 with p24 to p26 (see R6).
    * - 12
      - ``rst_n`` asserted 0.3 ns into a cycle leaves ``mat_ready`` high at
        the next edge, and the source counts a transfer that is dropped.

@@ -87,7 +87,18 @@ slack take their LVT twin, which has the same outline and pins, until at
 most 24% of the standard cells are SLVT, a point under the plan's 25%
 because the final layout is counted again. A batch that brings the worst
 setup slack under the repair's 20 ps margin, lowers hold or adds a limit
-miss is put back. ``make signoff`` builds both levels to GDS, runs the sign-off command
+miss is put back.
+
+At the top the repair at global route runs without the router's buffering
+against crosstalk, which no limit of the specification asks for and which
+sign-off does not judge. Only M7 crosses the tiles, so that buffering took
+most nets of the spine (43,167 buffers in p26) and cost some 490 ps of setup
+that the repair then had to win back, with a result that swung by 200 ps
+between trees that differed in two buffers (record "Top: the repair buffers
+at global route"). ``make report-instances`` sorts a layout's cells by the
+step that made them and by where they stand.
+
+``make signoff`` builds both levels to GDS, runs the sign-off command
 on each, the tile first, and then the project's checks, and ``make handoff``
 collects GDS, LEF, Liberty, netlist, SPEF and SDC of the last sign-off runs in
 ``build/handoff/``.
