@@ -7,6 +7,7 @@ anemone_lra_MODE_SDC := constraints/anemone_lra_func.sdc constraints/anemone_lra
 anemone_lra_MACRO_LIBS = $(TILE_LIB) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
 anemone_lra_MACRO_LEFS = $(TILE_LEF) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 anemone_lra_SLOW_MACRO_LIBS = $(TILE_SLOW_LIB) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
+anemone_lra_TYPICAL_MACRO_LIBS = $(TILE_TYPICAL_LIB) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
 anemone_lra_FAST_MACRO_LIBS = $(TILE_FAST_LIB) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
 anemone_lra_MACRO_GDS = $(TILE_GDS)
 
@@ -32,12 +33,14 @@ ifneq ($(wildcard $(TILE_VIEW_DIR)/lra_tile.lef),)
 TILE_LEF ?= $(abspath $(TILE_VIEW_DIR)/lra_tile.lef)
 TILE_LIB ?= $(abspath $(TILE_VIEW_DIR)/lra_tile_slow.lib)
 TILE_SLOW_LIB ?= $(abspath $(TILE_VIEW_DIR)/lra_tile_slow.lib)
+TILE_TYPICAL_LIB ?= $(abspath $(TILE_VIEW_DIR)/lra_tile_typical.lib)
 TILE_FAST_LIB ?= $(abspath $(TILE_VIEW_DIR)/lra_tile_fast.lib)
 TILE_GDS ?= $(abspath $(wildcard $(BUILD)/lra_tile/lra_tile.gds))
 endif
 TILE_LEF ?= $(abspath $(TILE_STUB_DIR)/lra_tile.lef)
 TILE_LIB ?= $(abspath $(TILE_STUB_DIR)/lra_tile_stub.lib)
 TILE_SLOW_LIB ?= $(TILE_LIB)
+TILE_TYPICAL_LIB ?= $(TILE_LIB)
 TILE_FAST_LIB ?= $(TILE_LIB)
 TILE_GDS ?=
 export TILE_LEF TILE_LIB TILE_SLOW_LIB TILE_FAST_LIB TILE_GDS
