@@ -185,14 +185,17 @@ $(FINISH_STAMP): $(ROUTE_STAMP)
 
 # Timing views and abstract of a routed partition
 # Each corner's view is written in a session of its own: with several corners
-# loaded, every view took the slow corner's clock to output.
+# loaded, every view took the slow corner's clock to output. A level with
+# macros reads their views of the same corner, and its views are redone when
+# those change.
 VIEW_DIR := $(OUT)/views
 VIEW_SDC := $(firstword $($(DESIGN)_MODE_SDC))
-VIEWS_HASH := $(call content_hash,flow/common/closure/views.tcl $(SDC_FILES) $($(DESIGN)_MODE_SDC),$(FINISH_HASH))
+VIEW_MACRO_LIBS = $($(DESIGN)_SLOW_MACRO_LIBS) $($(DESIGN)_TYPICAL_MACRO_LIBS) $($(DESIGN)_FAST_MACRO_LIBS)
+VIEWS_HASH := $(call content_hash,flow/common/closure/views.tcl $(SDC_FILES) $($(DESIGN)_MODE_SDC) $(VIEW_MACRO_LIBS),$(FINISH_HASH))
 VIEWS_STAMP := $(STAMPS)/views-$(VIEWS_HASH)
 corner_libs = $(wildcard $(foreach flavor,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_*_$(flavor)_$(1)_nldm_2[12]*.lib*))
 view_run = VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(VIEW_SDC) \
-	VIEW_LIBS='$(call corner_libs,$(2))' VIEW_NAME=$(TOP)_$(1) VIEW_LIB=$(VIEW_DIR)/$(TOP)_$(1).lib $(3) \
+	VIEW_LIBS='$(strip $(call corner_libs,$(2)) $(3))' VIEW_NAME=$(TOP)_$(1) VIEW_LIB=$(VIEW_DIR)/$(TOP)_$(1).lib $(4) \
 	$(LAYPNR) -exit -no_splash -threads $(NUM_CORES) flow/common/closure/views.tcl > $(VIEW_DIR)/$(1).log 2>&1 || \
 		{ tail -20 $(VIEW_DIR)/$(1).log; exit 1; }
 
@@ -200,9 +203,9 @@ $(VIEWS_STAMP): $(FINISH_STAMP)
 	@echo "== timing views and abstract of $(TOP)"
 	rm -rf $(STAMPS)/views-* $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
-	$(call view_run,slow,SS,VIEW_LEF=$(VIEW_DIR)/$(TOP).lef)
-	$(call view_run,typical,TT)
-	$(call view_run,fast,FF)
+	$(call view_run,slow,SS,$($(DESIGN)_SLOW_MACRO_LIBS),VIEW_LEF=$(VIEW_DIR)/$(TOP).lef)
+	$(call view_run,typical,TT,$($(DESIGN)_TYPICAL_MACRO_LIBS))
+	$(call view_run,fast,FF,$($(DESIGN)_FAST_MACRO_LIBS))
 	touch $@
 
 # Equivalence of the placed netlist with the RTL, in two steps
