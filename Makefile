@@ -61,7 +61,7 @@ signoff:
 	$(MAKE) DESIGN=lra_tile finish views || status=1; \
 	$(MAKE) tile-feeds && git diff --exit-code --stat signoff/lra_tile_feeds.toml || status=1; \
 	$(SIGNOFF) run signoff/lra_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) DESIGN=anemone_lra finish || status=1; \
+	$(MAKE) DESIGN=anemone_lra finish views || status=1; \
 	$(SIGNOFF) run signoff/anemone_lra.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for level in lra_tile anemone_lra; do \
 		for check in check-scan-shift check-slvt; do \
@@ -73,19 +73,16 @@ signoff:
 	test $$status -eq 0 || { echo "make signoff: some step failed, see above"; exit 1; }
 
 # Hand-off views of every level from the last sign-off runs
+# Each mode's SDC is the one that sign-off read at SS, which the timer writes
+# again in the kit's units.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := lra_tile anemone_lra
+HANDOFF_SRAM_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
+STA ?= sta
 handoff:
-	@for level in lra_tile anemone_lra; do \
-		test -f $(BUILD)/signoff/$$level/report.json || { echo "$$level has no sign-off run: make signoff"; exit 1; }; \
-		mkdir -p $(HANDOFF)/$$level; \
-		cp $(BUILD)/$$level/$$level.gds $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/$$level/ && \
-		cp $(BUILD)/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/ && \
-		for mode in func shift; do \
-			cp $(BUILD)/signoff/$$level/timing/$$mode/SS/effective.sdc $(HANDOFF)/$$level/$$level.$$mode.sdc; \
-		done || exit 1; \
-	done
-	cp $(BUILD)/lra_tile/views/lra_tile.lef $(BUILD)/lra_tile/views/lra_tile_*.lib $(HANDOFF)/lra_tile/
-	@ls $(HANDOFF)/*
+	@python3 -u scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --levels $(HANDOFF_LEVELS) \
+		--cell-libs $(call corner_libs,SS) --macro-libs $(HANDOFF_SRAM_LIBS) \
+		--timer '$(STA) -no_splash -no_init -exit' --sdc-script scripts/handoff_sdc.tcl
 
 # Constraints and taps before routing
 # A level that is placed is judged on its placed DEF, another on its
