@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: report-instances drc-windows check-reset-x check-scan-shift check-slvt check-utilization check-clock-tree check-clock-tile check-flat-timing check-ir
+.PHONY: report-instances drc-windows check-reset-x check-scan-shift check-slvt check-utilization check-clock-tree check-clock-tile check-flat-timing check-ir check-handoff
 
 CHECKS_DIR = $(OUT)/checks
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -192,3 +192,34 @@ check-ir:
 	@python3 -u scripts/check_ir_placements.py --top-ir $(IR_TOP_DIR) --tile-ir $(IR_TILE_DIR) \
 		--tile-report $(IR_TILE_REPORT) --tile-def $(IR_TILE_DEF) --top-def $(IR_TOP_DEF) \
 		--tile-feeds $(IR_TILE_FEEDS) --pending $(CHECK_OUT)/ir.pending 2>&1 | tee $(CHECK_OUT)/ir.log
+
+# Hand-off SDC of each level and mode in a plain timer, against sign-off
+# Setup is compared at SS and hold at FF, one session each. The top reads the
+# tile's hand-off Liberty of the corner and the SRAMs' views.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_MODES ?= func shift
+HANDOFF_TOLERANCE ?= 1.0
+HANDOFF_TIMER ?= $(STA) -no_splash -no_init -threads $(CHECK_THREADS) -exit
+HANDOFF_SHOWN = grep --line-buffered -v -E '^Warning [0-9]+: '
+handoff_kind_SS := setup
+handoff_kind_FF := hold
+handoff_view_SS := slow
+handoff_view_FF := fast
+handoff_macro_libs_anemone_lra = $(CHECK_MACRO_LIBS) $(HANDOFF_DIR)/lra_tile/lra_tile_$(handoff_view_$(1)).lib
+check-handoff: SHELL := /bin/bash
+check-handoff: .SHELLFLAGS := -o pipefail -c
+check-handoff:
+	@echo "== hand-off SDC against sign-off's slack"
+	@mkdir -p $(CHECK_OUT) && rm -f $(CHECK_OUT)/handoff_*.pending $(CHECK_OUT)/handoff_*.log
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF, \
+		HANDOFF_LEVEL=$(level) HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) HANDOFF_KIND=$(handoff_kind_$(corner)) \
+		HANDOFF_LIBS='$(call checked_corner_libs,$(corner)) $(call handoff_macro_libs_$(level),$(corner))' \
+		HANDOFF_NETLIST=$(SIGNOFF_OUT)/$(level)/layout/final.v \
+		HANDOFF_SPEF=$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef \
+		HANDOFF_SDC=$(HANDOFF_DIR)/$(level)/$(level).$(mode).sdc \
+		HANDOFF_REPORT=$(SIGNOFF_OUT)/$(level)/report.json HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
+		CHECK_PENDING=$(CHECK_OUT)/handoff_$(level)_$(mode)_$(corner).pending \
+		$(HANDOFF_TIMER) scripts/check_handoff.tcl 2>&1 | tee $(CHECK_OUT)/handoff_$(level)_$(mode)_$(corner).log | \
+		$(HANDOFF_SHOWN) || status=1;))) \
+	$(call check_total,handoff_*); exit $$status
