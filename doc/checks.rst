@@ -5,8 +5,8 @@ Sign-off judges each level of anemone-lra on its own, so a few requirements
 of the specification are left to scripts of the project: the state of the
 handshakes after reset, the scan chains in simulation, the SLVT share, the
 tile's utilization, the clock tree across the tiles and inside one tile,
-setup and hold timed flat across both levels, and the IR drop at each tile
-placement.
+setup and hold timed flat across both levels, the IR drop at each tile
+placement, and the hand-off constraints in a timer of your own.
 
 Each script prints its progress as it runs, one ``FIGURE key value`` line
 for each figure it measures, a ``FAIL`` line for each miss, and ends with
@@ -69,11 +69,19 @@ Targets
        top's drop raised by the tile's crossing-current ratio plus the
        tile's own, at 1.25 times peak power
      - at most 21 mV (3% of 0.7 V) on each rail
+   * - ``check-handoff``
+     - ``check_handoff.tcl``
+     - worst setup slack at SS and hold slack at FF of each level and mode
+       on the hand-off SDC, in OpenSTA alone
+     - within 1 ps of sign-off's figure
 
 The scripts are in ``scripts/`` and the targets in ``scripts/checks.mk``,
 which the root Makefile includes. The simulator and the timer that they use
-are named in ``tools/checks.mk``. The two clock checks and the flat timing
-share ``scripts/flat_levels.tcl``, which reads the levels into the timer.
+are named in ``tools/checks.mk``, except for the hand-off check, which runs
+OpenSTA (``STA``, ``sta`` by default) as an integrator would. The two clock
+checks and the flat timing share ``scripts/flat_levels.tcl``, which reads
+the levels into the timer, and the hand-off check takes its helpers from
+it.
 
 Running the checks
 ------------------
@@ -90,6 +98,11 @@ clock, flat timing and IR checks read what sign-off writes after a whole run
 of each level, so you run them once both levels are signed off::
 
     make check-clock-tile check-clock-tree check-flat-timing check-ir
+
+The hand-off check reads ``build/handoff`` as well, so you run it after
+``make handoff``::
+
+    make handoff check-handoff
 
 Each of these takes its inputs from variables, so you can point it at other
 data, for example the flow's own output before sign-off. ``CORNER`` in a
@@ -122,6 +135,10 @@ parasitics path stands for ``SS``, ``TT`` or ``FF``.
      - ``report.json`` and ``layout/final.def`` beside the ``ir`` folders
    * - ``IR_TILE_FEEDS``
      - ``signoff/lra_tile_feeds.toml``
+   * - ``HANDOFF_DIR``, ``HANDOFF_LEVELS``, ``HANDOFF_MODES``
+     - ``build/handoff``, ``lra_tile anemone_lra``, ``func shift``
+   * - ``HANDOFF_TOLERANCE``
+     - 1.0 (ps)
    * - ``CHECKED_DEF``
      - the level's latest DEF, see below
 
@@ -391,6 +408,27 @@ case with the key ``ir_lra_tile_feed``.
 A miss is listed under the figure's name without ``_mv``, for example
 ``ir_vdd_u_tile_3``.
 
+Hand-off constraints
+--------------------
+
+``check-handoff`` reads each level's hand-off SDC as an integrator would,
+in OpenSTA (``sta``) with no file of the sign-off installation. For each
+level and mode it times the sign-off netlist (``layout/final.v``) with the
+sign-off SPEF of the corner, the kit's Liberty of the corner and, at the
+top, the tile's hand-off Liberty and the SRAMs' views: setup at SS and hold
+at FF, one session each. It prints the worst slack
+(``handoff_setup_slack_LEVEL_MODE_SS_ps`` and
+``handoff_hold_slack_LEVEL_MODE_FF_ps``) beside the figure of the same
+mode and corner in the level's ``report.json`` and fails where the two
+differ by more than ``HANDOFF_TOLERANCE``, with the key
+``handoff_setup_LEVEL_MODE_SS`` or ``handoff_hold_LEVEL_MODE_FF``. It
+cannot run when the SDC sources a file or names ``/opt/signoff``, or when a
+driver with a load has no parasitics.
+
+The check compares the hand-off files with sign-off's figures and leaves
+the design to sign-off. Its timer reads the SDC alone, so a difference
+means that an integrator's timer will not see what sign-off saw.
+
 Results
 -------
 
@@ -468,6 +506,16 @@ theirs.
      - ``utilization_pct``
      - tile 52.2%
      - 52% to the nearest point
+   * - ``check-handoff``
+     - ``handoff_setup_slack_LEVEL_MODE_SS_ps``
+     - tile func +44.424, shift +9044.424; top func +26.435, shift
+       +33.825 ps, each equal to sign-off's
+     - sign-off's, within 1 ps
+   * - ``check-handoff``
+     - ``handoff_hold_slack_LEVEL_MODE_FF_ps``
+     - tile func +12.491, shift +13.055 (sign-off +12.491); top func
+       +8.097, shift +12.268 ps (sign-off +8.097)
+     - sign-off's, within 1 ps; the top's shift mode misses
 
 The flat figures leave out the port paths, as said above; sign-off
 judges them. In p26 flat hold equals sign-off's on the tile's view at FF
@@ -491,6 +539,19 @@ of both rails lie on the southernmost M6 strap of the north band, over the
 boundary cell, and the band's crossings carry about 60% of the tile's
 current. Raised by their ratio, the worst placement reads 2.90%, where the
 plain sum of the two levels read 0.97%.
+
+The hand-off check was run on the views of t13 and p26 that ``make
+handoff`` collected, with the top's abstract and timing models written from
+p26's routed layout. Hold at FF in the shift mode reads high at both levels
+because OpenSTA passes no rising edge through the kit's ICG cell once
+``test_mode`` holds its SE pin at 1, so the registers behind each clock
+gate are untimed there, and sign-off's worst hold pair in that mode lies
+behind one at both levels (``u_collect.u_result_gate.u_icg`` at the top,
+``u_phase.u_givens.u_gate.u_icg`` in the tile). In the function mode the
+same timer finds that pair at the top at 8.10 ps, as sign-off does in both
+modes. The top's 4.171 ps stands as a miss of the check, since it is a
+limit of the timer that the hand-off SDC cannot mend, and the integration
+notes tell you to take that hold from sign-off.
 
 The flat script was also run on the tile alone (run t11), where it should
 agree with sign-off. It gave 31.7 ps of setup and 23.8 ps of hold at SS in the
@@ -592,3 +653,32 @@ Each check was run once on a bad input, to see it fail.
      - no sign-off of the top
      - ``FAIL: cannot run: missing build/signoff/anemone_lra/ir/VDD.voltage.csv,
        build/signoff/anemone_lra/ir/VSS.voltage.csv``
+   * - ``check-handoff``
+     - sign-off's own SDC of the tile's function mode, in ns, in place of
+       the hand-off SDC
+     - ``FAIL: setup slack of lra_tile in mode func at SS differs from
+       sign-off's by -969.030 ps, more than 1.0 ps``, and +9.990 ps for hold
+       at FF
+   * - ``check-handoff``
+     - an empty hand-off folder
+     - ``FAIL: cannot run: missing .../lra_tile/lra_tile.func.sdc``
+   * - ``check-handoff``
+     - the tile's ``report.json`` without ``setup_slack_func_SS_ns``
+     - ``FAIL: cannot run: .../report.json has no figure
+       setup_slack_func_SS_ns``
+   * - ``check-handoff``
+     - the tile's SS SPEF cut after 40 MB, inside a net
+     - ``FAIL: cannot run: cannot read .../SS.spef: Error: 1670 ... syntax
+       error``
+   * - ``check-handoff``
+     - the tile's SS SPEF cut before its 40,000th net
+     - ``FAIL: cannot run: 16152 loaded nets have no parasitics, such as
+       remap3365/Y``
+   * - ``make handoff``
+     - the top's views moved away
+     - ``FAIL: missing build/anemone_lra/views/anemone_lra.lef``
+   * - ``make handoff``
+     - one line of the tile's fast Liberty view changed
+     - ``FAIL: .../lra_tile_fast.lib is not the
+       build/lra_tile/views/lra_tile_fast.lib that the sign-off run of
+       anemone_lra read: the build changed after sign-off``

@@ -65,7 +65,8 @@ not their dates, so you can touch files freely.
      - ``DESIGN.final.def``, ``DESIGN.final.v``, ``DESIGN.gds``
    * - ``views``
      - the abstract and one timing view per corner, each written in a
-       session of its own from the function mode without input drivers
+       session of its own from the function mode without input drivers,
+       at the top with the tile's and the SRAMs' views of the same corner
      - ``views/``
    * - ``picture-final``
      - a picture of the routed layout

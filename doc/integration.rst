@@ -67,7 +67,72 @@ Hand-off views
 
 Both levels passed their whole sign-off runs in run p26 (top) and t13
 (tile), in ``make signoff`` of commit ff9a537, which also met every target
-of the plan that sign-off does not measure. ``make handoff``
-collects from the last sign-off runs, in ``build/handoff/``: each level's
-GDS, netlist, SPEF for each corner and SDC for both modes, and the tile's
-abstract LEF and a Liberty view for each corner.
+of the plan that sign-off does not measure. You collect the views of both
+levels with ``make handoff`` after ``make signoff`` in the same clone. It
+copies them into ``build/handoff/LEVEL/`` and fails when any is missing,
+when a level's last sign-off run did not pass, or when a GDS or a tile view
+differs from the one that sign-off read. The views are build outputs and
+are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/handoff/LEVEL/``
+     - Built by
+     - From
+   * - Layout
+     - ``LEVEL.gds``
+     - ``make DESIGN=LEVEL finish``, GDS merge
+     - the layout of t13 and of p26, as their sign-off read it
+   * - Netlist
+     - ``LEVEL.v``
+     - ``make signoff``, the layout export of the level's sign-off run
+     - t13, p26
+   * - Parasitics at SS, TT and FF
+     - ``LEVEL.SS.spef``, ``LEVEL.TT.spef``, ``LEVEL.FF.spef``
+     - ``make signoff``, the extraction of the level's sign-off run
+     - t13, p26
+   * - Constraints of the function and shift modes
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``make signoff``, the timing step at SS, and ``make handoff``, which
+       restates the times in ps
+     - t13, p26
+   * - Abstract
+     - ``LEVEL.lef``
+     - ``make DESIGN=LEVEL views``, the slow session
+     - the routed layout of t13 and of p26
+   * - Timing models at SS, TT and FF
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``make DESIGN=LEVEL views``, one session for each corner
+     - the routed layout of t13 and of p26
+
+Each timing model is written in a session of its own from the function mode
+without its input drivers, and the top's session reads the tile's model and
+the SRAMs' views of the same corner. The models hold only the arcs at the
+ports, so the paths between registers inside a level, and every path
+inside the tiles, are not in them and stand only in the sign-off runs. The
+SRAMs have a typical view only, so any SRAM delay in the top's models is
+the typical one under the 10% derate of the constraints, at every corner.
+
+The constraints are the SDC that sign-off read at SS, with every name
+resolved. The port budgets count from the clock arrival at one register's
+clock pin (``-reference_pin``), the one that sign-off took for the mean
+arrival at SS. At FF sign-off takes another register, but the worst setup
+and hold slack of the function mode at FF came out the same within 1 fs
+with either register in t13 and p26. Sign-off writes this SDC in
+ns, but a timer that reads the ASAP7 Liberty first works in ps, so
+``make handoff`` writes it again in ps and fF, headed by ``set_units``.
+It reads in any timer with no other file. ``make check-handoff`` times
+each SDC in OpenSTA alone on the sign-off netlist and SPEF and compares
+the worst setup slack at SS and the worst hold slack at FF with
+sign-off's. On t13 and p26 seven of the eight figures agree within 0.6 ps.
+
+In the shift mode, where ``test_mode`` is held at 1, OpenSTA passes no
+rising edge through the kit's ICG cell, so the registers behind each clock
+gate are left untimed, while sign-off times them. Hold at FF in the top's
+shift mode therefore reads 12.27 ps in OpenSTA against 8.10 ps in sign-off
+(p26), and sign-off's worst path, from ``u_collect.wr_data[194]`` to
+``u_collect.wr_data[214]`` behind ``u_collect.u_result_gate.u_icg``, is
+missing from it. Take the shift-mode hold at those registers from
+sign-off's reports, not from your own timer.
