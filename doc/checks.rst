@@ -553,6 +553,17 @@ modes. The top's 4.171 ps stands as a miss of the check, since it is a
 limit of the timer that the hand-off SDC cannot mend, and the integration
 notes tell you to take that hold from sign-off.
 
+The check was also run on the top's run p27, whose sign-off failed on its
+record alone, so ``make handoff`` refuses it and its two SDCs were written
+by running ``handoff_sdc.tcl`` directly. Setup at SS and hold at FF of the
+function mode, and hold at FF of the shift mode (12.548 ps), equal
+sign-off's, since the worst hold pair of p27 lies behind no clock gate.
+Setup at SS of the shift mode read 194.962 ps against sign-off's 111.694 ps:
+the register that the SDC names for the stream ports' budgets lies behind
+``u_sqrd.gate[2].u_gate.u_icg``, so the timer times no path to ``res_valid``
+in that mode, and sign-off's worst path runs from ``rst_n`` to
+``res_valid``.
+
 The flat script was also run on the tile alone (run t11), where it should
 agree with sign-off. It gave 31.7 ps of setup and 23.8 ps of hold at SS in the
 function mode, against sign-off's 31.9 and 23.8 ps, and the same hold at

@@ -134,5 +134,12 @@ gate are left untimed, while sign-off times them. Hold at FF in the top's
 shift mode therefore reads 12.27 ps in OpenSTA against 8.10 ps in sign-off
 (p26), and sign-off's worst path, from ``u_collect.wr_data[194]`` to
 ``u_collect.wr_data[214]`` behind ``u_collect.u_result_gate.u_icg``, is
-missing from it. Take the shift-mode hold at those registers from
-sign-off's reports, not from your own timer.
+missing from it. The same cell can cost port budgets in the shift mode.
+Where the register that the SDC names for the mean clock arrival lies
+behind a clock gate, OpenSTA leaves every port that counts from it
+unconstrained in that mode. In the top's run p27, which did not pass
+sign-off, that register lies behind ``u_sqrd.gate[2].u_gate.u_icg``, and
+setup at SS in the shift mode read 194.96 ps in OpenSTA against 111.69 ps
+in sign-off, whose worst path runs from ``rst_n`` to ``res_valid``. Take
+the shift-mode timing of registers behind clock gates, and of the ports,
+from sign-off's reports, not from your own timer.
