@@ -36,12 +36,19 @@ def window_cell(path, windows):
         if (info.layer, info.datatype) == BOUNDARY:
             die = box
             continue
-        centres.append(box.center())
+        centres.append(box)
     if die is None or not centres:
         fail(f"{path} has no die boundary or no shapes")
     columns, rows = die_grid(die.width(), die.height(), windows)
     pitch_x = die.width() / columns
     pitch_y = die.height() / rows
+
+    # Keep the layers that the window cuts to its own size, and drop both
+    # straps that run past it and stray cells far smaller than it
+    centres = [box.center() for box in centres
+               if 0.3 * pitch_x <= box.width() <= 1.6 * pitch_x and 0.3 * pitch_y <= box.height() <= 1.6 * pitch_y]
+    if not centres:
+        fail(f"{path} has no layer that the window cuts to its size")
 
     # Take the cell that most layers' centres fall in, since shapes that
     # cross the window, such as straps, reach beyond it on some layers
