@@ -433,9 +433,11 @@ Results
 -------
 
 The figures below come from the whole sign-off runs of the tile (t13) and
-the top (p26) in ``make signoff`` of commit ff9a537, read from
-``build/signoff`` (run record "Top: port-register balance and SLVT share
-met in p26"). The figures of p25 stand in the record "Top: whole sign-off
+the top (p27) in ``make signoff`` of commit 23b08f3, read from
+``build/signoff`` (run record "Top: the repair buffers at global route"),
+except those of ``check-handoff``, which ran on p26. The figures of p26
+stand in the record "Top: port-register balance and SLVT share met in
+p26", those of p25 stand in the record "Top: whole sign-off
 of p24 and p25 in make signoff", and the earlier ones of t12 and p18 in
 theirs.
 
@@ -456,31 +458,31 @@ theirs.
      - 50 ps
    * - ``check-clock-tree``
      - ``clock_insertion_ss_ps``
-     - 487.8 ps
+     - 481.4 ps
      - 595 ps
    * - ``check-clock-tree``
      - ``clock_skew_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 53.9, 45.3, 42.1 ps
+     - 52.6, 44.1, 41.0 ps
      - 100 ps
    * - ``check-clock-tree``
      - ``clock_tile_pin_ss_ps``
-     - 280.3 ps
+     - 274.3 ps
      - 300 ps
    * - ``check-clock-tree``
      - ``clock_tile_pin_spread_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 17.2, 15.2, 14.1 ps
+     - 16.1, 14.1, 13.1 ps
      - 40 ps
    * - ``check-clock-tree``
      - ``clock_port_balance_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 21.5, 17.3, 16.9 ps
+     - 24.2, 16.4, 16.1 ps
      - 30 ps
    * - ``check-flat-timing``
      - ``flat_setup_slack_MODE_CORNER_ps``
-     - func SS +27.8, func FF +370.8, shift SS +830.8, shift FF +911.4 ps
+     - func SS +39.1, func FF +420.7, shift SS +831.4, shift FF +911.6 ps
      - 0
    * - ``check-flat-timing``
      - ``flat_hold_slack_MODE_CORNER_ps``
-     - func SS +25.6, func FF +8.1, shift SS +25.6, shift FF +8.1 ps
+     - func SS +27.4, func FF +10.6, shift SS +27.4, shift FF +12.5 ps
      - 0
    * - ``check-ir``
      - ``ir_vdd_crossing_ratio``, ``ir_vss_crossing_ratio``
@@ -492,7 +494,7 @@ theirs.
      - 3%
    * - ``check-ir``
      - ``ir_vdd_anemone_lra_mv``, ``ir_vss_anemone_lra_mv``
-     - 7.10 mV (1.01%), 8.37 mV (1.20%)
+     - 7.09 mV (1.01%), 8.37 mV (1.20%)
      - 21 mV
    * - ``check-scan-shift``
      - ``scan_chains_passed``
@@ -500,7 +502,7 @@ theirs.
      - all
    * - ``check-slvt``
      - ``slvt_share_pct``
-     - tile 8.9%; top 22.1%
+     - tile 8.9%; top 14.8%
      - 25%
    * - ``check-utilization``
      - ``utilization_pct``
@@ -518,9 +520,10 @@ theirs.
      - sign-off's, within 1 ps; the top's shift mode misses
 
 The flat figures leave out the port paths, as said above; sign-off
-judges them. In p26 flat hold equals sign-off's on the tile's view at FF
-(+8.1 ps in the function mode), and flat setup reads 1.4 ps better at SS
-(+27.8 against +26.4 ps). In p25 flat hold was 1.1 ps worse than
+judges them. In p27 flat hold reads 1.9 ps worse than sign-off's on the
+tile's view at FF (+10.6 against +12.5 ps), and flat setup 0.6 ps worse at
+SS (+39.1 against +39.7 ps). In p26 flat hold equalled sign-off's at FF
+(+8.1 ps) and flat setup read 1.4 ps better at SS. In p25 flat hold was 1.1 ps worse than
 sign-off's at FF, and in p18 2.6 to 2.9 ps worse.
 
 The utilization missed in t12 (50.3%) because the die was sized before the
@@ -532,7 +535,8 @@ read 284.7 ps in p25 and 280.3 ps in p26. The port registers met in p24
 (21.8 ps at SS) but missed in p25, whose two buffers against clock slew
 made 19 of them 30 to 40 ps late. p26 chooses those buffers' cells and nets
 for the balance and meets at 21.5 ps. The SLVT share grew from 24.6% in p24
-to 25.2% in p25 with the repair's buffers and is 22.1% in p26.
+to 25.2% in p25 with the repair's buffers, was 22.1% in p26 and is 14.8%
+in p27, whose repair at global route no longer buffers against crosstalk.
 The tile's sign-off feeds its IR run at the crossings of the top's
 M7 straps (``signoff/lra_tile_feeds.toml``). The highest crossing currents
 of both rails lie on the southernmost M6 strap of the north band, over the
