@@ -250,8 +250,8 @@ drawn, placing each window on the die's grid.
      - every run passed the deck's judged rules with no marker
 
 The top's seeds overlap more than random draws would: seed 2 added 259
-windows and seed 3 added 186. Seeds 4 and 5 were still running when this
-record was written and are not counted, so most of the top's die has not
+windows and seed 3 added 186. Seeds 4 and 5 were stopped unfinished when the
+build disk filled, and are not counted, so most of the top's die has not
 been drawn yet. The tile's seeds ran on the layout of t13 from ``make signoff`` of commit
 ff9a537, at three jobs each (20:22 to 21:01 UTC); the top's on p27 in the
 working tree's build, whose GDS and DEF are those of the clean clone.
