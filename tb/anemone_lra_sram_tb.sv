@@ -98,8 +98,10 @@ module anemone_lra_sram_tb;
 
   // Fail a workload run that ended without the report
   final
-    if (!reported && bench.test_name == "workload")
+    if (!reported && bench.test_name == "workload") begin
+      $display("BENCH FAIL: workload ended before the busy shares were reported");
       $error("workload ended before the busy shares were reported");
+    end
 
 endmodule
 
