@@ -233,6 +233,189 @@ the local logic. The first global route counts the nets that cross the
 spine at cuts every 20 um; ``make DESIGN=anemone_lra
 anemone_lra-placed-report`` writes them to ``placed_report/spine.txt``.
 
+Power grid
+----------
+
+The grid follows the floorplan numbers, so it moves with the tile's size.
+``flow/anemone_lra/pdn.tcl`` builds the top's straps,
+``flow/anemone_lra/bumps.tcl`` draws the bump landings and
+``flow/lra_tile/pdn.tcl`` builds the tile's grid. The widths, pitches and
+figures are in the power grid chapter (Power grid, Straps and Results), and
+this section gives the reasons for them.
+
+Bumps and straps
+~~~~~~~~~~~~~~~~
+
+In a checkerboard every bump column and row holds both nets, so no strap
+can run under the bumps. The M9 straps run between the columns instead,
+2 um clear of the 15 um bumps. Each column has a group of four VDD straps
+starting 9.5 um east of it (the first at x = 32.0 + 45 i) and a group of
+four VSS straps ending 9.5 um west of it (the last at x = 13.0 + 45 i),
+each group 11.9 um wide. Each bump lands on four M9 strips, 2 um wide and
+1.3 um apart, which reach sideways across the group of their net, east for
+a VDD bump and west for a VSS bump. A column of bumps then feeds one VDD
+group and one VSS group, whichever net each bump carries. M9 may be no
+wider than 2 um (rule M9.W.5 of the deck), which the 15 um squares and
+11.9 um straps of run p18 broke (run record "Top: the whole sign-off of p18
+to its verdict").
+
+M8 is held to the same 2 um, so it carries the current east and west in
+six pairs to a bump pitch, with one pair astride the middle of each bump
+row. The M7 pairs lie on M7 tracks, with a VDD strap 1.680 um east of the
+west edge of each tile, and 27 of them fill a tile pitch (Tile pitch and
+channels). M5 runs at half the M7 pitch. M5 and M6 are dense in the spine
+because sorted QR packs its cells there at about half the core, and its
+current is the highest of the top's standard cells. The grid leaves M5 and
+M6 off the tiles, whose layouts take M1 to M6, and reaches the M4 pins of
+the SRAMs from M5. In the tile the dense M6 straps lie over the Givens
+array, north of y = 39.15 um in the tile.
+
+.. list-table:: Vias of the top
+   :header-rows: 1
+
+   * - Layers
+     - Where
+     - Cut pitch, um
+   * - M8 to M9
+     - same-net crossings
+     - 0.114
+   * - M7 to M8
+     - same-net crossings
+     - tool default
+   * - M6 to M7
+     - spine and channels, and the M6 pins of the tiles
+     - 0.078
+   * - M5 to M6, M2 to M5, M1 to M2
+     - spine and channels
+     - tool default
+   * - M4 to M5
+     - the M4 pins of the SRAMs
+     - tool default
+
+The cut pitches keep the V6 and V8 arrays at the spacing that the rule deck
+requires.
+
+Tile feed points
+~~~~~~~~~~~~~~~~
+
+The supply enters a tile only where an M7 strap of the top crosses an M6
+strap of the tile, through a V6 array. Since the tile pitch of 183.168 um
+holds 27 M7 pairs of 6.784 um, every placement sees the same crossings, in
+the north row (R0) and in the mirrored south row (MX) alike. Over the
+171.72 um of a tile lie 26 VDD straps at x = 1.680 + 6.784 k and 25 VSS
+straps at x = 5.072 + 6.784 k, in the coordinates of the tile. With 24 M6
+straps of each net this gives 624 VDD and 600 VSS feed points. The M6
+between two crossings belongs to the tile and counts in its drop.
+
+``make tile-feeds`` runs ``scripts/tile_feed_points.py`` on the routed tile
+and the floorplan numbers and writes the points to
+``signoff/lra_tile_feeds.toml``. The tile's sign-off takes them as its power
+sources, so its drop is measured from the crossings to its cells.
+``make signoff`` fails if the committed file differs from a fresh one. You
+must run ``make tile-feeds`` again after a change to the tile's grid, its
+size or the M7 pitch.
+
+The solves write the current of every segment (``ir/VDD.current.csv`` and
+``ir/VSS.current.csv`` of each run), from which ``make check-ir`` sums the
+current at each crossing. Sign-off does not judge current density. In tile
+t13 the highest crossing carries 132.46 uA on VDD and 154.88 uA on VSS,
+4.19 and 4.71 times the mean of 31.62 and 32.88 uA. Both lie on the
+southernmost M6 strap of the north band, over the boundary cell
+(``u_boundary``), at (55.952, 40.034) and (52.560, 39.650) um in the tile.
+In both rows that is about 40 um from the tile edge that faces the spine.
+The 442 VDD and 425 VSS crossings of the north band carry 59.5% and 60.8%
+of the tile's current.
+
+Placement bound
+~~~~~~~~~~~~~~~
+
+Sign-off judges the top against 1.8% and the tile against 0.6% of 0.7 V at
+peak, but the two figures do not simply add at a placement. The solve of
+the top loads each tile evenly over its pins and reports one supply
+terminal for each tile, near its middle, while the current of the tile
+enters mostly at a few crossings over the Givens array (Design review,
+R6). ``make check-ir`` therefore bounds the drop of each placement and rail
+as::
+
+    1.25 x (r x d_top + d_tile)
+
+where d_top is the drop of the top at the supply terminal of the placement,
+r the ratio of the tile's highest crossing current to the mean (4.19 on VDD,
+4.71 on VSS), and d_tile the worst drop of the tile from its feed points
+(Project checks, IR drop per placement). No crossing carries more than r
+times the mean and static drop is linear in current, so r x d_top bounds
+the top's share at any crossing. The worst cell of the tile need not lie at
+the hottest crossing, so the sum bounds the drop whichever way the tile is
+turned. Note that d_top is read at the terminal near the middle of the
+tile, not at each crossing, and that the crossing currents are not applied
+in the solve of the top, so the figure is a bound, not a solve. The check
+judges it against 21 mV, and judges the standard cells and SRAMs of the top
+against the same 21 mV with the drop of the top's solve times 1.25.
+
+In the bound the top's share reaches 14.1 mV (2.0%) at peak, for
+``u_tile_3`` on VDD, above its 1.8%. The tile's 2.04 mV (0.29%) on VDD and
+2.34 mV (0.33%) on VSS leave room for it within the 2.4% at peak, and the
+worst placement, ``u_tile_7`` on VSS, reads 20.27 mV (2.90%) at 1.25 times
+peak.
+
+.. list-table:: Terms of the bound at peak power
+   :header-rows: 1
+
+   * - Placement
+     - d_top on VDD, mV
+     - d_top on VSS, mV
+   * - ``u_tile_0``
+     - 3.25
+     - 2.79
+   * - ``u_tile_1``
+     - 3.21
+     - 2.47
+   * - ``u_tile_2``
+     - 3.24
+     - 2.57
+   * - ``u_tile_3``
+     - 3.36
+     - 2.94
+   * - ``u_tile_4``
+     - 3.24
+     - 2.81
+   * - ``u_tile_5``
+     - 3.20
+     - 2.49
+   * - ``u_tile_6``
+     - 3.22
+     - 2.56
+   * - ``u_tile_7``
+     - 3.35
+     - 2.95
+
+These are the drops of top p27 at the supply terminal of each placement,
+with r = 4.19 and d_tile = 2.04 mV on VDD and r = 4.71 and d_tile = 2.34 mV
+on VSS (tile t13), both from ``make signoff`` of commit 23b08f3. The east
+column (``u_tile_3`` and ``u_tile_7``), next to the result banks, sees the
+highest drop of the top on both rails. ``make check-ir`` prints the same
+terms for each placement, with the place of the hottest crossing in the
+die.
+
+Peak load
+~~~~~~~~~
+
+Peak power is read with ``clk`` at 1.0 ns and ``hclk`` at 2.5 ns. The tile's
+``workload`` run feeds 256 matrices without pause and gives a result every
+144 cycles from cycle 198 to the end of the run at 36,929 ns (tile t13), so
+the top's workload does not set the power of a tile. The SRAMs' fixed power
+is ``macro_mw`` under ``[power]`` in the limits of the top, which sign-off
+adds to the power of the views.
+
+The testbenches see only the ports, so they do not show how often each bank
+is accessed (Testbenches, Limits). What the benches do show is the matrix
+interval of 19 cycles in the top's workload, 511 intervals in 9,709 cycles
+after the first block (top p27), and the tile interval of 144 cycles (tile
+t13). Dispatch hands the matrices to the tiles in turn (Top level, Order and
+rates), so each tile receives one every 8 x 19 = 152 cycles and would be
+busy for 144 cycles in 152 (95%). That is an argument from the two
+intervals, not a measurement.
+
 Pins
 ----
 
