@@ -14,8 +14,7 @@ The bumps lie on a 45 um array of 19 columns and 7 rows, centred at
 x = 22.5 + 45 i and y = 22.5 + 45 j on the 855 x 315 um die. A bump is VDD
 where i + j is even and VSS where it is odd, 67 VDD and 66 VSS in all. Each
 lands on four 2 um strips of M9, whose parts under the bumps are the pins
-(268 shapes of VDD, 264 of VSS). Every drop below is taken from these pins
-as ideal supplies.
+(268 shapes of VDD, 264 of VSS).
 
 Straps
 ------
@@ -102,13 +101,12 @@ times peak power, which is 2.4% (16.8 mV) at peak because static drop is
 linear in current. The specification shares it as 1.8% (12.6 mV) for the
 top, bumps to tile pins, and 0.6% (4.2 mV) for the tile, feed points to
 cells. Sign-off judges each level against its share at peak and reads
-5.67 mV on VDD and 6.69 mV on VSS for the top (p27), 2.04 and 2.34 mV for
-the tile (t13).
+5.67 mV (0.81%) on VDD and 6.69 mV (0.96%) on VSS for the top (p27), and
+2.04 mV (0.29%) and 2.34 mV (0.33%) for the tile (t13).
 
-The top's solve spreads each tile's current evenly over its pins, so each
-placement is judged by a bound. ``make check-ir`` multiplies the top's drop
-at the placement by the crossing ratio, adds the tile's worst drop and
-scales the sum by 1.25, against 21 mV. In that bound the top's share
+The top's solve spreads each tile's current evenly, so ``make check-ir``
+bounds each placement as 1.25 times the sum of the top's drop there, raised
+by the crossing ratio, and the tile's worst drop. In that bound the top's share
 reaches 14.1 mV (2.0%) at peak for ``u_tile_3`` on VDD, above its 1.8%,
 which the tile's low drop makes room for.
 
@@ -121,21 +119,19 @@ accessed each cycle. Sign-off reads it at TT (0.7 V, 25 C) in the function
 mode on its own extraction, from activity simulated without cell delays, so
 glitch power is not counted. The parts count as follows:
 
-- The top's standard cells take the ``workload`` run of the top testbench,
-  768 matrices in three full blocks with ``res_ready`` high, averaged over
-  its 19,897 ns (p27).
+- The top's standard cells take the top testbench's ``workload`` run, 768
+  matrices in three full blocks, averaged over its 19,897 ns (p27).
 - Each tile counts with the 13.81 mW of its own workload, 256 matrices
-  without pause (t13), so the tiles' figure does not rest on how busy they
-  are in the top's run.
+  without pause (t13), whatever its busy share in the top's run.
 - Each SRAM counts with what its typical-only Liberty view gives at the
   workload (2.82 to 2.85 mW) plus 5 mW for a 256x256 or 3 mW for a
   256x128, about 7.85 and 5.83 mW in all.
 
 This is a conservative difference from the specification, which gives 5
 and 3 mW as the SRAMs' whole power for IR. The six SRAMs count 43.03 mW
-against 26 mW, so 17.03 mW (24 mA) or 9.7% of peak power more. No solve was
-run with the specification's figures alone, so every drop of the top reads
-high by an amount that was not measured.
+against 26 mW, 17.03 mW (9.7% of peak) more. No solve was run with the
+specification's figures, so the top's drops read high by an unmeasured
+amount.
 
 The busy share of each tile in the top's workload, which the SRAM
 testbench prints, is given here.
@@ -145,10 +141,10 @@ testbench prints, is given here.
 Results
 -------
 
-Each drop is at 1.25 times peak. For a part of the top it is the worst of
-the top's solve at the part's supply terminals. Positions are lower left
-corners on the die, in um. Top p27 and tile t13 come from ``make signoff``
-of commit 23b08f3, and the bounds from ``make check-ir`` on their data.
+Drops are at 1.25 times peak. For a part of the top a drop is the worst at
+its supply terminals. Positions are lower left corners on the die, in um.
+Top p27 and tile t13 come from ``make signoff`` of commit 23b08f3, and the
+bounds from ``make check-ir`` on their data.
 
 .. list-table:: Peak power and static drop at 1.25 times peak
    :header-rows: 1
@@ -265,22 +261,25 @@ of commit 23b08f3, and the bounds from ``make check-ir`` on their data.
      - 20.27 (2.90%), ``u_tile_7``
      - p27, estimate; drop the worst bound of ``make check-ir``
 
-The top's standard cells draw 4.14 mW of clock, 6.84 mW sequential and
-11.31 mW combinational power, and the block 251 mA at 0.7 V.
+The 175.81 mW are the eight tiles (110.48 mW), the six SRAMs (43.03 mW) and
+the top's standard cells (22.30 mW, of which 4.14 mW are clock, 6.84 mW
+sequential and 11.31 mW combinational). They draw 251 mA at 0.7 V.
 
 Estimates and what was not analysed
 -----------------------------------
 
 The SRAMs' power, the total and every drop of p27 rest on the typical-only
-SRAM views, since the SRAMs' current shares the grid, and are estimates.
-The tile placements are in addition bounds, not solves. Only the tile's own
-figures are free of the SRAMs.
+SRAM views, since the SRAMs' current shares the grid, and are estimates, as
+sign-off's power check notes. The tile placements are in addition bounds,
+not solves. Only the tile's own figures are free of the SRAMs.
 
 Nothing on this page covers the following:
 
-- Dynamic drop and the effect of the decap cells.
-- Electromigration. The largest branch currents are 2.63 mA on VDD and
-  3.63 mA on VSS in p27, 92.6 and 95.8 uA in t13, but no limit is checked.
-- The resistance of the bumps, the package and the board.
+- Dynamic drop, at clock edges or on a change of load, and the effect of
+  the decap cells.
+- Electromigration. The largest branch currents are 2.63 mA (VDD) and
+  3.63 mA (VSS) in p27, 92.6 and 95.8 uA in t13, against no limit.
+- The resistance of the bumps, the package and the board, since every
+  drop is taken from the M9 pins as ideal supplies.
 - Power at SS and FF.
 - A solve of the top with the tile's crossing currents applied.
