@@ -133,10 +133,15 @@ against 26 mW, 17.03 mW (9.7% of peak) more. No solve was run with the
 specification's figures, so the top's drops read high by an unmeasured
 amount.
 
-The busy share of each tile in the top's workload, which the SRAM
-testbench prints, is given here.
-
-.. busy share figures: to be filled
+The SRAM testbench measures the load in the top's ``workload`` run
+(testbench guide, Busy shares). From the first matrix that a tile takes to
+the last result that a tile hands on, 14,411 cycles, each of the eight tiles
+holds a matrix in 13,986 cycles (97.1%), and the run fails below 90%. The
+six SRAMs are enabled in 3.6% to 5.3% of those cycles, since each matrix
+takes one word of a QR bank and of a result bank, written once and read
+once. Their power therefore rests on the specification's fixed figures, not
+on their access rate. These shares come from the Verilator run of that
+testbench at commit c637269.
 
 Results
 -------

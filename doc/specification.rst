@@ -157,7 +157,8 @@ Clock plan
 ``clk`` enters at the southwest corner. A trunk on M6 and M7 with a
 non-default rule runs to the middle of the spine and branches as an H-tree to
 eight taps at the tile clock pins. The top's own registers and the SRAM clock
-pins hang from the same trunk and are balanced to the tiles' registers.
+pins are on a tree of their own from the port, balanced to the tiles'
+registers (Floorplan, Clock).
 
 .. list-table:: Clock budgets at SS
    :header-rows: 1
@@ -194,10 +195,12 @@ The static IR limit is 3% of 0.7 V at 1.25 times peak power, which is 2.4% at
 peak because static drop is linear in current. It is shared as 1.8% at the
 top (bumps to tile pins) and 0.6% in the tile (pins to cells). The tile is fed
 at the points where the top's M7 straps cross its M6 pins. The top's IR run
-applies at those crossings the currents that the tile's run draws from them,
-mirrored for the south row, so that the Givens array's hot spot is carried
-into the top's figure. A script of the project adds the two drops for each of
-the eight placements at 1.25 times peak. Peak load is the testbench's
+spreads each tile's current evenly over its pins. To carry the Givens
+array's hot spot into the top's figure, a script of the project raises the
+top's drop at each placement by the ratio of the tile's highest crossing
+current to its mean, taken from the tile's own IR run, and adds the tile's
+worst drop, for each of the eight placements at 1.25 times peak. Static drop
+is linear in current, so the ratio bounds the concentration. Peak load is the testbench's
 sustained run, with every tile busy and both banks accessed each cycle. SRAM
 power for IR is 5 mW per 256x256 and 3 mW per 256x128 macro. An SRAM is
 enabled only in the cycles in which it is written or read (Top level, Chip
