@@ -79,10 +79,12 @@ report-instances:
 
 # Share of the die that DRC runs have drawn
 # DRC_RUNS names the drc folders of sign-off runs under several seeds, and
-# DRC_WINDOWS the die's count of windows from sign-off's note.
+# DRC_WINDOWS the die's count of windows from sign-off's note. DRC_BLOCKS,
+# a level's DEF and a block's LEF, splits the count between the windows over
+# that block's instances and the rest of the die.
 PYTHON_EXE ?= python3
 drc-windows:
-	@$(PYTHON_EXE) scripts/drc_windows.py --windows $(DRC_WINDOWS) $(DRC_RUNS)
+	@$(PYTHON_EXE) scripts/drc_windows.py --windows $(DRC_WINDOWS) $(if $(DRC_BLOCKS),--blocks $(DRC_BLOCKS)) $(DRC_RUNS)
 
 # Liberty of each corner
 # The SRAMs have a typical view only, which serves every corner.
