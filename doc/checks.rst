@@ -434,8 +434,7 @@ Results
 
 The figures below come from the whole sign-off runs of the tile (t13) and
 the top (p27) in ``make signoff`` of commit 23b08f3, read from
-``build/signoff`` (run record "Top: the repair buffers at global route"),
-except those of ``check-handoff``, which ran on p26. The figures of p26
+``build/signoff`` (run record "Top: the repair buffers at global route"). The figures of p26
 stand in the record "Top: port-register balance and SLVT share met in
 p26", those of p25 stand in the record "Top: whole sign-off
 of p24 and p25 in make signoff", and the earlier ones of t12 and p18 in
@@ -510,14 +509,14 @@ theirs.
      - 52% to the nearest point
    * - ``check-handoff``
      - ``handoff_setup_slack_LEVEL_MODE_SS_ps``
-     - tile func +44.424, shift +9044.424; top func +26.435, shift
-       +33.825 ps, each equal to sign-off's
+     - tile func +44.424, shift +9044.424; top func +39.667, shift
+       +111.694 ps, each equal to sign-off's
      - sign-off's, within 1 ps
    * - ``check-handoff``
      - ``handoff_hold_slack_LEVEL_MODE_FF_ps``
-     - tile func +12.491, shift +13.055 (sign-off +12.491); top func
-       +8.097, shift +12.268 ps (sign-off +8.097)
-     - sign-off's, within 1 ps; the top's shift mode misses
+     - tile func +12.491, shift +12.491; top func +12.548, shift
+       +12.548 ps, each equal to sign-off's
+     - sign-off's, within 1 ps
 
 The flat figures leave out the port paths, as said above; sign-off
 judges them. In p27 flat hold reads 1.9 ps worse than sign-off's on the
@@ -544,29 +543,20 @@ boundary cell, and the band's crossings carry about 60% of the tile's
 current. Raised by their ratio, the worst placement reads 2.90%, where the
 plain sum of the two levels read 0.97%.
 
-The hand-off check was run on the views of t13 and p26 that ``make
-handoff`` collected, with the top's abstract and timing models written from
-p26's routed layout. Hold at FF in the shift mode reads high at both levels
-because OpenSTA passes no rising edge through the kit's ICG cell once
-``test_mode`` holds its SE pin at 1, so the registers behind each clock
-gate are untimed there, and sign-off's worst hold pair in that mode lies
-behind one at both levels (``u_collect.u_result_gate.u_icg`` at the top,
-``u_phase.u_givens.u_gate.u_icg`` in the tile). In the function mode the
-same timer finds that pair at the top at 8.10 ps, as sign-off does in both
-modes. The top's 4.171 ps stands as a miss of the check, since it is a
-limit of the timer that the hand-off SDC cannot mend, and the integration
-notes tell you to take that hold from sign-off.
-
-The check was also run on the top's run p27, whose sign-off failed on its
-record alone, so ``make handoff`` refuses it and its two SDCs were written
-by running ``handoff_sdc.tcl`` directly. Setup at SS and hold at FF of the
-function mode, and hold at FF of the shift mode (12.548 ps), equal
-sign-off's, since the worst hold pair of p27 lies behind no clock gate.
-Setup at SS of the shift mode read 194.962 ps against sign-off's 111.694 ps:
-the register that the SDC names for the stream ports' budgets lies behind
-``u_sqrd.gate[2].u_gate.u_icg``, so the timer times no path to ``res_valid``
-in that mode, and sign-off's worst path runs from ``rst_n`` to
-``res_valid``.
+The hand-off SDC of the shift mode holds ``scan_en`` and ``test_mode`` at
+1 on the SE pins of the scan flip-flops and on the tiles' pins of those
+names, not on the ports. OpenSTA passes no rising edge through the kit's
+ICG cell while its SE pin is held at 1, so with the constants on the ports
+it left every register behind a clock gate untimed in that mode. In p26 the
+top's shift-mode hold at FF then read 12.268 ps against sign-off's
+8.097 ps, and in p27 its shift-mode setup at SS read 194.962 ps against
+111.694 ps, since the register that the stream ports' budgets count from
+lies behind ``u_sqrd.gate[2].u_gate.u_icg``. With the constants on the
+loads, the gates' SE pins see them only through the OR with the other
+control, and every figure equals sign-off's. The figures of the table come
+from ``make check-handoff`` on the SDCs that ``handoff_sdc.tcl`` wrote from
+the sign-off runs of t13 and p27 in the working tree's build, whose layouts
+are those of the clean clone.
 
 The flat script was also run on the tile alone (run t11), where it should
 agree with sign-off. It gave 31.7 ps of setup and 23.8 ps of hold at SS in the
@@ -689,6 +679,11 @@ Each check was run once on a bad input, to see it fail.
      - the tile's SS SPEF cut before its 40,000th net
      - ``FAIL: cannot run: 16152 loaded nets have no parasitics, such as
        remap3365/Y``
+   * - ``make handoff``
+     - the tile's shift-mode SDC with a netlist that has no scan
+       flip-flop (the synthesized tile), through ``handoff_sdc.tcl``
+     - ``FAIL: scan_en and test_mode are held in .../effective.sdc, but no
+       scan flip-flop has an SE pin``
    * - ``make handoff``
      - the top's views moved away
      - ``FAIL: missing build/anemone_lra/views/anemone_lra.lef``

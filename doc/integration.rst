@@ -333,26 +333,18 @@ timer that reads the ASAP7 Liberty first works in ps, so ``make handoff``
 writes it again in ps and fF, headed by ``set_units``. It reads in any
 timer with no other file. ``make check-handoff`` times each SDC in OpenSTA
 alone on the sign-off netlist and SPEF and compares the worst setup slack
-at SS and the worst hold slack at FF with sign-off's. On t13 and p26 seven
-of the eight figures agree within 0.6 ps.
+at SS and the worst hold slack at FF with sign-off's. On t13 and p27 all
+eight figures agree with sign-off's to the femtosecond.
 
-In the shift mode, where ``test_mode`` is held at 1, OpenSTA passes no
-rising edge through the kit's ICG cell, so the registers behind each clock
-gate are left untimed, while sign-off times them. Hold at FF in the top's
-shift mode therefore reads 12.27 ps in OpenSTA against 8.10 ps in sign-off
-(p26), and sign-off's worst path, from ``u_collect.wr_data[194]`` to
-``u_collect.wr_data[214]`` behind ``u_collect.u_result_gate.u_icg``, is
-missing from it. The same cell can cost port budgets in the shift mode.
-Where the register that the SDC names for the mean clock arrival lies
-behind a clock gate, OpenSTA leaves every port that counts from it
-unconstrained in that mode. In p27 that register lies behind
-``u_sqrd.gate[2].u_gate.u_icg``, and setup at SS in the shift mode read
-194.96 ps in OpenSTA against 111.69 ps in sign-off, whose worst path runs
-from ``rst_n`` to ``res_valid``. Those two SDCs were written from the
-working tree's sign-off run of p27, which failed on its record alone, by
-running ``scripts/handoff_sdc.tcl`` directly (Project checks, Results).
-Take the shift-mode timing of registers behind clock gates, and of the
-ports, from sign-off's reports, not from your own timer.
+OpenSTA passes no rising edge through the kit's ICG cell while its SE pin
+is held at 1, which would leave every register behind a clock gate untimed
+in the shift mode, and every port whose budget counts from such a register.
+The shift-mode SDC therefore holds ``scan_en`` and ``test_mode`` at 1 on the
+SE pins of the scan flip-flops and on the tiles' pins of those names rather
+than on the ports, so that the gates' SE pins see the controls only through
+logic. If you hold the ports at 1 in your own constraints, expect the same
+gap in OpenSTA. On the sign-off data of t13 and p27 every figure of
+``make check-handoff`` equals sign-off's (Project checks, Results).
 
 Estimates and what was not checked
 ----------------------------------
