@@ -72,6 +72,14 @@ signoff:
 	for check in $(LEVEL_CHECKS); do $(MAKE) $$check || status=1; done; \
 	test $$status -eq 0 || { echo "make signoff: some step failed, see above"; exit 1; }
 
+# Proof of a tile mutant with the open tools: an invariant of the unchanged
+# tile, and one step of both tiles from every state in which it holds
+MUTANT_PATCH ?= tb/mutants/$(MUTANT).patch
+MUTANT_INVARIANT ?= tb/proofs/$(MUTANT).sv
+.PHONY: mutant-induction
+mutant-induction:
+	tb/proofs/prove.sh $(MUTANT) $(MUTANT_PATCH) $(MUTANT_INVARIANT) $(abspath $(BUILD))/formal/$(MUTANT)
+
 # Hand-off views of every level from the last sign-off runs
 # Each mode's SDC is the one that sign-off read at SS, which the timer writes
 # again in the kit's units.

@@ -1,0 +1,121 @@
+#!/usr/bin/env bash
+# Mutant proof of the tile with the open tools
+
+set -euo pipefail
+
+name=$1
+patch_file=$2
+invariant=$3
+out=$4
+root=$(pwd)
+here=$root/tb/proofs
+
+test -f "$patch_file" || { echo "prove: $patch_file is missing"; exit 1; }
+test -f "$invariant" || { echo "prove: $invariant is missing"; exit 1; }
+patch_file=$(realpath "$patch_file")
+invariant=$(realpath "$invariant")
+for tool in yosys sby yices-smt2; do
+    command -v "$tool" > /dev/null || { echo "prove: $tool is not installed"; exit 1; }
+done
+
+# Copy the RTL and apply the patch
+rm -rf "$out"
+mkdir -p "$out"
+cp -r "$root/rtl" "$out/rtl"
+(cd "$out" && patch -s -p1 < "$patch_file")
+files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/lra_tile.json"))["files"]))')
+echo "== $name: models of the unchanged and the mutated tile"
+
+# Read both designs with the invariant bound in, so that their names match
+read_model() {
+    local side=$1 base=$2 extra=$3
+    local sources=""
+    for file in $files; do
+        sources="$sources $base/$file"
+    done
+    yosys -q -l "$out/$side.log" -p "
+        read_slang $here/icg_box.v $sources $extra --top lra_tile
+        hierarchy -top lra_tile
+        proc
+        chformal -remove t:\$check a:src=*rtl/* %i
+        flatten
+        memory_collect
+        memory_map
+        opt_clean
+        write_json $out/${side}_gated.json"
+    python3 "$here/ungate.py" "$out/${side}_gated.json" "$out/$side.json" lra_tile
+}
+read_model gold "$root" "$invariant"
+read_model gold_step "$root" "-DSTEP $invariant"
+read_model gate "$out" "-DSTEP $invariant"
+
+# Invariant of the unchanged tile
+yosys -q -l "$out/invariant.log" -p "
+    read_json $out/gold.json
+    read_verilog -sv $here/tile_top.sv
+    hierarchy -top tile_top
+    proc
+    flatten
+    techmap
+    opt -fast
+    setundef -undriven -anyseq
+    setundef -anyseq
+    opt_clean
+    write_rtlil $out/invariant.il"
+
+# One step of both designs from one state of the unchanged one
+yosys -q -l "$out/step.log" -p "
+    read_json $out/gold_step.json
+    rename lra_tile gold
+    chformal -assert2assume gold
+    read_json $out/gate.json
+    rename lra_tile gate
+    chformal -remove gate
+    dffunmap
+    expose -evert-dff gold/t:\$dff gate/t:\$dff
+    opt_clean
+    select -assert-none t:\$*ff* t:\$*latch*
+    miter -equiv -flatten -make_assert gold gate step
+    hierarchy -top step
+    delete -port step/in_scan_en step/in_test_mode
+    cd step
+    connect -set in_scan_en 1'b0
+    connect -set in_test_mode 1'b0
+    cd ..
+    setundef -zero
+    opt -fast
+    write_rtlil $out/step.il"
+
+write_sby() {
+    local name=$1 top=$2 engine=$3 depth=$4 mode=$5
+    cat > "$out/$name.sby" <<SBY
+[options]
+mode $mode
+depth $depth
+
+[engines]
+$engine
+
+[script]
+read_rtlil $name.il
+prep -top $top
+
+[files]
+$out/$name.il
+SBY
+}
+
+write_sby invariant tile_top "smtbmc yices" 4 prove
+write_sby step step "smtbmc yices" 1 bmc
+
+status=0
+for proof in step invariant; do
+    echo "== $name: $proof"
+    start=$(date +%s)
+    (cd "$out" && timeout "${PROOF_BUDGET_S:-900}" sby -f "$proof.sby" > "$proof.sby.log" 2>&1) || true
+    grep -E 'DONE|summary|Assert failed|failed assertion|counterexample' "$out/$proof.sby.log" | tail -6 || true
+    verdict=$(grep -oE 'DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT)' "$out/$proof.sby.log" | tail -1 | cut -c7-)
+    echo "== $name: $proof ${verdict:-no verdict} after $(( $(date +%s) - start )) s"
+    test "$verdict" = PASS || status=1
+done
+exit $status
