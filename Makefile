@@ -76,9 +76,10 @@ signoff:
 # tile, and one step of both tiles from every state in which it holds
 MUTANT_PATCH ?= tb/mutants/$(MUTANT).patch
 MUTANT_INVARIANT ?= tb/proofs/$(MUTANT).sv
+MUTANT_RELATION ?= $(wildcard tb/proofs/$(MUTANT).relation)
 .PHONY: mutant-induction
 mutant-induction:
-	tb/proofs/prove.sh $(MUTANT) $(MUTANT_PATCH) $(MUTANT_INVARIANT) $(abspath $(BUILD))/formal/$(MUTANT)
+	tb/proofs/prove.sh $(MUTANT) $(MUTANT_PATCH) $(MUTANT_INVARIANT) $(abspath $(BUILD))/formal/$(MUTANT) $(MUTANT_RELATION)
 
 # Hand-off views of every level from the last sign-off runs
 # Each mode's SDC is the one that sign-off read at SS, which the timer writes

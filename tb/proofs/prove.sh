@@ -7,6 +7,7 @@ name=$1
 patch_file=$2
 invariant=$3
 out=$4
+relation=${5:-}
 root=$(pwd)
 here=$root/tb/proofs
 
@@ -14,6 +15,10 @@ test -f "$patch_file" || { echo "prove: $patch_file is missing"; exit 1; }
 test -f "$invariant" || { echo "prove: $invariant is missing"; exit 1; }
 patch_file=$(realpath "$patch_file")
 invariant=$(realpath "$invariant")
+if [ -n "$relation" ]; then
+    test -f "$relation" || { echo "prove: $relation is missing"; exit 1; }
+    relation=$(realpath "$relation")
+fi
 for tool in yosys sby yices-smt2; do
     command -v "$tool" > /dev/null || { echo "prove: $tool is not installed"; exit 1; }
 done
@@ -75,6 +80,18 @@ yosys -q -l "$out/step.log" -p "
     expose -evert-dff gold/t:\$dff gate/t:\$dff
     opt_clean
     select -assert-none t:\$*ff* t:\$*latch*
+    write_json $out/exposed.json"
+
+# Let the registers of the relation differ
+if [ -n "$relation" ]; then
+    python3 "$here/relate.py" "$out/exposed.json" "$relation" "$out/related.json"
+else
+    cp "$out/exposed.json" "$out/related.json"
+fi
+
+# Pair the designs in a miter
+yosys -q -l "$out/miter.log" -p "
+    read_json $out/related.json
     miter -equiv -flatten -make_assert gold gate step
     hierarchy -top step
     delete -port step/in_scan_en step/in_test_mode
