@@ -73,7 +73,8 @@ signoff:
 	test $$status -eq 0 || { echo "make signoff: some step failed, see above"; exit 1; }
 
 # Proof of a tile mutant with the open tools: an invariant of the unchanged
-# tile, and one step of both tiles from every state in which it holds
+# tile, and one step of both tiles from every state in which it holds. A
+# relation beside the invariant names registers that may differ.
 MUTANT_PATCH ?= tb/mutants/$(MUTANT).patch
 MUTANT_INVARIANT ?= tb/proofs/$(MUTANT).sv
 MUTANT_RELATION ?= $(wildcard tb/proofs/$(MUTANT).relation)
