@@ -121,6 +121,19 @@ def other_names(module, register):
             and value & set(port["bits"]) and name[:-2] + ".q" in module["ports"]]
 
 
+def aliases(module, register):
+    ports = module["ports"]
+    found = []
+    for name, port in ports.items():
+        other = name[:-2]
+        if (name.endswith(".d") and other != register and port["direction"] == "output"
+                and port["bits"] == ports[register + ".d"]["bits"]
+                and ports.get(other + ".c", {}).get("bits") == ports[register + ".c"]["bits"]
+                and other + ".q" in ports):
+            found.append(other)
+    return found
+
+
 def read_bits(module):
     bits = set()
     for cell in module["cells"].values():
@@ -138,6 +151,18 @@ def guarded(gold, gate, register, mutant_bits, guard, first, last):
                 sys.exit(f"relate: no register port {name}")
         if last < first or last >= len(module["ports"][guard + ".q"]["bits"]):
             sys.exit(f"relate: bits {first} to {last} lie outside {guard}")
+
+    # Tie the other names of the guard to it. Exposing the registers gives
+    # each name of a flip-flop an input of its own, and the logic may read
+    # any of them. Names with one next value and one clock hold one value
+    # from the first edge on.
+    guard_bits = gold["ports"][guard + ".q"]["bits"]
+    for name in aliases(gold, guard):
+        alias_bits = gold["ports"][name + ".q"]["bits"]
+        tied = fresh(gold, 1)
+        add_cell(gold, "$eq", {"A": guard_bits, "B": alias_bits, "Y": tied})
+        assume_implied(gold, ["1"], tied)
+        print(f"relate: {name} is taken as equal to the guard {guard}")
 
     # Assume both copies equal while the guard is set
     now = any_bit(gold, gold["ports"][guard + ".q"]["bits"][first:last + 1])
