@@ -78,9 +78,12 @@ signoff:
 MUTANT_PATCH ?= tb/mutants/$(MUTANT).patch
 MUTANT_INVARIANT ?= tb/proofs/$(MUTANT).sv
 MUTANT_RELATION ?= $(wildcard tb/proofs/$(MUTANT).relation)
+# A mutant that shows at the tile's ports is proved on the tile together with
+# the logic of the top that reads them.
+MUTANT_HARNESS ?= $(MUTANT_HARNESS_$(MUTANT))
 .PHONY: mutant-induction
 mutant-induction:
-	tb/proofs/prove.sh $(MUTANT) $(MUTANT_PATCH) $(MUTANT_INVARIANT) $(abspath $(BUILD))/formal/$(MUTANT) $(MUTANT_RELATION)
+	PROOF_HARNESS='$(MUTANT_HARNESS)' tb/proofs/prove.sh $(MUTANT) $(MUTANT_PATCH) $(MUTANT_INVARIANT) $(abspath $(BUILD))/formal/$(MUTANT) $(MUTANT_RELATION)
 
 # Hand-off views of every level from the last sign-off runs
 # Each mode's SDC is the one that sign-off read at SS, which the timer writes

@@ -29,7 +29,26 @@ mkdir -p "$out"
 cp -r "$root/rtl" "$out/rtl"
 (cd "$out" && patch -s -p1 < "$patch_file")
 files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/lra_tile.json"))["files"]))')
-echo "== $name: models of the unchanged and the mutated tile"
+
+# A harness puts the tile together with the logic that reads its ports. Its
+# first file is the harness module of the same name, and NAME_top.sv beside
+# it ties the test inputs low. The mutated side reads it with MUTANT defined.
+top=lra_tile
+wrapper_top=tile_top
+wrapper=$here/tile_top.sv
+harness_files=""
+mutant_define=""
+if [ -n "${PROOF_HARNESS:-}" ]; then
+    harness_files=$PROOF_HARNESS
+    top=$(basename "${harness_files%% *}" .sv)
+    wrapper_top=${top}_top
+    wrapper=$here/$wrapper_top.sv
+    mutant_define=-DMUTANT
+    for file in $harness_files "${wrapper#$root/}"; do
+        test -f "$root/$file" || { echo "prove: $file is missing"; exit 1; }
+    done
+fi
+echo "== $name: models of the unchanged and the mutated $top"
 
 # Read both designs with the invariant bound in, so that their names match
 read_model() {
@@ -38,9 +57,15 @@ read_model() {
     for file in $files; do
         sources="$sources $base/$file"
     done
+    for file in $harness_files; do
+        case $file in
+            rtl/*) sources="$sources $base/$file" ;;
+            *) sources="$sources $root/$file" ;;
+        esac
+    done
     yosys -q -l "$out/$side.log" -p "
-        read_slang $here/icg_box.v $sources $extra --top lra_tile
-        hierarchy -top lra_tile
+        read_slang $here/icg_box.v $sources $extra --top $top
+        hierarchy -top $top
         proc
         chformal -remove t:\$check a:src=*rtl/* %i
         flatten
@@ -48,17 +73,17 @@ read_model() {
         memory_map
         opt_clean
         write_json $out/${side}_gated.json"
-    python3 "$here/ungate.py" "$out/${side}_gated.json" "$out/$side.json" lra_tile
+    python3 "$here/ungate.py" "$out/${side}_gated.json" "$out/$side.json" $top
 }
 read_model gold "$root" "$invariant"
 read_model gold_step "$root" "-DSTEP $invariant"
-read_model gate "$out" "-DSTEP $invariant"
+read_model gate "$out" "-DSTEP $mutant_define $invariant"
 
 # Invariant of the unchanged tile
 yosys -q -l "$out/invariant.log" -p "
     read_json $out/gold.json
-    read_verilog -sv $here/tile_top.sv
-    hierarchy -top tile_top
+    read_verilog -sv $wrapper
+    hierarchy -top $wrapper_top
     proc
     flatten
     techmap
@@ -71,10 +96,10 @@ yosys -q -l "$out/invariant.log" -p "
 # One step of both designs from one state of the unchanged one
 yosys -q -l "$out/step.log" -p "
     read_json $out/gold_step.json
-    rename lra_tile gold
+    rename $top gold
     chformal -assert2assume gold
     read_json $out/gate.json
-    rename lra_tile gate
+    rename $top gate
     chformal -remove gate
     dffunmap
     expose -evert-dff gold/t:\$dff gate/t:\$dff
@@ -122,7 +147,7 @@ $out/$name.il
 SBY
 }
 
-write_sby invariant tile_top "smtbmc yices" 4 prove
+write_sby invariant $wrapper_top "smtbmc yices" 4 prove
 write_sby step step "smtbmc yices" 1 bmc
 
 status=0
