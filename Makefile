@@ -80,6 +80,7 @@ MUTANT_INVARIANT ?= tb/proofs/$(MUTANT).sv
 MUTANT_RELATION ?= $(wildcard tb/proofs/$(MUTANT).relation)
 # A mutant that shows at the tile's ports is proved on the tile together with
 # the logic of the top that reads them.
+MUTANT_HARNESS_top_95 := tb/proofs/tile_collect.sv rtl/lra_collect.v
 MUTANT_HARNESS ?= $(MUTANT_HARNESS_$(MUTANT))
 .PHONY: mutant-induction
 mutant-induction:
