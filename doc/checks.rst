@@ -554,9 +554,9 @@ top's shift-mode hold at FF then read 12.268 ps against sign-off's
 lies behind ``u_sqrd.gate[2].u_gate.u_icg``. With the constants on the
 loads, the gates' SE pins see them only through the OR with the other
 control, and every figure equals sign-off's. The figures of the table come
-from ``make check-handoff`` on the SDCs that ``handoff_sdc.tcl`` wrote from
-the sign-off runs of t13 and p27 in the working tree's build, whose layouts
-are those of the clean clone.
+from ``make check-handoff`` after ``make handoff`` in the clone of the
+release run (run record "Release 1.0"), and were first seen the same on the
+sign-off runs of t13 and p27 in the working tree's build.
 
 The flat script was also run on the tile alone (run t11), where it should
 agree with sign-off. It gave 31.7 ps of setup and 23.8 ps of hold at SS in the

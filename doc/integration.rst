@@ -8,8 +8,8 @@ and registers are specified in the interface chapter, and the supply in the
 power grid chapter.
 
 The figures below come from the whole sign-off runs of the tile (t13) and
-the top (p27) in ``make signoff`` of commit 23b08f3, unless a row names
-another run. The pin positions are those of p27's abstract.
+the top (p27) in the release run, ``make signoff`` with the release bars of
+commit ee7f438, unless a row names another run. The pin positions are those of p27's abstract.
 
 Outline
 -------
@@ -253,16 +253,16 @@ each way on cells and wires, 10% on the SRAMs.
 Hand-off views
 --------------
 
-Both levels passed their whole sign-off runs, t13 (tile) and p27 (top), in
-``make signoff`` of commit 23b08f3, which also met every target of the plan
-that sign-off does not measure. You collect the views of both levels with
+Both levels passed their whole sign-off runs with the release bars, t13
+(tile) and p27 (top), in ``make signoff`` of commit ee7f438, which also met
+every target of the plan that sign-off does not measure. You collect the views of both levels with
 ``make handoff`` after ``make signoff`` in the same clone. It copies them
 into ``build/handoff/LEVEL/`` and fails when any is missing, when a level's
 last sign-off run did not pass, or when a GDS or a tile view differs from
 the one that sign-off read. The views are build outputs and are not
-committed. ``make handoff`` has not yet been run on p27. It was run on t13
-and p26 (``make signoff`` of commit ff9a537), and the hand-off check
-figures below are theirs.
+committed. The release's views were collected by ``make handoff`` with
+the scripts of commit 2effe52 in the clone of that run, and the hand-off
+check figures below are theirs.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +333,7 @@ timer that reads the ASAP7 Liberty first works in ps, so ``make handoff``
 writes it again in ps and fF, headed by ``set_units``. It reads in any
 timer with no other file. ``make check-handoff`` times each SDC in OpenSTA
 alone on the sign-off netlist and SPEF and compares the worst setup slack
-at SS and the worst hold slack at FF with sign-off's. On t13 and p27 all
+at SS and the worst hold slack at FF with sign-off's. In the release run all
 eight figures agree with sign-off's to the femtosecond.
 
 OpenSTA passes no rising edge through the kit's ICG cell while its SE pin
@@ -343,8 +343,8 @@ The shift-mode SDC therefore holds ``scan_en`` and ``test_mode`` at 1 on the
 SE pins of the scan flip-flops and on the tiles' pins of those names rather
 than on the ports, so that the gates' SE pins see the controls only through
 logic. If you hold the ports at 1 in your own constraints, expect the same
-gap in OpenSTA. On the sign-off data of t13 and p27 every figure of
-``make check-handoff`` equals sign-off's (Project checks, Results).
+gap in OpenSTA. In the release run every figure of ``make check-handoff``
+equals sign-off's (run record "Release 1.0").
 
 Estimates and what was not checked
 ----------------------------------
@@ -360,10 +360,10 @@ The following figures are estimates:
 
 Sign-off did not check the following, and no figure covers them:
 
-- Design rules outside the drawn windows. The deck has drawn 36.2% of the
-  top's 10 um windows (p27, three seeds) and 78.4% of the tile's (t13, six
-  seeds), with no marker in a judged rule, and 14 rules that stock blocks
-  break too are not judged.
+- Design rules outside the drawn windows. The deck has drawn 50.8% of the
+  top's 10 um windows (p27, six draws; 61.4% off the tiles and 37.7% over
+  them) and 78.4% of the tile's (t13, six draws), with no marker in a
+  judged rule, and the rules that stock blocks break too are not judged.
 - Devices. ASAP7 has no LVS deck, so sign-off traced the metal and vias of
   the GDS to the cells' pins and took the SRAMs as their LEF pins.
 - Antenna rules, which the kit does not have.

@@ -46,3 +46,4 @@ p25,anemone_lra,d16edfd,signoff,23.5,0.0,11.7,0,0,16633,,p24 with a BUFx12f of i
 p26a,anemone_lra,d16edfd,route,41.6,0.0,6.3,,,,150458,first search of the port registers' buffer over cell and net; where no pair met the slew bound it took the least slew and so the highest net (85 ps early; port registers 64.3 ps from their mean in the flow's estimate); figures of the routed repair's own extraction; not committed and not signed off (top_signoff_5)
 p26,anemone_lra,d16edfd,signoff,26.4,0.0,8.1,0,0,17097,150362,committed search (0b1a38d) and threshold recovery after the routed repair (096a24e; share already 22.1% so nothing swapped); make signoff from fresh clones of 0b1a38d and ff9a537 (same DEFs and figures): SIGNOFF PASS (29 passed) and every project check met: port registers 21.5/17.3/16.9 ps from their mean; SLVT 22.1%; 11701 more cells than p25 from the global-route repair (top_signoff_5)
 p27,anemone_lra,d16edfd,signoff,39.7,0.0,12.5,0,0,13493,105940,p26 with the repair at global route free of the router's crosstalk buffering over the tiles (3cb2f68): 43167 buffers and 490 ps of setup gone; make signoff from a fresh clone of 23b08f3: SIGNOFF PASS (29 passed) and every project check met; SLVT 14.8%; port registers 24.2/16.4/16.1 ps; DRC seeds 2 and 3 clean (top_signoff_6)
+r1.0,lra_tile and anemone_lra,d16edfd,release,39.7,0.0,12.5,0,0,13493,105940,release 1.0: make signoff with --release from a fresh clone of ee7f438 rebuilt t13 and p27 to the same DEFs; SIGNOFF PASS at both levels (28 and 30 passed) and every project check met; hand-off views built and every hand-off SDC equal to sign-off in OpenSTA; DRC seeds 4 to 6 of p27 clean (50.8% of the top's windows drawn); figures of the top (release_1_0)
