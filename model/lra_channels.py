@@ -83,6 +83,17 @@ def near_dependent(rng):
     return to_matrix(x)
 
 
+def equal_pair(rng):
+    """Two equal columns of length 200 to 1,400 in a random direction, two longer ones."""
+    length = rng.uniform(200, 1400)
+    pair = gaussian(rng, (4, 1))
+    pair = pair * (length / np.linalg.norm(pair))
+    others = gaussian(rng, (4, 2))
+    others = others * (rng.uniform(length, 2400, size=2) / np.linalg.norm(others, axis=0))
+    x = np.concatenate([pair, pair, others], axis=1)
+    return to_matrix(x[:, rng.permutation(4)])
+
+
 CLASSES = {
     "iid": iid,
     "ill_conditioned": ill_conditioned,

@@ -128,6 +128,10 @@ def check_matrix(h, delta=model.DELTA_DEFAULT):
     difference = r_model - r_exact
     error = max(np.abs(difference.real).max(), np.abs(difference.imag).max())
 
+    # column lengths of R against those of H P T over 4
+    column_error = np.abs(np.linalg.norm(r_model, axis=0)
+                          - np.linalg.norm(x0 @ t_internal, axis=0) / 4.0).max()
+
     # tile arithmetic alone, from the QR word
     r_tile_ref = positive_qr(upper(fields["r"]) @ t_internal) / 4.0
     difference = r_model - r_tile_ref
@@ -142,6 +146,7 @@ def check_matrix(h, delta=model.DELTA_DEFAULT):
     unimodular = determinant in ((1, 0), (-1, 0), (0, 1), (0, -1))
     return {
         "error": error,
+        "column_error": column_error,
         "tile_error": tile_error,
         "unimodular": unimodular or t_wide,
         "determinant": determinant,

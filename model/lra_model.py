@@ -156,6 +156,9 @@ def sorted_qr(h):
         s = min(remaining, key=lambda j: (norms[j], j))
         order.append(s)
         rho = isqrt(norms[s])
+        # a root that rounds to a zero diagonal is residue: take it as zero
+        if rho < 8:
+            rho = 0
         rr[k][s] = (rho, 0)
         if rho == 0:
             zero_pivots += 1

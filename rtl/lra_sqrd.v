@@ -379,7 +379,7 @@ module lra_sqrd (
             saturation_count <= saturations_2;
         end else begin
             r_word[55:42] <= last_clamped ? 14'd8191 : last_rounded[13:0];
-            zero_pivot_count <= zero_pivot_count + (last_rho == 19'd0);
+            zero_pivot_count <= zero_pivot_count + (last_rho[18:3] == 16'd0);
             saturation_count <= saturation_count + last_clamped;
         end
     end

@@ -244,12 +244,16 @@ module lra_sqrd_step #(
     assign sqrt_x = {{(38-WN){1'b0}}, pivot_norm};
 
     // Scale the root for the reciprocal
+    // A root below 8 rounds to a zero diagonal and is truncation residue of a
+    // dependent column, so its length is taken as 0. The scaled root, its
+    // reciprocal and q are then zero, and the other columns keep their parts.
     wire [17:0] rho = sqrt_root[17:0];
+    wire rho_zero = (rho[17:3] == 15'd0);
     reg [4:0] length;
 
     always @* begin
         length = 5'd0;
-        for (b = 0; b < 18; b = b + 1) begin
+        for (b = 3; b < 18; b = b + 1) begin
             if (rho[b]) begin
                 length = b + 1;
             end
@@ -271,7 +275,7 @@ module lra_sqrd_step #(
         q_shift <= length + 5'd1;
         diag <= diag_clamped ? 14'd8191 : diag_rounded[13:0];
         diag_clamp <= diag_clamped;
-        diag_zero <= (rho == 18'd0);
+        diag_zero <= rho_zero;
     end
 
     assign recip_m = scaled;
