@@ -46,6 +46,7 @@ module lra_ahb_regs (
     reg error_second;
 
     reg ready_last;
+    reg [2:0] settle_count;
     reg [31:0] matrices_in;
     reg [31:0] results_out;
     reg [31:0] saturations;
@@ -59,6 +60,7 @@ module lra_ahb_regs (
     wire [2:0] index;
     wire writable;
     wire bad;
+    wire settled;
     wire launch;
     wire config_busy;
 
@@ -137,8 +139,24 @@ module lra_ahb_regs (
         end
     end
 
+    // Open no handshake in the first four cycles after a fabric reset
+    // The core may still answer a request that the reset withdrew. Its
+    // acknowledge has come and gone within four cycles, so it cannot be
+    // taken for the answer to a new request.
+    always @(posedge hclk) begin
+        if (!hresetn) begin
+            settle_count <= 3'd0;
+        end else if (!settled) begin
+            settle_count <= settle_count + 3'd1;
+        end
+    end
+
+    assign settled = settle_count[2];
+
     // Send the configuration after a write, a fabric reset or a core reset
-    assign launch = dirty & ~cfg_req & ~cfg_ack_sync;
+    // A request goes out only while core_ready is seen high, because the core
+    // discards every request that it sees while core_ready is low.
+    assign launch = settled & ready_sync & dirty & ~cfg_req & ~cfg_ack_sync;
     assign config_busy = dirty | cfg_req | cfg_ack_sync;
 
     always @(posedge hclk) begin
@@ -183,7 +201,7 @@ module lra_ahb_regs (
         if (!hresetn) begin
             status_req <= 1'b0;
         end else begin
-            status_req <= ~status_ack_sync;
+            status_req <= settled & ~status_ack_sync;
         end
     end
 

@@ -25,6 +25,7 @@ module lra_cfg_core (
     reg [10:0] pending_data;
 
     wire take;
+    wire keep;
 
     lra_sync #(.width(1)) u_req_sync (
         .clk (clk),
@@ -40,7 +41,11 @@ module lra_cfg_core (
 
     // Hold the latest configuration until the next block boundary, so that
     // of two writes within a block only the second one is used
+    // A request seen while core_ready is low was sent before the fabric side
+    // saw this reset, or holds power-up values, so it is acknowledged and
+    // discarded. The resend that follows the rise of core_ready is kept.
     assign take = req_sync & ~cfg_ack;
+    assign keep = take & core_ready;
     assign taking = pending & boundary;
 
     always @(posedge clk) begin
@@ -54,7 +59,7 @@ module lra_cfg_core (
             end else if (!req_sync) begin
                 cfg_ack <= 1'b0;
             end
-            if (take) begin
+            if (keep) begin
                 pending <= 1'b1;
             end else if (taking) begin
                 pending <= 1'b0;
@@ -67,7 +72,7 @@ module lra_cfg_core (
 
     // Copy cfg_data, which the fabric side holds while cfg_req is high
     always @(posedge clk) begin
-        if (take) begin
+        if (keep) begin
             pending_data <= cfg_data;
         end
         if (taking) begin
