@@ -41,7 +41,7 @@ For step ``k = 0 .. 3`` with the set S of columns not yet taken:
 2. Take ``s``, the ``j`` in S with the least ``n[j]``. Ties go to the lowest
    original column index. ``order[k] = s``.
 3. Form ``rho = isqrt(n[s])``, the exact integer square root rounded down
-   (units 2^-4). ``rr[k][k] = rho``.
+   (units 2^-4). If ``rho`` is below 8, set ``rho = 0``. ``rr[k][k] = rho``.
 4. If ``k = 3``, stop.
 5. Form the normalized reciprocal ``(mant, L) = nrecip(rho)`` below. For each
    row ``i`` form ``q[i] = sat((a[i][s] * mant) >> (L + 1), 18)`` part by part
@@ -61,12 +61,20 @@ result is ``(0, 0)``. Otherwise ``L`` is the bit length of ``x`` (so
 Sorted QR is exact in the sense that every listed product is formed in full.
 The truncations are the ones written above.
 
+A root below 8 rounds to a zero diagonal at the QR scale. It is the
+truncation residue of a column that depends exactly on the columns already
+taken (two equal columns leave a few units of 2^-4), so it is taken as zero.
+Its ``q`` is then zero and the later columns keep their parts. Divided
+instead, the residue would become a unit column of arbitrary direction, and
+the later columns would get projections onto it in a row of R whose diagonal
+is 0, which the tile's load deletes (Tile load).
+
 The R that leaves sorted QR is at the QR scale with 14-bit parts:
 ``r[k][j] = sat(rnd(rr[k][j], 4), 14)`` for each part, ``k <= j``. The
 diagonal is real and never negative. Column ``l`` of R is the column taken at
 step ``l``, so ``r[k][l]`` is formed from ``rr[k][order[l]]``. Only this
 output saturation is counted, because the 18-bit saturation of ``q`` cannot
-clamp. Each ``rho = 0`` at steps 0 to 3 counts
+clamp. Each ``rho = 0`` at steps 0 to 3, after the rule of step 3, counts
 one zero pivot.
 
 Tile internal form

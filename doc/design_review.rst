@@ -176,8 +176,12 @@ yet.
        column of length 1024.
      - serious
      - A swap whose new pivot is zero exchanges the two rows and their
-       weights as well as the columns, so R keeps every entry.
-     - Model case ``tile_zero``; equal-column case in both testbenches.
+       weights as well as the columns, so R keeps every entry. Sorted QR
+       takes a root below 8 units of 2^-4 as zero, so two equal columns in
+       any direction leave a zero row rather than a zero diagonal above
+       projections that the load would delete.
+     - Model case ``tile_zero``; equal-column case in both testbenches; top
+       case ``equal_columns``, checked bit for bit and by column length.
    * - R5
      - The tile had no port for its saturation and zero-pivot counts, so the
        top could count only the events of sorted QR.

@@ -126,7 +126,9 @@ The table was made with::
 
     python3 model/error_study.py --count 1000
 
-which takes about 25 seconds for 4,000 matrices.
+which takes about 10 seconds for 5,000 matrices. The column lengths column
+compares the length of each column of the output R with that of the same
+column of ``H P T`` over 4, which holds even where R itself is not unique.
 
 .. list-table:: Output error in LSBs, delta 0x300, seed 1
    :header-rows: 1
@@ -138,6 +140,7 @@ which takes about 25 seconds for 4,000 matrices.
      - 99th percentile
      - Worst
      - Above 2
+     - Column lengths, worst
      - Tile alone, worst
      - Tile alone, above 2
    * - i.i.d. Gaussian, sigma 2047/4
@@ -147,6 +150,7 @@ which takes about 25 seconds for 4,000 matrices.
      - 1.57
      - 3.33
      - 6
+     - 1.68
      - 1.78
      - 0
    * - condition 1e2 to 1e4
@@ -156,6 +160,7 @@ which takes about 25 seconds for 4,000 matrices.
      - 33.0
      - 96.5
      - 499
+     - 3.70
      - 30.2
      - 167
    * - full scale (+2047, -2048)
@@ -165,17 +170,29 @@ which takes about 25 seconds for 4,000 matrices.
      - 1.75
      - 752
      - 4
+     - 5.07
      - 1182
-     - 5
+     - 4
    * - rank 1 to 3, exact
-     - 293
-     - 707
-     - 1.24
-     - 33.1
+     - 291
+     - 709
+     - 0.68
+     - 0.72
      - 77.2
-     - 10
+     - 2
+     - 1.00
      - 262
-     - 102
+     - 93
+   * - two equal columns, two longer
+     - 1,000
+     - 0
+     - 0.54
+     - 0.81
+     - 1.15
+     - 0
+     - 0.82
+     - 613
+     - 37
 
 .. list-table:: Output error in LSBs by condition number, all classes
    :header-rows: 1
@@ -201,9 +218,9 @@ which takes about 25 seconds for 4,000 matrices.
      - 64.8
      - 150
    * - above 1,000
-     - 757
+     - 1,743
      - 752
-     - 361
+     - 353
 
 The bound of 2 LSBs per part holds for well-conditioned channels. The tests
 hold it for condition numbers below 10, where 1 matrix in 1,460 of the study
@@ -214,7 +231,7 @@ condition number 27) is::
 
     ce20d42a82b1187f70f2b23841af79e10f7e12ae82f43ffeef7213f38e9c0b703a293e5f260250fd4f63172fdce01ee9
 
-Three effects set these figures.
+Four effects set these figures.
 
 * The QR word holds R in whole QR units, which is 1/4 of an output LSB. With a
   small diagonal, the coefficient ``mu`` that the tile derives carries a
@@ -229,15 +246,17 @@ Three effects set these figures.
 * Exactly dependent columns rarely give an exact zero. Sorted QR's reciprocal
   is truncated (h2 = 2 h1 leaves ``rho = 2`` in units of 2^-4), and at load
   ``u = r * frecip(r_ii)`` is also truncated, so an exact ratio of 2 + i
-  becomes 8191 + 4095i instead of 8192 + 4096i. The residue of 1 LSB in
-  ``mu`` then makes ``B = |mu|^2 d[p]`` small but not zero against a zero
-  weight. A new pivot below one QR unit squared is now taken as zero, which
-  exchanges the rows instead of dividing by the residue; before that rule
-  some part clamped in 991 of the 1,000 exact rank-deficient channels, and
-  with it in 707, mostly T at 10 bits, and the clamps are counted. For singular
-  full-scale matrices the weight can stay small without any clamp, so the
-  result is wrong by hundreds of LSBs while the saturation count stays at
-  zero (worst above, 752 LSBs).
+  becomes 8191 + 4095i instead of 8192 + 4096i. Sorted QR takes a root below
+  8 as zero, and the tile takes a new pivot below one QR unit squared as
+  zero, so neither divides by a residue. With both rules some part clamps in
+  709 of the 1,000 exact rank-deficient channels, mostly T at 10 bits, and
+  the clamps are counted. Every column length of the two-equal-column class
+  is within 0.82 LSBs.
+* A singular full-scale matrix can leave a first reduced column only a few
+  QR units long, whose direction is set by rounding. The other columns are
+  then projected on a direction that differs from the float64 one, so their
+  entries differ by hundreds of LSBs (worst above, 752 LSBs, with no clamp),
+  while every column length stays within 5.1 LSBs.
 
 For the i.i.d. class the float LLL takes a different multiple or swap in 11
 of 1,000 matrices. Nine of them are within 2^-8 of the tie, and the widest

@@ -50,7 +50,7 @@ Ports
    * - ``out_zero_pivots``
      - 3
      - out
-     - steps whose ``rho`` is 0 (0 to 4)
+     - steps whose ``rho`` is below 8 and taken as 0 (0 to 4)
    * - ``out_saturations``
      - 5
      - out
@@ -127,7 +127,8 @@ for the two-stage multiplier and one for the sum that uses it.
    * - 1 to 6
      - square root of the pivot's norm
    * - 7
-     - ``rr[k][k]``, the zero pivot check and the scaling of ``nrecip``
+     - ``rr[k][k]``, the zero pivot check (``rho`` below 8) and the scaling
+       of ``nrecip``
    * - 8 to 13
      - reciprocal
    * - 14
@@ -227,8 +228,8 @@ most 3. The 18-bit saturation of q therefore never clamps and the unit leaves
 it out. The update multiplies the component of a column along q by
 ``1 - |q|**2 / 2**32``, which lies between -2 and 1. In step 0 the pivot
 ``rho`` is at least 16, so the columns do not grow. In steps 1 and 2 a pivot
-of a few LSBs, left by two nearly equal columns of H, can double the other
-columns. The widths hold these bounds.
+of a few QR units, left by two nearly equal columns of H, can double the other
+columns. A smaller root is taken as zero and changes nothing. The widths hold these bounds.
 
 .. list-table::
    :header-rows: 1

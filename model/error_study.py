@@ -17,6 +17,7 @@ CONDITION_EDGES = [1, 10, 30, 100, 1000, np.inf]
 
 def study(name, make, count, delta, rng, worst_inputs, by_condition):
     errors = []
+    column_errors = []
     tile_errors = []
     differing = 0
     ties = 0
@@ -39,6 +40,7 @@ def study(name, make, count, delta, rng, worst_inputs, by_condition):
             excluded += 1
             continue
         errors.append(result["error"])
+        column_errors.append(result["column_error"])
         tile_errors.append(result["tile_error"])
         condition = np.linalg.cond(check.to_complex(h))
         by_condition.append((condition, result["error"]))
@@ -53,6 +55,7 @@ def study(name, make, count, delta, rng, worst_inputs, by_condition):
         "p99": np.percentile(errors, 99),
         "worst": errors.max(),
         "over": int((errors > check.ERROR_BOUND_LSB).sum()),
+        "column_worst": max(column_errors),
         "tile_worst": tile_errors.max(),
         "tile_over": int((tile_errors > check.ERROR_BOUND_LSB).sum()),
         "differing": differing,
@@ -84,14 +87,14 @@ def main(argv=None):
 
     # table by class
     header = ("class", "checked", "clamped", "mean", "p99", "worst", ">2",
-              "tile worst", "tile >2", "paths differ", "ties")
+              "columns", "tile worst", "tile >2", "paths differ", "ties")
     print()
-    print("%-16s %7s %7s %6s %6s %7s %5s %10s %7s %12s %5s" % header)
+    print("%-16s %7s %7s %6s %6s %7s %5s %7s %10s %7s %12s %5s" % header)
     for row in rows:
-        print("%-16s %7d %7d %6.2f %6.2f %7.2f %5d %10.2f %7d %12d %5d" % (
+        print("%-16s %7d %7d %6.2f %6.2f %7.2f %5d %7.2f %10.2f %7d %12d %5d" % (
             row["class"], row["count"], row["excluded"], row["mean"], row["p99"],
-            row["worst"], row["over"], row["tile_worst"], row["tile_over"],
-            row["differing"], row["ties"]))
+            row["worst"], row["over"], row["column_worst"], row["tile_worst"],
+            row["tile_over"], row["differing"], row["ties"]))
 
     # table by condition number over every class
     print()

@@ -99,6 +99,7 @@ CLASSES = {
     "ill_conditioned": ill_conditioned,
     "full_scale": full_scale,
     "rank_deficient": rank_deficient,
+    "equal_pair": equal_pair,
 }
 
 
