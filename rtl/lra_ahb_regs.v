@@ -157,7 +157,9 @@ module lra_ahb_regs (
     // A request goes out only while core_ready is seen high, because the core
     // discards every request that it sees while core_ready is low.
     assign launch = settled & ready_sync & dirty & ~cfg_req & ~cfg_ack_sync;
-    assign config_busy = dirty | cfg_req | cfg_ack_sync;
+    // Read busy while core_ready is low or has just risen, because the core
+    // then holds no configuration and the resend is not yet marked
+    assign config_busy = dirty | cfg_req | cfg_ack_sync | ~(ready_sync & ready_last);
 
     always @(posedge hclk) begin
         if (!hresetn) begin
