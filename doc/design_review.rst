@@ -166,10 +166,14 @@ yet.
        configuration arrives; a 1 ns reset can fall between two ``hclk``
        edges and never be seen.
      - serious
-     - ``mat_ready`` stays low after a core reset until a configuration has
-       been taken, and core-ready stays low until the fabric side has
-       acknowledged seeing it low.
-     - Top testbench, run ``core_reset``.
+     - Core-ready stays low until the fabric side has acknowledged seeing it
+       low. The core acknowledges and discards every configuration request
+       that it sees while core-ready is low, and the fabric side sends only
+       while it sees core-ready high, so ``mat_ready`` stays low after a core
+       reset until a configuration sent after the rise has been applied.
+       After a fabric reset neither handshake opens for four ``hclk`` cycles,
+       and ``rst_n`` has a minimum width.
+     - Top testbench, core and fabric reset runs.
    * - R4
      - Two equal columns give an all-zero row 2; the check swaps onto a zero
        new pivot, and a weight of zero then erases a row that holds the

@@ -124,10 +124,9 @@ needs its clock running.
      - Assertion
      - Release
    * - ``rst_n``, core
-     - at any time, held low across at least one rising edge of ``clk``.
-       ``mat_ready`` and ``res_valid`` fall in the same cycle, through a
-       combinational path from the pin. A shorter pulse only drops those
-       two outputs while it lasts
+     - at any time, and held low as long as the interface chapter requires
+       (Interface, Resets). ``mat_ready`` and ``res_valid`` fall in the same
+       cycle, through a combinational path from the pin
      - at any time, through a two-flop synchronizer, so the core leaves
        reset two ``clk`` cycles after ``rst_n`` rises
    * - ``hresetn``, fabric
@@ -140,10 +139,11 @@ The two resets need no order. A fabric reset alone leaves the core working
 on the configuration that it holds, and sends the reset configuration
 (``CTRL.enable`` 1, ``DELTA`` 0x300) to the core, which applies it at the
 next block boundary. After a core reset, ``mat_ready`` stays low until the
-fabric side has seen ``core_ready`` low and sent the configuration again.
-The core therefore accepts no matrix until ``hclk`` runs and ``hresetn`` is
-released. With ``hclk`` at 400 MHz, ``core_ready`` rises about 19 ns after
-``rst_n`` is released (Top level, Core ready).
+core has applied a configuration that the fabric side sent after it saw
+``core_ready`` rise, so the core needs ``hclk`` running and ``hresetn``
+released before it accepts a matrix (Interface, Resets). With ``hclk`` at
+400 MHz, ``core_ready`` rises about 19 ns after ``rst_n`` is released (Top
+level, Core ready).
 
 Test
 ----

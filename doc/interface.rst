@@ -145,8 +145,8 @@ Both streams transfer a word in each ``clk`` cycle in which valid and ready
 are high. A valid word is held, unchanged, until it is taken. ``mat_ready``
 may fall without a transfer. ``mat_ready`` and ``res_valid`` are low while the
 core is in reset, including the cycle in which ``rst_n`` falls, and
-``mat_ready`` stays low after a core reset until the configuration has been
-taken (see Resets).
+``mat_ready`` stays low after a core reset until a configuration has been
+applied (see Resets).
 
 Matrices are grouped in blocks of at most 256. A block ends after the 256th
 matrix or after a matrix with ``mat_last`` high. Results leave in the order in
@@ -191,8 +191,8 @@ and any access to an address not listed, gets a two-cycle ERROR response.
      - ``STATUS``
      - read
      - 
-     - bit 0 ``core_ready``, bit 1 ``config_busy`` (a configuration is on its
-       way to the core)
+     - bit 0 ``core_ready``, bit 1 ``config_busy`` (a configuration waits to
+       be sent to the core or its handshake is open)
    * - 0x010
      - ``MATRICES_IN``
      - read, core
@@ -232,18 +232,33 @@ Resets
 ``rst_n`` resets the core clock domain: sorted QR, both buffers, the tiles,
 dispatch, collect and the counters. It is asserted asynchronously and released
 through a synchronizer, so the core leaves reset two ``clk`` cycles after
-``rst_n`` rises. Matrices and results in flight are lost. While the core is in
-reset, ``mat_ready`` and ``res_valid`` are low. The core holds ``core_ready``
-low until the fabric side has seen it low, and then raises it; each rise
-makes the fabric side send its whole configuration again. ``mat_ready`` stays
-low until that configuration has been taken, so the first block after a core
-reset uses the programmed delta and enable.
+``rst_n`` rises. ``rst_n`` must stay low for at least three ``clk`` cycles. A
+shorter pulse is not allowed. Matrices and results in flight are lost. While
+the core is in reset, ``mat_ready`` and ``res_valid`` are low.
 
-``hresetn`` resets the fabric clock domain alone: the registers return to
-their reset values, and the core keeps working on the configuration that it
-holds. When ``hresetn`` is released the fabric side sends its (reset)
-configuration again, and the core takes it at the next block boundary. A
-transfer in the first ``hclk`` cycle after ``hresetn`` rises is taken.
+After a core reset the core holds ``core_ready`` low for at least 16 ``clk``
+cycles and until the fabric side has seen it low, and then raises it. The core
+acknowledges and discards every configuration request that it sees while
+``core_ready`` is low, because such a request was sent before the fabric side
+saw the reset, or holds power-up values. The fabric side sends a request only
+while it sees ``core_ready`` high, and sends its whole configuration again
+after each rise. The core therefore takes only a configuration that the
+fabric side sent after it saw ``core_ready`` rise, and ``mat_ready`` stays low
+until that configuration has been applied at a block boundary, for at least
+18 ``clk`` cycles after ``rst_n`` rises. A write made while the core is in
+reset or ``core_ready`` is low is held and sent after the rise, so the first
+block uses it. The fabric side acknowledges the low ``core_ready`` and sends a
+configuration only while ``hclk`` runs and ``hresetn`` is high, so the core
+accepts no matrix until ``hclk`` runs and ``hresetn`` has been released.
+
+``hresetn`` resets the fabric clock domain alone: ``CTRL`` and ``DELTA``
+return to their reset values, and the core keeps working on the configuration
+that it holds. A fabric reset leaves ``STATUS.core_ready`` and the counter
+copies as they are, so the counters answer from the first cycle after
+``hresetn`` rises. When ``hresetn`` is released the fabric side sends its
+(reset) configuration again, and the core takes it at the next block
+boundary. A transfer in the first ``hclk`` cycle after ``hresetn`` rises is
+taken.
 
 Both resets are synchronous to their flip-flops, because no scan flip-flop of
 the library has an asynchronous reset.

@@ -177,28 +177,52 @@ The held registers (``cfg_data`` in the fabric side, ``snapshot`` in the
 core) have no reset. A reset on the sending side therefore never changes
 them while the other side may still be sampling them.
 
+After ``hresetn`` is released, the fabric side counts four ``hclk`` cycles
+before it opens either handshake, so both requests rise at the fifth edge at
+the earliest. The core may still answer a request that the fabric reset
+withdrew, and its acknowledge has come and gone within those cycles, so it
+cannot be taken as the answer to a new request.
+
 Configuration
 ~~~~~~~~~~~~~
 
 A write to ``CTRL`` or ``DELTA``, a fabric reset and every rise of
 ``core_ready`` mark the configuration as changed. When the handshake is idle
-the fabric side copies ``CTRL.enable`` and ``DELTA`` into ``cfg_data`` and
-raises ``cfg_req``. The core copies ``cfg_data`` into a pending register and
-acknowledges, about 5 ns after the write. It applies the pending value at the
-next block boundary, that is in a cycle in which no matrix of an open block
-has been accepted, and holds ``mat_ready`` low in that cycle. A write made
-while a request is in flight is sent after it, and only the latest pending
-value is applied, so of two writes within a block only the second reaches a
-block.
+and the fabric side sees ``core_ready`` high, it copies ``CTRL.enable`` and
+``DELTA`` into ``cfg_data`` and raises ``cfg_req``. The core copies
+``cfg_data`` into a pending register and acknowledges, about 5 ns after the
+write. A request that the core sees while ``core_ready`` is low is
+acknowledged and discarded (Interface, Resets). The core applies the pending
+value at the next block boundary, that is in a cycle in which no matrix of an
+open block has been accepted, and holds ``mat_ready`` low in that cycle. A
+write made while a request is in flight is sent after it, and only the latest
+pending value is applied, so of two writes within a block only the second
+reaches a block.
 
-``STATUS.config_busy`` is high from the write until the core holds the value
-as pending. After it falls, the next block that begins uses the value.
+``STATUS.config_busy`` is high while a configuration waits to be sent or its
+handshake is open: after a write to ``CTRL`` or ``DELTA``, after ``hresetn`` is
+released and after each rise of ``core_ready``. A configuration also waits,
+with ``config_busy`` high, while the fabric side sees ``core_ready`` low. Once
+it falls, the core holds the value, and the next block that begins uses it.
+Two reads need care. While ``core_ready`` reads 0, the core holds no
+configuration, whatever ``config_busy`` reads. In the ``hclk`` cycle in which
+``core_ready`` first reads 1, ``config_busy`` can still read 0, because the
+rise marks the configuration as changed one cycle later.
+
+With the handshake idle and ``core_ready`` high, the request rises one
+``hclk`` cycle after the write. Its rise and its fall each make a round
+through two ``clk`` synchronizer stages, the core's answer at the next edge
+and two ``hclk`` stages back. At 400 MHz ``config_busy`` falls seven or eight
+``hclk`` cycles (17.5 to 20 ns) after the edge that ends the write's data
+phase, depending on the phase of ``clk``, and at 200 MHz six cycles (30 ns)
+after it.
 
 Status
 ~~~~~~
 
 The fabric side requests a snapshot whenever the last handshake has closed,
 which refreshes its copies of the counters about every eight ``hclk`` cycles.
+After a fabric reset it requests none in the first four cycles (Crossings).
 The core answers only while ``core_ready`` is high and no counter has a carry
 pending. The counters add a 16-bit lower half at once and carry into the
 upper half one cycle later.
@@ -231,21 +255,31 @@ Resets
      - every ``clk`` register cleared, tiles included; matrices and results
        in flight are lost; ``mat_ready`` and ``res_valid`` fall in the same
        cycle
-     - ``core_ready`` reads 0 within three ``hclk`` cycles, the counter
-       copies clear and the counter registers answer ERROR
+     - a read whose address phase begins three ``hclk`` cycles or more after
+       ``rst_n`` falls returns ``core_ready`` 0, the counter copies clear and
+       the counter registers answer ERROR
    * - ``rst_n`` released
-     - ``mat_ready`` stays low until a configuration has been applied
-     - configuration sent again when ``core_ready`` rises
+     - configuration requests discarded while ``core_ready`` is low;
+       ``mat_ready`` stays low until a configuration sent after the rise of
+       ``core_ready`` has been applied
+     - configuration held until ``core_ready`` rises, then sent again
    * - ``hresetn`` low
      - keeps working with the configuration it holds
-     - registers at their reset values, handshakes idle
+     - ``CTRL`` and ``DELTA`` at their reset values, handshakes idle,
+       ``core_ready`` and counter copies kept
    * - ``hresetn`` released
      - applies the resent configuration at the next block boundary
-     - configuration sent again, and a transfer in the first cycle is taken
+     - handshakes closed for four cycles, then the configuration is sent
+       again; a transfer in the first cycle is taken
 
-The flip-flops of both domains reset synchronously. ``rst_n`` must therefore
-stay low across at least one rising edge of ``clk``. A shorter pulse only
-drops ``mat_ready`` and ``res_valid`` while it lasts.
+The flip-flops of both domains reset synchronously. ``rst_n`` reaches every
+``clk`` flip-flop through the AND with the synchronizer's output, over paths
+that the constraints bound only by one core period with no hold check, and
+the synchronizer's own flip-flops take the port directly. A pulse of about one
+cycle can therefore reset some flip-flops and not others, and a shorter one
+can drop ``res_valid`` at the receiver in a cycle in which the east edge
+still counts a transfer. That is why ``rst_n`` has a minimum width (Interface,
+Resets).
 
 ``mat_ready`` and ``res_valid`` are gated by the ``rst_n`` port itself, not
 by the synchronized reset. The registers behind them stay cleared until the

@@ -121,11 +121,12 @@ reason = "the status snapshot is held while the status request is up, and the fa
 # Core reset
 # rst_n is asserted at any time and reaches the core's flip-flops through the
 # AND with the reset synchronizer's output, so that mat_ready and res_valid
-# fall in the cycle of the assertion. The synchronous resets take the
-# assertion at the next edge, and the release comes through the two-flop
-# synchronizer alone.
+# fall in the cycle of the assertion. These paths are bounded by one core
+# period with no hold check, so a flip-flop can take the assertion an edge
+# late. The reset is held low for at least three clk cycles, and the release
+# comes through the two-flop synchronizer alone.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously through the AND of the reset synchronizer, released through its two flip-flops; a flip-flop that misses the first edge of an assertion takes it at the next, since the reset is held for many cycles"
+reason = "asserted asynchronously through the AND of the reset synchronizer, released through its two flip-flops; a flip-flop that misses the first edge of an assertion takes it at the next, since the reset is held low for at least three clk cycles"
