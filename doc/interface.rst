@@ -302,8 +302,9 @@ Tile ports (``lra_tile``)
      - in, out
      - two scan chains
 
-That is 650 port bits. ``in_ready`` and ``out_valid`` are low while the tile
-is in reset.
+That is 650 port bits. Both handshakes follow the flow-control rules of the
+streams. ``rst_n`` must be low for at least two ``clk`` cycles. ``in_ready``
+and ``out_valid`` are low in every cycle in which ``rst_n`` is low.
 
 QR word
 -------

@@ -296,7 +296,13 @@ swap costs no cycle and a tile fed without pause returns a result every 144
 cycles. That is within the budget of 152 cycles per matrix, and eight tiles
 take a matrix every 18 cycles.
 
-The unload and the load of a bank run while the other bank is reduced.
+The unload and the load of a bank run while the other bank is reduced. A load
+starts in the first cycle in which the input register holds a word and a bank
+is free, and its cycle 0 is the next one. With a bank free, that is the second
+cycle after the one in which ``in_valid`` and ``in_ready`` are both high. An
+unload starts in the first cycle in which a bank is reduced and the output
+register is empty, and its cycle 0 is the next one. A bank counts as reduced
+from the cycle after the last cycle of its sixth phase.
 
 .. list-table:: Load, cycles from the start
    :header-rows: 1
@@ -405,11 +411,16 @@ one for the Givens array, enabled while a phase runs or the load unit has a
 reciprocal in flight. The test enable of every gate is
 ``test_mode | scan_en``, so scan shifts through all registers.
 
-``rst_n`` is synchronous. It drives one register, which resets the tile in the
-next cycle, and the gates of ``in_ready`` and ``out_valid``, so both are low in
-every cycle in which ``rst_n`` is low. The reset empties the input register,
-both banks and the output register and stops the phase engine. ``scan_out``
-is tied low in the RTL, because the chains are stitched after synthesis.
+``rst_n`` is synchronous. It clears the flag of the input register and gates
+``in_ready`` and ``out_valid``, and a register copies it to reset the rest of
+the tile one cycle later. The output register is therefore cleared one edge
+after the first edge with ``rst_n`` low, and a reset of one cycle would leave
+``out_valid`` high in the first cycle after the release, with the result from
+before the reset. This is why ``rst_n`` has a minimum width (Interface, Tile
+ports), and the top holds it low for at least three cycles. The reset empties
+the input register, both banks and the output register and stops the phase
+engine. ``scan_out`` is tied low in the RTL, because the chains are stitched
+after synthesis.
 
 Counts
 ------
