@@ -197,12 +197,12 @@ and any access to an address not listed, gets a two-cycle ERROR response.
      - ``MATRICES_IN``
      - read, core
      - 0
-     - matrices accepted
+     - matrices accepted, one for each transfer on the west edge
    * - 0x014
      - ``RESULTS_OUT``
      - read, core
      - 0
-     - results delivered
+     - results delivered, one for each transfer on the east edge
    * - 0x018
      - ``SATURATIONS``
      - read, core
@@ -214,11 +214,48 @@ and any access to an address not listed, gets a two-cycle ERROR response.
      - 0
      - zero pivots in sorted QR and in the tiles
 
-A write to a read-only register gets an ERROR response and changes nothing.
-Registers marked core are copies of counters kept in the core clock domain,
-refreshed every few ``hclk`` cycles; a read returns the latest copy. While
-``core_ready`` is low they answer with ERROR. The counters are 32 bits wide,
-wrap, and are cleared by a core reset.
+Bits not listed read as 0, and writes to them are ignored. A write to a
+read-only register gets an ERROR response and changes nothing.
+
+Registers marked core are copies of counters kept in the core clock domain.
+While ``core_ready`` is low they answer with ERROR. The counters are 32 bits
+wide, wrap, and are cleared by a core reset. The fabric side refreshes its
+copies with a status handshake that it repeats without pause, and a read
+returns the latest copy. The table follows one round with ``hclk`` at
+400 MHz and ``clk`` at 1.0 GHz, counting ``hclk`` edges from the one at which
+the request rises, and gives each step at its latest edge.
+
+.. list-table:: Age of a counter copy
+   :header-rows: 1
+
+   * - ``hclk`` edge
+     - Step
+   * - 0
+     - The request rises. A transfer reaches its counter two ``clk`` cycles
+       after it is made, so every transfer made up to this edge is counted
+       before the core can take its snapshot.
+   * - 2
+     - The core has seen the request through two synchronizer stages and
+       taken the snapshot with its acknowledge at the next ``clk`` edge, 2 to
+       3 ns after edge 0. The first ``hclk`` stage samples the acknowledge.
+   * - 4
+     - The acknowledge has passed the second stage, and the fabric side
+       copies the snapshot and lowers the request.
+   * - 8
+     - The fall has made the same round, and the next request rises.
+   * - 12
+     - The next copy lands. A read whose data phase ends at this edge still
+       returns the copy of edge 4.
+
+A read therefore counts every transfer made 12 ``hclk`` cycles (30 ns) or
+more before its data phase ends. At 200 MHz the first stage always samples
+the acknowledge at the first edge, so a round takes six cycles and a copy is
+at most nine ``hclk`` cycles (45 ns) old. A carry pending in the core delays
+a snapshot by one ``clk`` cycle, which stays within both figures. After a
+fabric reset a read returns the copy made before the reset until the first
+new copy lands, nine ``hclk`` cycles after the release at 400 MHz, because
+the fabric side opens no handshake before the fifth edge (Top level,
+Crossings).
 
 A write to ``CTRL`` or ``DELTA`` is sent to the core by a four-phase
 handshake. Two writes in quick succession are both taken in the hclk

@@ -128,8 +128,9 @@ them, results leave in the order in which their matrices arrived.
    * - Collect
      - one result a cycle
    * - East edge
-     - one result a cycle within a block, with one empty cycle after each
-       stall that filled the skid buffer
+     - one result a cycle within a block, with one empty cycle at most three
+       cycles after each stall that filled the skid buffer ends, in
+       whichever block that cycle falls
 
 The tiles set the sustained rate. Eight tiles at 152 cycles each take one
 matrix every 19 cycles, which matches sorted QR. Back-pressure needs no
@@ -221,11 +222,11 @@ Status
 ~~~~~~
 
 The fabric side requests a snapshot whenever the last handshake has closed,
-which refreshes its copies of the counters about every eight ``hclk`` cycles.
-After a fabric reset it requests none in the first four cycles (Crossings).
-The core answers only while ``core_ready`` is high and no counter has a carry
-pending. The counters add a 16-bit lower half at once and carry into the
-upper half one cycle later.
+except in the first four cycles after a fabric reset (Crossings). The core
+answers only while ``core_ready`` is high and no counter has a carry pending,
+and takes the snapshot as it acknowledges. How old a copy can be is derived
+in the interface chapter (Interface, AHB-Lite registers). The counters add a
+16-bit lower half at once and carry into the upper half one cycle later.
 
 The copies are cleared while the synchronized ``core_ready`` is low, which is
 also when the counter registers answer ERROR. A fabric reset keeps them,
