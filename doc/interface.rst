@@ -145,8 +145,8 @@ Both streams transfer a word in each ``clk`` cycle in which valid and ready
 are high. A valid word is held, unchanged, until it is taken. ``mat_ready``
 may fall without a transfer. ``mat_ready`` and ``res_valid`` are low while the
 core is in reset, including the cycle in which ``rst_n`` falls, and
-``mat_ready`` stays low after a core reset until the configuration has been
-taken (see Resets).
+``mat_ready`` stays low after a core reset until a configuration has been
+applied (see Resets).
 
 Matrices are grouped in blocks of at most 256. A block ends after the 256th
 matrix or after a matrix with ``mat_last`` high. Results leave in the order in
@@ -191,18 +191,18 @@ and any access to an address not listed, gets a two-cycle ERROR response.
      - ``STATUS``
      - read
      - 
-     - bit 0 ``core_ready``, bit 1 ``config_busy`` (a configuration is on its
-       way to the core)
+     - bit 0 ``core_ready``, bit 1 ``config_busy`` (a configuration waits to
+       be sent to the core or its handshake is open)
    * - 0x010
      - ``MATRICES_IN``
      - read, core
      - 0
-     - matrices accepted
+     - matrices accepted, one for each transfer on the west edge
    * - 0x014
      - ``RESULTS_OUT``
      - read, core
      - 0
-     - results delivered
+     - results delivered, one for each transfer on the east edge
    * - 0x018
      - ``SATURATIONS``
      - read, core
@@ -214,11 +214,48 @@ and any access to an address not listed, gets a two-cycle ERROR response.
      - 0
      - zero pivots in sorted QR and in the tiles
 
-A write to a read-only register gets an ERROR response and changes nothing.
-Registers marked core are copies of counters kept in the core clock domain,
-refreshed every few ``hclk`` cycles; a read returns the latest copy. While
-``core_ready`` is low they answer with ERROR. The counters are 32 bits wide,
-wrap, and are cleared by a core reset.
+Bits not listed read as 0, and writes to them are ignored. A write to a
+read-only register gets an ERROR response and changes nothing.
+
+Registers marked core are copies of counters kept in the core clock domain.
+While ``core_ready`` is low they answer with ERROR. The counters are 32 bits
+wide, wrap, and are cleared by a core reset. The fabric side refreshes its
+copies with a status handshake that it repeats without pause, and a read
+returns the latest copy. The table follows one round with ``hclk`` at
+400 MHz and ``clk`` at 1.0 GHz, counting ``hclk`` edges from the one at which
+the request rises, and gives each step at its latest edge.
+
+.. list-table:: Age of a counter copy
+   :header-rows: 1
+
+   * - ``hclk`` edge
+     - Step
+   * - 0
+     - The request rises. A transfer reaches its counter two ``clk`` cycles
+       after it is made, so every transfer made up to this edge is counted
+       before the core can take its snapshot.
+   * - 2
+     - The core has seen the request through two synchronizer stages and
+       taken the snapshot with its acknowledge at the next ``clk`` edge, 2 to
+       3 ns after edge 0. The first ``hclk`` stage samples the acknowledge.
+   * - 4
+     - The acknowledge has passed the second stage, and the fabric side
+       copies the snapshot and lowers the request.
+   * - 8
+     - The fall has made the same round, and the next request rises.
+   * - 12
+     - The next copy lands. A read whose data phase ends at this edge still
+       returns the copy of edge 4.
+
+A read therefore counts every transfer made 12 ``hclk`` cycles (30 ns) or
+more before its data phase ends. At 200 MHz the first stage always samples
+the acknowledge at the first edge, so a round takes six cycles and a copy is
+at most nine ``hclk`` cycles (45 ns) old. A carry pending in the core delays
+a snapshot by one ``clk`` cycle, which stays within both figures. After a
+fabric reset a read returns the copy made before the reset until the first
+new copy lands, nine ``hclk`` cycles after the release at 400 MHz, because
+the fabric side opens no handshake before the fifth edge (Top level,
+Crossings).
 
 A write to ``CTRL`` or ``DELTA`` is sent to the core by a four-phase
 handshake. Two writes in quick succession are both taken in the hclk
@@ -232,18 +269,33 @@ Resets
 ``rst_n`` resets the core clock domain: sorted QR, both buffers, the tiles,
 dispatch, collect and the counters. It is asserted asynchronously and released
 through a synchronizer, so the core leaves reset two ``clk`` cycles after
-``rst_n`` rises. Matrices and results in flight are lost. While the core is in
-reset, ``mat_ready`` and ``res_valid`` are low. The core holds ``core_ready``
-low until the fabric side has seen it low, and then raises it; each rise
-makes the fabric side send its whole configuration again. ``mat_ready`` stays
-low until that configuration has been taken, so the first block after a core
-reset uses the programmed delta and enable.
+``rst_n`` rises. ``rst_n`` must stay low for at least three ``clk`` cycles. A
+shorter pulse is not allowed. Matrices and results in flight are lost. While
+the core is in reset, ``mat_ready`` and ``res_valid`` are low.
 
-``hresetn`` resets the fabric clock domain alone: the registers return to
-their reset values, and the core keeps working on the configuration that it
-holds. When ``hresetn`` is released the fabric side sends its (reset)
-configuration again, and the core takes it at the next block boundary. A
-transfer in the first ``hclk`` cycle after ``hresetn`` rises is taken.
+After a core reset the core holds ``core_ready`` low for at least 16 ``clk``
+cycles and until the fabric side has seen it low, and then raises it. The core
+acknowledges and discards every configuration request that it sees while
+``core_ready`` is low, because such a request was sent before the fabric side
+saw the reset, or holds power-up values. The fabric side sends a request only
+while it sees ``core_ready`` high, and sends its whole configuration again
+after each rise. The core therefore takes only a configuration that the
+fabric side sent after it saw ``core_ready`` rise, and ``mat_ready`` stays low
+until that configuration has been applied at a block boundary, for at least
+18 ``clk`` cycles after ``rst_n`` rises. A write made while the core is in
+reset or ``core_ready`` is low is held and sent after the rise, so the first
+block uses it. The fabric side acknowledges the low ``core_ready`` and sends a
+configuration only while ``hclk`` runs and ``hresetn`` is high, so the core
+accepts no matrix until ``hclk`` runs and ``hresetn`` has been released.
+
+``hresetn`` resets the fabric clock domain alone: ``CTRL`` and ``DELTA``
+return to their reset values, and the core keeps working on the configuration
+that it holds. A fabric reset leaves ``STATUS.core_ready`` and the counter
+copies as they are, so the counters answer from the first cycle after
+``hresetn`` rises. When ``hresetn`` is released the fabric side sends its
+(reset) configuration again, and the core takes it at the next block
+boundary. A transfer in the first ``hclk`` cycle after ``hresetn`` rises is
+taken.
 
 Both resets are synchronous to their flip-flops, because no scan flip-flop of
 the library has an asynchronous reset.
@@ -287,8 +339,9 @@ Tile ports (``lra_tile``)
      - in, out
      - two scan chains
 
-That is 650 port bits. ``in_ready`` and ``out_valid`` are low while the tile
-is in reset.
+That is 650 port bits. Both handshakes follow the flow-control rules of the
+streams. ``rst_n`` must be low for at least two ``clk`` cycles. ``in_ready``
+and ``out_valid`` are low in every cycle in which ``rst_n`` is low.
 
 QR word
 -------
