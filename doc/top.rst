@@ -202,13 +202,11 @@ reaches a block.
 
 ``STATUS.config_busy`` is high while a configuration waits to be sent or its
 handshake is open: after a write to ``CTRL`` or ``DELTA``, after ``hresetn`` is
-released and after each rise of ``core_ready``. A configuration also waits,
-with ``config_busy`` high, while the fabric side sees ``core_ready`` low. Once
-it falls, the core holds the value, and the next block that begins uses it.
-Two reads need care. While ``core_ready`` reads 0, the core holds no
-configuration, whatever ``config_busy`` reads. In the ``hclk`` cycle in which
-``core_ready`` first reads 1, ``config_busy`` can still read 0, because the
-rise marks the configuration as changed one cycle later.
+released and after each rise of ``core_ready``. It also reads 1 while
+``core_ready`` reads 0 and in the cycle in which ``core_ready`` first reads 1,
+because the core then holds no configuration and the resend is not yet
+marked. Once it falls, the core holds the value, and the next block that
+begins uses it.
 
 With the handshake idle and ``core_ready`` high, the request rises one
 ``hclk`` cycle after the write. Its rise and its fall each make a round
