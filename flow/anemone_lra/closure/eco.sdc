@@ -14,3 +14,13 @@ source flow/anemone_lra/flow.sdc
 # belongs to hclk and keeps the flow's.
 set_multicycle_path 1 -setup -from [get_clocks clk] -to [get_ports {scan_out[*]}]
 set_multicycle_path 0 -hold -from [get_clocks clk] -to [get_ports {scan_out[*]}]
+
+# Hold at the tiles' clock pins
+# The repair's own extraction reads the clock trunk to the tile pins about
+# 50 ps faster than sign-off's at FF: one trunk segment has 791 ohm and
+# 40.6 fF there against 2,509 ohm and 25.2 fF in sign-off's SPEF, and the
+# tile pins are clocked 182 to 185 ps after the port against 232 to 233 ps.
+# Hold into the tiles is therefore read 50 ps too easy, and p28a missed it
+# by 15.2 ps on 79 matrix inputs of u_tile_0 at FF.
+# The hold uncertainty at those pins is the clock's 10 ps plus that 50 ps.
+set_clock_uncertainty -hold 60 [get_pins {u_tile_*/clk}]
