@@ -405,6 +405,31 @@ module anemone_lra_tb;
     res_ready <= sink_wants();
   end
 
+  // Release monitor
+  // The core leaves reset two clk edges after rst_n rises and raises core_ready 16 cycles later at the
+  // earliest, so mat_ready must stay low at the first 18 edges after every release.
+  localparam int RELEASE_QUIET_EDGES = 18;
+
+  int release_edge = RELEASE_QUIET_EDGES;
+  bit release_reported = 1'b0;
+  int releases_seen = 0;
+
+  always @(posedge rst_n) begin
+    release_edge = 0;
+    release_reported = 1'b0;
+    releases_seen++;
+  end
+
+  always @(posedge clk)
+    if (rst_n && release_edge < RELEASE_QUIET_EDGES) begin
+      release_edge++;
+      if (mat_ready !== 1'b0 && !release_reported) begin
+        fail($sformatf("mat_ready high at clk edge %0d after release %0d of rst_n, before core_ready can have risen",
+                       release_edge, releases_seen));
+        release_reported = 1'b1;
+      end
+    end
+
   // Stream control, always changed on the falling edge to keep clear of the stream block
   task automatic queue_matrices(input int slot, input int first, input int count, input bit close_last);
     int index;
