@@ -26,6 +26,8 @@ module anemone_lra_tb;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
   localparam logic [31:0] DELTA_RESET = 32'h0000_0300;
 
+  localparam logic [9:0] STALE_DELTA = 10'h3FD;
+
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ = 2'b11;
@@ -903,6 +905,8 @@ module anemone_lra_tb;
 
   task automatic run_core_reset();
     int slot;
+    int slot_programmed;
+    int taken_before;
     logic [31:0] data;
     bit error;
     longint released_at;
@@ -975,6 +979,78 @@ module anemone_lra_tb;
     wait_drained(case_size[slot] * 40 + 20000);
     wait_config();
     check_case_counters(slot);
+
+    // Reset the core while writes of DELTA and of CTRL are on their way
+    load_case("reset_delta", slot_programmed);
+    if (case_delta[slot_programmed] == STALE_DELTA || case_delta[slot_programmed] == case_delta[slot])
+      fail("case reset_delta uses a delta that the reset test writes before it");
+    reset_across_write(ADDR_DELTA, {22'b0, STALE_DELTA}, {22'b0, case_delta[slot_programmed]}, slot_programmed, 0);
+    wait_drained(4000);
+    check_counters(1, 1, 0, 0, 1'b1);
+
+    taken_before = accepted_total;
+    reset_across_write(ADDR_CTRL, 32'h1, 32'h0, slot_programmed, 1);
+    wait_cycles(1000);
+    wait_config();
+    expect_read(ADDR_CTRL, 32'h0, 32'h1);
+    if (accepted_total != taken_before)
+      fail($sformatf("matrix taken at cycle %0d after the core reset while CTRL.enable reads 0",
+                     accept_cycle[taken_before]));
+    else
+      $display("%s: no matrix taken in 1000 cycles after the core reset with enable 0", test_name);
+    ahb_write_word(ADDR_CTRL, 32'h1);
+    wait_drained(4000);
+    check_counters(1, 1, 0, 0, 1'b1);
+  endtask
+
+  // Write a register, assert rst_n 0.8 ns after the data phase and write it again 22.5 ns after it
+  // The core cannot have acknowledged the first write when the reset falls, so both writes cross the reset.
+  // One matrix with mat_last waits at the west edge from the reset on, and rst_n rises 30 ns after the first write.
+  task automatic reset_across_write(input logic [11:0] addr, input logic [31:0] first, input logic [31:0] second,
+                                    input int slot, input int line);
+    realtime written_at;
+    longint released_at;
+    int taken_before;
+
+    if (source_queue.size() > 0 || mat_valid || expected_index.size() > 0)
+      fail("the block is not idle before the reset across a write");
+    source_drop_on_reset = 1'b0;
+    ahb_write_word(addr, first);
+    written_at = $realtime - HCLK_DRIVE_NS;
+
+    fork
+      begin
+        #(0.8 - HCLK_DRIVE_NS);
+        rst_n = 1'b0;
+        #29.2;
+        rst_n = 1'b1;
+        released_at = cycle;
+      end
+      begin
+        @(negedge rst_n);
+        @(negedge clk);
+        queue_matrices(slot, line, 1, 1'b1);
+      end
+      begin
+        repeat (6) @(posedge hclk);
+        ahb_write_word(addr, second);
+        if ($realtime - HCLK_DRIVE_NS - written_at > 22.51 || $realtime - HCLK_DRIVE_NS - written_at < 22.49)
+          fail($sformatf("second write ended %0.2f ns after the first", $realtime - HCLK_DRIVE_NS - written_at));
+        expect_read(addr, second, 32'h3FF);
+      end
+    join
+    $display("%s: 0x%03h written to 0x%03h at %0.2f ns, rst_n low from 0.8 ns to 30.0 ns after it, 0x%03h written at 22.5 ns",
+             test_name, first, addr, written_at, second);
+
+    taken_before = accepted_total;
+    @(negedge clk);
+    source_drop_on_reset = 1'b1;
+    if (addr == ADDR_DELTA) begin
+      wait_accepted(taken_before + 1, 2000);
+      if (accepted_total > taken_before)
+        $display("%s: waiting matrix taken %0d cycles after the release", test_name,
+                 accept_cycle[taken_before] - released_at);
+    end
   endtask
 
   // Reset the fabric for six hclk cycles, released together with the first transfer
