@@ -44,9 +44,16 @@ module anemone_lra_tb;
   end
 
   // Start hclk off the clk grid so that no edges meet
+  // A stopped hclk still completes its high phase, so it always stops low.
+  bit hclk_running = 1'b1;
+
   initial begin
     #0.3;
-    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      if (hclk || hclk_running)
+        hclk = ~hclk;
+    end
   end
 
   longint cycle = 0;
@@ -272,6 +279,82 @@ module anemone_lra_tb;
     return "unknown case";
   endfunction
 
+  // Column lengths of R against those of H P T over 4
+  // Each part of R may be off by 2 LSB (Arithmetic, Error), so column j, whose 2j + 1 parts each add their
+  // error to the length at most once, may miss by 2 sqrt(2j + 1) LSB. The check holds only where nothing saturates.
+  localparam real PART_ERROR_LSB = 2.0;
+
+  int column_slot = -1;
+  real column_worst = 0.0;
+  int columns_checked = 0;
+
+  function automatic real entry_part(input logic [383:0] word, input int offset, input int width);
+    logic signed [11:0] part;
+    part = width == 5 ? 12'(signed'(word[offset +: 5])) : word[offset +: 12];
+    return real'(part);
+  endfunction
+
+  task automatic check_columns(input int index, input logic [383:0] matrix, input logic [371:0] result);
+    real h_re [4][4];
+    real h_im [4][4];
+    real t_re [4][4];
+    real t_im [4][4];
+    int order [4];
+    real x_re;
+    real x_im;
+    real basis_squared;
+    real r_squared;
+    real basis_length;
+    real r_length;
+    real bound;
+    real miss;
+    int upper;
+
+    // Unpack H, the column order and T
+    for (int j = 0; j < 4; j++)
+      for (int i = 0; i < 4; i++) begin
+        h_re[i][j] = entry_part(matrix, 24 * (4 * j + i), 12);
+        h_im[i][j] = entry_part(matrix, 24 * (4 * j + i) + 12, 12);
+        t_re[i][j] = entry_part({12'b0, result}, 20 + 10 * (4 * j + i), 5);
+        t_im[i][j] = entry_part({12'b0, result}, 25 + 10 * (4 * j + i), 5);
+      end
+    for (int k = 0; k < 4; k++)
+      order[k] = int'(result[12 + 2 * k +: 2]);
+
+    for (int j = 0; j < 4; j++) begin
+      // Form column j of H P T
+      basis_squared = 0.0;
+      for (int i = 0; i < 4; i++) begin
+        x_re = 0.0;
+        x_im = 0.0;
+        for (int k = 0; k < 4; k++) begin
+          x_re += h_re[i][order[k]] * t_re[k][j] - h_im[i][order[k]] * t_im[k][j];
+          x_im += h_re[i][order[k]] * t_im[k][j] + h_im[i][order[k]] * t_re[k][j];
+        end
+        basis_squared += x_re * x_re + x_im * x_im;
+      end
+
+      // Sum column j of R, the diagonal and the upper entries above it
+      r_squared = real'(result[180 + 12 * j +: 12]) ** 2;
+      for (int k = 0; k < j; k++) begin
+        upper = k == 0 ? j - 1 : (k == 1 ? j + 1 : 5);
+        r_squared += entry_part({12'b0, result}, 228 + 24 * upper, 12) ** 2
+                     + entry_part({12'b0, result}, 240 + 24 * upper, 12) ** 2;
+      end
+
+      basis_length = $sqrt(basis_squared) / 4.0;
+      r_length = $sqrt(r_squared);
+      miss = r_length > basis_length ? r_length - basis_length : basis_length - r_length;
+      bound = PART_ERROR_LSB * $sqrt(2.0 * j + 1.0);
+      if (miss > column_worst)
+        column_worst = miss;
+      if (miss > bound)
+        fail($sformatf("%s: column %0d of R is %0.2f LSB long, H P T over 4 gives %0.2f, a miss of %0.2f above %0.2f",
+                       slot_of(index), j, r_length, basis_length, miss, bound));
+    end
+    columns_checked++;
+  endtask
+
   task automatic check_result();
     int index;
     bit last;
@@ -298,6 +381,9 @@ module anemone_lra_tb;
         $display("  want %093h last %0d", want, last);
       end
     end
+    if (column_slot >= 0 && index >= case_base[column_slot]
+        && index < case_base[column_slot] + case_size[column_slot])
+      check_columns(index, matrix_store[index][383:0], res_data);
     if (results_total < LOG_SIZE)
       result_cycle[results_total] = cycle;
     results_total++;
@@ -1285,6 +1371,77 @@ module anemone_lra_tb;
     check_counters(case_size[slot_max] + 1, case_size[slot_max] + 1, 0, 0, 1'b0);
   endtask
 
+  // Power up with hclk stopped, rst_n released at 20.7 ns and the directed case waiting at the west edge
+  // No matrix may be taken until hclk runs and hresetn is released, and the first block then uses the reset delta.
+  localparam real POWER_UP_RELEASE_NS = 20.7;
+  localparam int HCLK_STOPPED_CYCLES = 400;
+
+  task automatic run_directed();
+    int slot_directed;
+    int slot_equal;
+    longint started_at;
+    longint released_at;
+    int taken_before;
+    logic [31:0] counts [4];
+
+    // Keep clear of the store's initial marks at time 0
+    @(negedge clk);
+    load_case("directed", slot_directed);
+    load_case("equal_columns", slot_equal);
+    if (case_delta[slot_directed] != DELTA_RESET[9:0] || case_delta[slot_equal] != DELTA_RESET[9:0])
+      fail("cases directed and equal_columns must use the reset delta");
+    if (case_counts[slot_directed][3] == 0)
+      fail("case directed has no zero pivots");
+    if (case_counts[slot_equal][2] != 0)
+      fail("case equal_columns saturates, so its column lengths cannot be checked");
+
+    source_drop_on_reset = 1'b0;
+    reset_checks = 1'b1;
+    queue_case(slot_directed, case_size[slot_directed]);
+    #(POWER_UP_RELEASE_NS - $realtime);
+    rst_n = 1'b1;
+    $display("%s: rst_n released at %0.1f ns with hclk stopped and hresetn low", test_name, $realtime);
+
+    // Nothing is taken while hclk is stopped
+    wait_cycles(HCLK_STOPPED_CYCLES);
+    if (accepted_total > 0)
+      fail($sformatf("%0d matrices taken while hclk was stopped, the first at cycle %0d", accepted_total,
+                     accept_cycle[0]));
+
+    // Nor while hclk runs with hresetn low
+    hclk_running = 1'b1;
+    started_at = cycle;
+    repeat (10) @(posedge hclk);
+    if (accepted_total > 0)
+      fail($sformatf("%0d matrices taken before hresetn was released, the first at cycle %0d", accepted_total,
+                     accept_cycle[0]));
+    #(HCLK_DRIVE_NS);
+    hresetn = 1'b1;
+    released_at = cycle;
+    $display("%s: hclk started at cycle %0d, hresetn released at cycle %0d", test_name, started_at, released_at);
+
+    // The first block must use the reset delta
+    taken_before = accepted_total;
+    wait_accepted(taken_before + 1, 2000);
+    if (accepted_total > taken_before)
+      $display("%s: first matrix taken %0d cycles after hresetn rose", test_name,
+               accept_cycle[taken_before] - released_at);
+    source_drop_on_reset = 1'b1;
+    wait_drained(case_size[slot_directed] * 40 + 20000);
+    check_case_counters(slot_directed);
+
+    // Residue pivots, checked bit for bit and by the column lengths of R
+    column_slot = slot_equal;
+    @(negedge clk);
+    queue_case(slot_equal, case_size[slot_equal]);
+    wait_drained(case_size[slot_equal] * 40 + 20000);
+    $display("%s: column lengths of %0d results within %0.2f LSB of H P T over 4", test_name, columns_checked,
+             column_worst);
+    for (int i = 0; i < 4; i++)
+      counts[i] = case_counts[slot_directed][i] + case_counts[slot_equal][i];
+    check_counters(counts[0], counts[1], counts[2], counts[3], 1'b1);
+  endtask
+
   task automatic run_case(input string name);
     int slot;
 
@@ -1332,7 +1489,11 @@ module anemone_lra_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
-    start_up();
+
+    // The directed run powers up with hclk stopped and resets the domains itself
+    hclk_running = test_name != "directed";
+    if (hclk_running)
+      start_up();
     $display("%s: clk period %0.3f ns, hclk period %0.3f ns", test_name, clk_period_ns, HCLK_PERIOD_NS);
 
     case (test_name)
@@ -1343,7 +1504,8 @@ module anemone_lra_tb;
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
       "ahb": run_ahb();
-      "directed", "saturate": run_case(test_name);
+      "directed": run_directed();
+      "saturate": run_case(test_name);
       "deltas": run_deltas();
       default: fail({"unknown test ", test_name});
     endcase
