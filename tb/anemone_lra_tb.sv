@@ -280,8 +280,8 @@ module anemone_lra_tb;
   endfunction
 
   // Column lengths of R against those of H P T over 4
-  // Each part of R may be off by 2 LSB (Arithmetic, Error), so column j, whose 2j + 1 parts each add their
-  // error to the length at most once, may miss by 2 sqrt(2j + 1) LSB. The check holds only where nothing saturates.
+  // Each part of R may be off by 2 LSB (Arithmetic, Error), and a length moves by no more than the length of the
+  // error, so column j with its 2j + 1 parts may miss by 2 sqrt(2j + 1) LSB. It holds only where nothing saturates.
   localparam real PART_ERROR_LSB = 2.0;
 
   int column_slot = -1;
