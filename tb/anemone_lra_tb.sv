@@ -26,6 +26,8 @@ module anemone_lra_tb;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
   localparam logic [31:0] DELTA_RESET = 32'h0000_0300;
 
+  localparam logic [9:0] STALE_DELTA = 10'h3FD;
+
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ = 2'b11;
@@ -42,9 +44,16 @@ module anemone_lra_tb;
   end
 
   // Start hclk off the clk grid so that no edges meet
+  // A stopped hclk still completes its high phase, so it always stops low.
+  bit hclk_running = 1'b1;
+
   initial begin
     #0.3;
-    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      if (hclk || hclk_running)
+        hclk = ~hclk;
+    end
   end
 
   longint cycle = 0;
@@ -270,6 +279,82 @@ module anemone_lra_tb;
     return "unknown case";
   endfunction
 
+  // Column lengths of R against those of H P T over 4
+  // Each part of R may be off by 2 LSB (Arithmetic, Error), and a length moves by no more than the length of the
+  // error, so column j with its 2j + 1 parts may miss by 2 sqrt(2j + 1) LSB. It holds only where nothing saturates.
+  localparam real PART_ERROR_LSB = 2.0;
+
+  int column_slot = -1;
+  real column_worst = 0.0;
+  int columns_checked = 0;
+
+  function automatic real entry_part(input logic [383:0] word, input int offset, input int width);
+    logic signed [11:0] part;
+    part = width == 5 ? 12'(signed'(word[offset +: 5])) : word[offset +: 12];
+    return real'(part);
+  endfunction
+
+  task automatic check_columns(input int index, input logic [383:0] matrix, input logic [371:0] result);
+    real h_re [4][4];
+    real h_im [4][4];
+    real t_re [4][4];
+    real t_im [4][4];
+    int order [4];
+    real x_re;
+    real x_im;
+    real basis_squared;
+    real r_squared;
+    real basis_length;
+    real r_length;
+    real bound;
+    real miss;
+    int upper;
+
+    // Unpack H, the column order and T
+    for (int j = 0; j < 4; j++)
+      for (int i = 0; i < 4; i++) begin
+        h_re[i][j] = entry_part(matrix, 24 * (4 * j + i), 12);
+        h_im[i][j] = entry_part(matrix, 24 * (4 * j + i) + 12, 12);
+        t_re[i][j] = entry_part({12'b0, result}, 20 + 10 * (4 * j + i), 5);
+        t_im[i][j] = entry_part({12'b0, result}, 25 + 10 * (4 * j + i), 5);
+      end
+    for (int k = 0; k < 4; k++)
+      order[k] = int'(result[12 + 2 * k +: 2]);
+
+    for (int j = 0; j < 4; j++) begin
+      // Form column j of H P T
+      basis_squared = 0.0;
+      for (int i = 0; i < 4; i++) begin
+        x_re = 0.0;
+        x_im = 0.0;
+        for (int k = 0; k < 4; k++) begin
+          x_re += h_re[i][order[k]] * t_re[k][j] - h_im[i][order[k]] * t_im[k][j];
+          x_im += h_re[i][order[k]] * t_im[k][j] + h_im[i][order[k]] * t_re[k][j];
+        end
+        basis_squared += x_re * x_re + x_im * x_im;
+      end
+
+      // Sum column j of R, the diagonal and the upper entries above it
+      r_squared = real'(result[180 + 12 * j +: 12]) ** 2;
+      for (int k = 0; k < j; k++) begin
+        upper = k == 0 ? j - 1 : (k == 1 ? j + 1 : 5);
+        r_squared += entry_part({12'b0, result}, 228 + 24 * upper, 12) ** 2
+                     + entry_part({12'b0, result}, 240 + 24 * upper, 12) ** 2;
+      end
+
+      basis_length = $sqrt(basis_squared) / 4.0;
+      r_length = $sqrt(r_squared);
+      miss = r_length > basis_length ? r_length - basis_length : basis_length - r_length;
+      bound = PART_ERROR_LSB * $sqrt(2.0 * j + 1.0);
+      if (miss > column_worst)
+        column_worst = miss;
+      if (miss > bound)
+        fail($sformatf("%s: column %0d of R is %0.2f LSB long, H P T over 4 gives %0.2f, a miss of %0.2f above %0.2f",
+                       slot_of(index), j, r_length, basis_length, miss, bound));
+    end
+    columns_checked++;
+  endtask
+
   task automatic check_result();
     int index;
     bit last;
@@ -296,6 +381,9 @@ module anemone_lra_tb;
         $display("  want %093h last %0d", want, last);
       end
     end
+    if (column_slot >= 0 && index >= case_base[column_slot]
+        && index < case_base[column_slot] + case_size[column_slot])
+      check_columns(index, matrix_store[index][383:0], res_data);
     if (results_total < LOG_SIZE)
       result_cycle[results_total] = cycle;
     results_total++;
@@ -404,6 +492,31 @@ module anemone_lra_tb;
     end
     res_ready <= sink_wants();
   end
+
+  // Release monitor
+  // The core leaves reset two clk edges after rst_n rises and raises core_ready 16 cycles later at the
+  // earliest, so mat_ready must stay low at the first 18 edges after every release.
+  localparam int RELEASE_QUIET_EDGES = 18;
+
+  int release_edge = RELEASE_QUIET_EDGES;
+  bit release_reported = 1'b0;
+  int releases_seen = 0;
+
+  always @(posedge rst_n) begin
+    release_edge = 0;
+    release_reported = 1'b0;
+    releases_seen++;
+  end
+
+  always @(posedge clk)
+    if (rst_n && release_edge < RELEASE_QUIET_EDGES) begin
+      release_edge++;
+      if (mat_ready !== 1'b0 && !release_reported) begin
+        fail($sformatf("mat_ready high at clk edge %0d after release %0d of rst_n, before core_ready can have risen",
+                       release_edge, releases_seen));
+        release_reported = 1'b1;
+      end
+    end
 
   // Stream control, always changed on the falling edge to keep clear of the stream block
   task automatic queue_matrices(input int slot, input int first, input int count, input bit close_last);
@@ -878,6 +991,8 @@ module anemone_lra_tb;
 
   task automatic run_core_reset();
     int slot;
+    int slot_programmed;
+    int taken_before;
     logic [31:0] data;
     bit error;
     longint released_at;
@@ -950,6 +1065,78 @@ module anemone_lra_tb;
     wait_drained(case_size[slot] * 40 + 20000);
     wait_config();
     check_case_counters(slot);
+
+    // Reset the core while writes of DELTA and of CTRL are on their way
+    load_case("reset_delta", slot_programmed);
+    if (case_delta[slot_programmed] == STALE_DELTA || case_delta[slot_programmed] == case_delta[slot])
+      fail("case reset_delta uses a delta that the reset test writes before it");
+    reset_across_write(ADDR_DELTA, {22'b0, STALE_DELTA}, {22'b0, case_delta[slot_programmed]}, slot_programmed, 0);
+    wait_drained(4000);
+    check_counters(1, 1, 0, 0, 1'b1);
+
+    taken_before = accepted_total;
+    reset_across_write(ADDR_CTRL, 32'h1, 32'h0, slot_programmed, 1);
+    wait_cycles(1000);
+    wait_config();
+    expect_read(ADDR_CTRL, 32'h0, 32'h1);
+    if (accepted_total != taken_before)
+      fail($sformatf("matrix taken at cycle %0d after the core reset while CTRL.enable reads 0",
+                     accept_cycle[taken_before]));
+    else
+      $display("%s: no matrix taken in 1000 cycles after the core reset with enable 0", test_name);
+    ahb_write_word(ADDR_CTRL, 32'h1);
+    wait_drained(4000);
+    check_counters(1, 1, 0, 0, 1'b1);
+  endtask
+
+  // Write a register, assert rst_n 0.8 ns after the data phase and write it again 22.5 ns after it
+  // The core cannot have acknowledged the first write when the reset falls, so both writes cross the reset.
+  // One matrix with mat_last waits at the west edge from the reset on, and rst_n rises 30 ns after the first write.
+  task automatic reset_across_write(input logic [11:0] addr, input logic [31:0] first, input logic [31:0] second,
+                                    input int slot, input int line);
+    realtime written_at;
+    longint released_at;
+    int taken_before;
+
+    if (source_queue.size() > 0 || mat_valid || expected_index.size() > 0)
+      fail("the block is not idle before the reset across a write");
+    source_drop_on_reset = 1'b0;
+    ahb_write_word(addr, first);
+    written_at = $realtime - HCLK_DRIVE_NS;
+
+    fork
+      begin
+        #(0.8 - HCLK_DRIVE_NS);
+        rst_n = 1'b0;
+        #29.2;
+        rst_n = 1'b1;
+        released_at = cycle;
+      end
+      begin
+        @(negedge rst_n);
+        @(negedge clk);
+        queue_matrices(slot, line, 1, 1'b1);
+      end
+      begin
+        repeat (6) @(posedge hclk);
+        ahb_write_word(addr, second);
+        if ($realtime - HCLK_DRIVE_NS - written_at > 22.51 || $realtime - HCLK_DRIVE_NS - written_at < 22.49)
+          fail($sformatf("second write ended %0.2f ns after the first", $realtime - HCLK_DRIVE_NS - written_at));
+        expect_read(addr, second, 32'h3FF);
+      end
+    join
+    $display("%s: 0x%03h written to 0x%03h at %0.2f ns, rst_n low from 0.8 ns to 30.0 ns after it, 0x%03h written at 22.5 ns",
+             test_name, first, addr, written_at, second);
+
+    taken_before = accepted_total;
+    @(negedge clk);
+    source_drop_on_reset = 1'b1;
+    if (addr == ADDR_DELTA) begin
+      wait_accepted(taken_before + 1, 2000);
+      if (accepted_total > taken_before)
+        $display("%s: waiting matrix taken %0d cycles after the release", test_name,
+                 accept_cycle[taken_before] - released_at);
+    end
   endtask
 
   // Reset the fabric for six hclk cycles, released together with the first transfer
@@ -1184,6 +1371,77 @@ module anemone_lra_tb;
     check_counters(case_size[slot_max] + 1, case_size[slot_max] + 1, 0, 0, 1'b0);
   endtask
 
+  // Power up with hclk stopped, rst_n released at 20.7 ns and the directed case waiting at the west edge
+  // No matrix may be taken until hclk runs and hresetn is released, and the first block then uses the reset delta.
+  localparam real POWER_UP_RELEASE_NS = 20.7;
+  localparam int HCLK_STOPPED_CYCLES = 400;
+
+  task automatic run_directed();
+    int slot_directed;
+    int slot_equal;
+    longint started_at;
+    longint released_at;
+    int taken_before;
+    logic [31:0] counts [4];
+
+    // Keep clear of the store's initial marks at time 0
+    @(negedge clk);
+    load_case("directed", slot_directed);
+    load_case("equal_columns", slot_equal);
+    if (case_delta[slot_directed] != DELTA_RESET[9:0] || case_delta[slot_equal] != DELTA_RESET[9:0])
+      fail("cases directed and equal_columns must use the reset delta");
+    if (case_counts[slot_directed][3] == 0)
+      fail("case directed has no zero pivots");
+    if (case_counts[slot_equal][2] != 0)
+      fail("case equal_columns saturates, so its column lengths cannot be checked");
+
+    source_drop_on_reset = 1'b0;
+    reset_checks = 1'b1;
+    queue_case(slot_directed, case_size[slot_directed]);
+    #(POWER_UP_RELEASE_NS - $realtime);
+    rst_n = 1'b1;
+    $display("%s: rst_n released at %0.1f ns with hclk stopped and hresetn low", test_name, $realtime);
+
+    // Nothing is taken while hclk is stopped
+    wait_cycles(HCLK_STOPPED_CYCLES);
+    if (accepted_total > 0)
+      fail($sformatf("%0d matrices taken while hclk was stopped, the first at cycle %0d", accepted_total,
+                     accept_cycle[0]));
+
+    // Nor while hclk runs with hresetn low
+    hclk_running = 1'b1;
+    started_at = cycle;
+    repeat (10) @(posedge hclk);
+    if (accepted_total > 0)
+      fail($sformatf("%0d matrices taken before hresetn was released, the first at cycle %0d", accepted_total,
+                     accept_cycle[0]));
+    #(HCLK_DRIVE_NS);
+    hresetn = 1'b1;
+    released_at = cycle;
+    $display("%s: hclk started at cycle %0d, hresetn released at cycle %0d", test_name, started_at, released_at);
+
+    // The first block must use the reset delta
+    taken_before = accepted_total;
+    wait_accepted(taken_before + 1, 2000);
+    if (accepted_total > taken_before)
+      $display("%s: first matrix taken %0d cycles after hresetn rose", test_name,
+               accept_cycle[taken_before] - released_at);
+    source_drop_on_reset = 1'b1;
+    wait_drained(case_size[slot_directed] * 40 + 20000);
+    check_case_counters(slot_directed);
+
+    // Residue pivots, checked bit for bit and by the column lengths of R
+    column_slot = slot_equal;
+    @(negedge clk);
+    queue_case(slot_equal, case_size[slot_equal]);
+    wait_drained(case_size[slot_equal] * 40 + 20000);
+    $display("%s: column lengths of %0d results within %0.2f LSB of H P T over 4", test_name, columns_checked,
+             column_worst);
+    for (int i = 0; i < 4; i++)
+      counts[i] = case_counts[slot_directed][i] + case_counts[slot_equal][i];
+    check_counters(counts[0], counts[1], counts[2], counts[3], 1'b1);
+  endtask
+
   task automatic run_case(input string name);
     int slot;
 
@@ -1231,7 +1489,11 @@ module anemone_lra_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
-    start_up();
+
+    // The directed run powers up with hclk stopped and resets the domains itself
+    hclk_running = test_name != "directed";
+    if (hclk_running)
+      start_up();
     $display("%s: clk period %0.3f ns, hclk period %0.3f ns", test_name, clk_period_ns, HCLK_PERIOD_NS);
 
     case (test_name)
@@ -1242,7 +1504,8 @@ module anemone_lra_tb;
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
       "ahb": run_ahb();
-      "directed", "saturate": run_case(test_name);
+      "directed": run_directed();
+      "saturate": run_case(test_name);
       "deltas": run_deltas();
       default: fail({"unknown test ", test_name});
     endcase
