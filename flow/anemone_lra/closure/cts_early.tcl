@@ -57,6 +57,8 @@ proc early_mean {pins} {
 set block [ord::get_db_block]
 # Moved registers by the net that they now hang on: {pin aim} each
 set early_moved [dict create]
+# Nets that those registers passed on their climb, by the same net
+set early_passed [dict create]
 foreach entry $::env(CLOCK_EARLY_GATES) {
   lassign [split $entry :] pattern early
   if {$early eq ""} {
@@ -118,6 +120,11 @@ foreach entry $::env(CLOCK_EARLY_GATES) {
     # and would only come later
     if {[lindex $best 0] ne [lindex $tried 0 0] && ![string match ICG* [[$gate getMaster] getName]]} {
       dict lappend early_moved [[lindex $best 0] getName] [list $sta_pin $goal]
+      foreach try $tried {
+        if {[lindex $try 0] ne [lindex $best 0]} {
+          dict lappend early_passed [[lindex $best 0] getName] [lindex $try 0]
+        }
+      }
     }
   }
 }
@@ -168,8 +175,9 @@ proc early_worst_slew {pins} {
 
 # A buffer of their own for moved registers that see too much slew
 # Its cell and the net that drives it are chosen together: each cell of
-# CLOCK_EARLY_BUFFERS on the net that the registers climbed to and on up to
-# CLOCK_EARLY_CLIMB nets above it through the tree builder's buffers. The
+# CLOCK_EARLY_BUFFERS on the net that the registers climbed to, on up to
+# CLOCK_EARLY_CLIMB nets above it through the tree builder's buffers, and on
+# the nets that they passed on the way up. The
 # pairs whose slew at the registers stays within CLOCK_EARLY_SLEW_PS, or
 # within CLOCK_EARLY_SLEW_GIVE_PS of the least that any pair gives where
 # none does, are the choice; of them, the pair that brings the port registers
@@ -184,6 +192,13 @@ proc early_worst_slew {pins} {
 # clknet_13_0__f_clk under 66.9 ps, and choosing the least slew alone took
 # the highest net, 85 ps early, with the port registers 64.3 ps from their
 # mean in the flow's estimate.
+#
+# The nets passed on the climb are tried too, because a register far from a
+# high net reads late there from its own slew. In p28b the three port
+# registers of u_cfg_core climbed six nets to clknet_3_0_0_clk, where they
+# read 474 ps under 657 ps of slew, and every net from there up put them
+# 100 ps or more ahead of the other port registers once buffered (134 ps at
+# SS in sign-off).
 set early_ports [early_port_pins]
 set early_masters {}
 foreach name $::env(CLOCK_EARLY_BUFFERS) {
@@ -231,6 +246,13 @@ dict for {net_name moved} $early_moved {
       break
     }
     lappend nets [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[dict exists $early_passed $net_name]} {
+    foreach net [lsort -unique [dict get $early_passed $net_name]] {
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
   }
   lappend early_buffers [list $buffer $pins $nets $net_name $slew $start]
 }
