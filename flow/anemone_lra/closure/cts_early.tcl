@@ -165,6 +165,16 @@ proc early_spread {pins} {
   return $spread
 }
 
+# Largest distance of some registers' arrivals from the port registers' mean
+proc early_distance {pins ports} {
+  set mean [early_mean $ports]
+  set distance 0.0
+  foreach pin $pins {
+    set distance [expr {max($distance, abs([early_arrival $pin] - $mean))}]
+  }
+  return $distance
+}
+
 proc early_worst_slew {pins} {
   set slew 0.0
   foreach pin $pins {
@@ -180,10 +190,11 @@ proc early_worst_slew {pins} {
 # the nets that they passed on the way up. The
 # pairs whose slew at the registers stays within CLOCK_EARLY_SLEW_PS, or
 # within CLOCK_EARLY_SLEW_GIVE_PS of the least that any pair gives where
-# none does, are the choice; of them, the pair that brings the port registers
-# nearest their mean (the plan's balance) is kept, and of pairs within
-# 0.5 ps of that, the one with the least slew. Each buffer is chosen with
-# the others as they stand, in two passes, since each moves the mean.
+# none does, are the choice; of them, the pair that brings its own registers
+# nearest the mean of all port registers (the plan's balance) is kept, and
+# of pairs within 0.5 ps of that, the one with the least slew. Each buffer is
+# chosen with the others as they stand, in two passes, since each moves the
+# mean.
 #
 # In p25 a BUFx12f on the net that the registers had climbed to put them 30
 # to 50 ps after the other port registers in sign-off. Where the registers
@@ -198,7 +209,10 @@ proc early_worst_slew {pins} {
 # registers of u_cfg_core climbed six nets to clknet_3_0_0_clk, where they
 # read 474 ps under 657 ps of slew, and every net from there up put them
 # 100 ps or more ahead of the other port registers once buffered (134 ps at
-# SS in sign-off).
+# SS in sign-off). The choice was then made by the spread of all port
+# registers, which the worst group decides, so that the other buffers' tries
+# tied and the least slew took the highest net, 70 to 100 ps early. Each
+# buffer is now judged by its own registers.
 set early_ports [early_port_pins]
 set early_masters {}
 foreach name $::env(CLOCK_EARLY_BUFFERS) {
@@ -272,14 +286,15 @@ foreach pass {1 2} {
       foreach master $early_masters {
         $buffer swapMaster $master
         estimate_parasitics -placement
-        lappend tries [list $net $master [early_worst_slew $pins] [early_mean $pins] [early_spread $early_ports]]
+        lappend tries [list $net $master [early_worst_slew $pins] [early_mean $pins] [early_spread $early_ports] \
+          [early_distance $pins $early_ports]]
       }
     }
     set least [tcl::mathfunc::min {*}[lmap try $tries {lindex $try 2}]]
     set allowed [expr {max($::env(CLOCK_EARLY_SLEW_PS), $least + $::env(CLOCK_EARLY_SLEW_GIVE_PS))}]
     set best ""
     foreach try $tries {
-      lassign $try - - try_slew - try_spread
+      lassign $try - - try_slew - - try_distance
       if {$try_slew > $allowed} {
         continue
       }
@@ -287,8 +302,8 @@ foreach pass {1 2} {
         set best $try
         continue
       }
-      lassign $best - - best_slew - best_spread
-      if {$try_spread < $best_spread - 0.5 || ($try_spread < $best_spread + 0.5 && $try_slew < $best_slew)} {
+      lassign $best - - best_slew - - best_distance
+      if {$try_distance < $best_distance - 0.5 || ($try_distance < $best_distance + 0.5 && $try_slew < $best_slew)} {
         set best $try
       }
     }
@@ -298,9 +313,9 @@ foreach pass {1 2} {
     $buffer swapMaster $best_master
     estimate_parasitics -placement
     foreach try $tries {
-      lassign $try net master try_slew try_mean try_spread
-      utl::info FLW 9162 [format "pass %d, %s as %s on %s: slew %.1f ps, mean clock %.1f ps, port registers %.1f ps from their mean" \
-        $pass [$buffer getName] [$master getName] [$net getName] $try_slew $try_mean $try_spread]
+      lassign $try net master try_slew try_mean try_spread try_distance
+      utl::info FLW 9162 [format "pass %d, %s as %s on %s: slew %.1f ps, mean clock %.1f ps, its registers %.1f ps and all port registers %.1f ps from their mean" \
+        $pass [$buffer getName] [$master getName] [$net getName] $try_slew $try_mean $try_distance $try_spread]
     }
   }
 }
