@@ -56,6 +56,12 @@ if {[info exists ::env(ECO_VT_RECOVER)] && $::env(ECO_VT_RECOVER) ne ""} {
     source $::env(ECO_VT_RECOVER)
 }
 
+# Port registers' own clock buffers on the routed wires, where the level's
+# eco.mk asks for it
+if {[info exists ::env(ECO_BALANCE_PS)] && $::env(ECO_BALANCE_PS) ne ""} {
+    source tools/eco_port_balance.tcl
+}
+
 # Report after the repair
 puts "== after the repair"
 report_worst_slack -max

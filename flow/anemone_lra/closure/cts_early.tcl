@@ -268,6 +268,8 @@ dict for {net_name moved} $early_moved {
       }
     }
   }
+  # Record the nets for the choice on routed wires
+  odb::dbStringProperty_create $buffer early_nets [join [lmap net $nets {$net getName}]]
   lappend early_buffers [list $buffer $pins $nets $net_name $slew $start]
 }
 if {[llength $early_buffers] > 0} {

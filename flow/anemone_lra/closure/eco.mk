@@ -41,3 +41,18 @@ VT_RECOVER_SHARE = 24.0
 VT_RECOVER_SLACK_PS = 60
 VT_RECOVER_SETUP_PS = $(ECO_SETUP_MARGIN)
 VT_RECOVER_BATCH = 500
+
+# Port registers' own clock buffers, chosen again on the routed wires
+# The clock tree step chooses them on the placement estimate, which read
+# u_cfg_core's three port registers 24 ps later and u_mat_in.out_valid 6 ps
+# earlier than the routed wires of p28 did, so that out_valid came 30.4 ps
+# after the port registers' mean at SS in sign-off, against the plan's
+# 30 ps. The routed repair's extraction read both groups within 2.3 ps of
+# sign-off. A group more than 20 ps from the mean tries the tree step's
+# cells and nets again; the slew bound is the tree step's, at SS.
+ECO_BALANCE_PS = 20
+ECO_BALANCE_SLEW_PS = 50
+ECO_BALANCE_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+	BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+ECO_BALANCE_INPUTS = mat_valid mat_data[*] mat_tag[*] mat_last res_ready
+ECO_BALANCE_OUTPUTS = mat_ready res_valid res_data[*] res_last
