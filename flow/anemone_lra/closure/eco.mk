@@ -45,7 +45,7 @@ VT_RECOVER_BATCH = 500
 # Port registers' own clock buffers, chosen again on the routed wires
 # The clock tree step chooses them on the placement estimate, which read
 # u_cfg_core's three port registers 24 ps later and u_mat_in.out_valid 6 ps
-# earlier than the routed wires of p28 did, so that out_valid came 30.4 ps
+# earlier than the routed wires of p28d did, so that out_valid came 30.4 ps
 # after the port registers' mean at SS in sign-off, against the plan's
 # 30 ps. The routed repair's extraction read both groups within 2.3 ps of
 # sign-off. A group more than 20 ps from the mean tries the tree step's
