@@ -58,7 +58,8 @@ not their dates, so you can touch files freely.
      - ``orfs/results/.../5_1_grt.odb``
    * - ``route``
      - detailed route, the repair on the routed database where the level
-       asks for it, and filler cells
+       asks for it (at the top also the choice of the port registers' own
+       clock buffers on the routed wires), and filler cells
      - ``orfs/results/.../5_route.odb``
    * - ``finish``
      - metal fill, the final report and the GDS
@@ -291,14 +292,16 @@ sign-off of the top's synthesized netlist, and the floorplan check.
 Closure record
 --------------
 
-The tile passed sign-off in run t13 and the top in run p26. The table below
-lists the classes of violation that both levels met on the way, from the
-first routed runs (t08 and p08) to those sign-off runs, each with its cause,
+The tile passed sign-off in run t13 and the top in runs p26, p27 and p28,
+the last on the RTL of the second freeze. The table below lists the classes
+of violation that both levels met on the way, from the first routed runs
+(t08 and p08) to those sign-off runs, each with its cause,
 the change that cleared it, the commit of that change and the runs before
 and after it. A figure belongs to the run named beside it. Where neither the
 run records nor the commit history name a commit, the table says "not
-recorded". Trials that were dropped (p10, p11, p16 and p26a) left the flow
-as it was and have no row of their own. The last row came after p26. For the reports
+recorded". Trials that were dropped (p10, p11, p16, p26a and p28c) left the
+flow as it was and have no row of their own. The last four rows came after
+p26. For the reports
 behind a row, you can read the run records in ``runs/``, where
 ``runs/runs.csv`` lists every run.
 
@@ -586,3 +589,39 @@ behind a row, you can read the run records in ``runs/``, where
      - 3cb2f68, with the tools hook 355a99f
      - p26
      - p27
+   * - top
+     - hold
+     - The routed repair's extraction reads the clock trunk to the tile pins
+       about 50 ps faster than sign-off's at FF (182 against 232 ps at
+       ``u_tile_0``), so 79 matrix inputs of ``u_tile_0`` read +5.6 ps of hold
+       in the repair and -15.2 ps in sign-off (p28a).
+     - The repair's constraints give the tiles' clock pins 60 ps of hold
+       uncertainty, the clock's 10 ps and that 50 ps.
+     - 85fc4d1
+     - p28a
+     - p28b
+   * - top
+     - port registers
+     - The three port registers of ``u_cfg_core`` climbed six nets of the
+       tree, where they read late from their own slew, and their own buffer
+       put them 100 ps or more early on every net from there up (134 ps at
+       SS in p28b). The search, judged by the spread of all port registers,
+       left the other buffers' tries tied, and the least slew took nets 70
+       to 100 ps early.
+     - Each own buffer also tries the nets that its registers passed on the
+       climb, and is judged by its own registers' distance from the mean.
+     - 7878c41, eed282d
+     - p28b
+     - p28d
+   * - top
+     - port registers
+     - The placement estimate read ``u_cfg_core``'s group 24 ps late and
+       ``u_mat_in.out_valid`` 6 ps early against the routed wires, so
+       ``out_valid`` came 30.4 ps after the port registers' mean at SS
+       (p28d). The routed repair's extraction reads both within 2.3 ps of
+       sign-off.
+     - The routed repair chooses each own buffer again on routed wires, by
+       trial, where its registers lie more than 20 ps from the mean.
+     - 14fa910, with the tools hook 948b171
+     - p28d
+     - p28
