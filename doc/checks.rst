@@ -433,8 +433,9 @@ Results
 -------
 
 The figures below come from the whole sign-off runs of the tile (t13) and
-the top (p27) in ``make signoff`` of commit 23b08f3, read from
-``build/signoff`` (run record "Top: the repair buffers at global route"). The figures of p26
+the top (p28) in ``make signoff`` of commit 4b0d58f, read from
+``build/signoff`` (run record "Release 1.1"). The figures of p27 stand in
+the record "Top: the repair buffers at global route", those of p26
 stand in the record "Top: port-register balance and SLVT share met in
 p26", those of p25 stand in the record "Top: whole sign-off
 of p24 and p25 in make signoff", and the earlier ones of t12 and p18 in
@@ -457,31 +458,31 @@ theirs.
      - 50 ps
    * - ``check-clock-tree``
      - ``clock_insertion_ss_ps``
-     - 481.4 ps
+     - 483.1 ps
      - 595 ps
    * - ``check-clock-tree``
      - ``clock_skew_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 52.6, 44.1, 41.0 ps
+     - 53.0, 44.6, 41.4 ps
      - 100 ps
    * - ``check-clock-tree``
      - ``clock_tile_pin_ss_ps``
-     - 274.3 ps
+     - 276.0 ps
      - 300 ps
    * - ``check-clock-tree``
      - ``clock_tile_pin_spread_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 16.1, 14.1, 13.1 ps
+     - 16.8, 15.0, 13.8 ps
      - 40 ps
    * - ``check-clock-tree``
      - ``clock_port_balance_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 24.2, 16.4, 16.1 ps
+     - 18.9, 22.2, 25.2 ps
      - 30 ps
    * - ``check-flat-timing``
      - ``flat_setup_slack_MODE_CORNER_ps``
-     - func SS +39.1, func FF +420.7, shift SS +831.4, shift FF +911.6 ps
+     - func SS +25.5, func FF +435.5, shift SS +715.7, shift FF +844.8 ps
      - 0
    * - ``check-flat-timing``
      - ``flat_hold_slack_MODE_CORNER_ps``
-     - func SS +27.4, func FF +10.6, shift SS +27.4, shift FF +12.5 ps
+     - func SS +6.6, func FF +5.9, shift SS +6.6, shift FF +5.9 ps
      - 0
    * - ``check-ir``
      - ``ir_vdd_crossing_ratio``, ``ir_vss_crossing_ratio``
@@ -501,7 +502,7 @@ theirs.
      - all
    * - ``check-slvt``
      - ``slvt_share_pct``
-     - tile 8.9%; top 14.8%
+     - tile 8.9%; top 12.7%
      - 25%
    * - ``check-utilization``
      - ``utilization_pct``
@@ -519,9 +520,11 @@ theirs.
      - sign-off's, within 1 ps
 
 The flat figures leave out the port paths, as said above; sign-off
-judges them. In p27 flat hold reads 1.9 ps worse than sign-off's on the
-tile's view at FF (+10.6 against +12.5 ps), and flat setup 0.6 ps worse at
-SS (+39.1 against +39.7 ps). In p26 flat hold equalled sign-off's at FF
+judges them. In p28 flat hold reads 0.1 ps worse than sign-off's on the
+tile's view at FF (+5.9 against +6.0 ps), and flat setup 0.3 ps worse at
+SS (+25.5 against +25.8 ps). In p27 flat hold read 1.9 ps worse at FF
+(+10.6 against +12.5 ps), and flat setup 0.6 ps worse at SS (+39.1
+against +39.7 ps). In p26 flat hold equalled sign-off's at FF
 (+8.1 ps) and flat setup read 1.4 ps better at SS. In p25 flat hold was 1.1 ps worse than
 sign-off's at FF, and in p18 2.6 to 2.9 ps worse.
 
@@ -533,9 +536,13 @@ the trunk at the least width; with the trunk at 0.16 um on M6 and M7 they
 read 284.7 ps in p25 and 280.3 ps in p26. The port registers met in p24
 (21.8 ps at SS) but missed in p25, whose two buffers against clock slew
 made 19 of them 30 to 40 ps late. p26 chooses those buffers' cells and nets
-for the balance and meets at 21.5 ps. The SLVT share grew from 24.6% in p24
-to 25.2% in p25 with the repair's buffers, was 22.1% in p26 and is 14.8%
-in p27, whose repair at global route no longer buffers against crosstalk.
+for the balance and meets at 21.5 ps. On the RTL of the second freeze the
+placement estimate that chooses them read some groups up to 24 ps off their
+routed arrival, and ``out_valid`` missed by 0.4 ps at SS in p28d. p28
+chooses those buffers again on the routed wires and meets at 25.2 ps (FF).
+The SLVT share grew from 24.6% in p24 to 25.2% in p25 with the repair's
+buffers, was 22.1% in p26 and 14.8% in p27, whose repair at global route no
+longer buffers against crosstalk, and is 12.7% in p28.
 The tile's sign-off feeds its IR run at the crossings of the top's
 M7 straps (``signoff/lra_tile_feeds.toml``). The highest crossing currents
 of both rails lie on the southernmost M6 strap of the north band, over the

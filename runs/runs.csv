@@ -47,3 +47,7 @@ p26a,anemone_lra,d16edfd,route,41.6,0.0,6.3,,,,150458,first search of the port r
 p26,anemone_lra,d16edfd,signoff,26.4,0.0,8.1,0,0,17097,150362,committed search (0b1a38d) and threshold recovery after the routed repair (096a24e; share already 22.1% so nothing swapped); make signoff from fresh clones of 0b1a38d and ff9a537 (same DEFs and figures): SIGNOFF PASS (29 passed) and every project check met: port registers 21.5/17.3/16.9 ps from their mean; SLVT 22.1%; 11701 more cells than p25 from the global-route repair (top_signoff_5)
 p27,anemone_lra,d16edfd,signoff,39.7,0.0,12.5,0,0,13493,105940,p26 with the repair at global route free of the router's crosstalk buffering over the tiles (3cb2f68): 43167 buffers and 490 ps of setup gone; make signoff from a fresh clone of 23b08f3: SIGNOFF PASS (29 passed) and every project check met; SLVT 14.8%; port registers 24.2/16.4/16.1 ps; DRC seeds 2 and 3 clean (top_signoff_6)
 r1.0,lra_tile and anemone_lra,d16edfd,release,39.7,0.0,12.5,0,0,13493,105940,release 1.0: make signoff with --release from a fresh clone of ee7f438 rebuilt t13 and p27 to the same DEFs; SIGNOFF PASS at both levels (28 and 30 passed) and every project check met; hand-off views built and every hand-off SDC equal to sign-off in OpenSTA; DRC seeds 4 to 6 of p27 clean (50.8% of the top's windows drawn); figures of the top (release_1_0)
+p28a,anemone_lra,399de97,signoff,23.1,0.0,-15.2,,,,,first layout on the repaired RTL (sorted QR's residue pivot and the configuration after a core reset); sign-off of slack alone: hold missed by 15.2 ps at FF on 79 matrix inputs of u_tile_0 where the routed repair read +5.6 ps; the repair's extraction reads the trunk to the tile pins 50 ps faster than sign-off's (top_signoff_7)
+p28b,anemone_lra,790561c,signoff,36.1,0.0,13.0,,,,,p28a with config_busy held until the resend after a core reset and 60 ps of hold uncertainty at the tile clock pins in the routed repair (85fc4d1); slack and electrical pass; clocks fail with the port registers 134.1 ps from their mean at SS: u_cfg_core's three climbed six nets and their own buffer put them 100 ps early (top_signoff_7)
+p28c,anemone_lra,790561c,cts,,,,,,,,own buffers also try the nets passed on the climb (7878c41); the flow's estimate still left the port registers 68.8 ps from their mean since the search by the spread of all port registers tied; stopped after the tree and not signed off (top_signoff_7)
+p28d,anemone_lra,790561c,signoff,28.1,0.0,11.4,,,,,each own buffer judged by its own registers (eed282d): 24.5 ps in the flow's estimate; sign-off's slack clocks and electrical pass; make check-clock-tree misses the plan's 30 ps with out_valid 30.4 ps after the mean at SS (top_signoff_7)
