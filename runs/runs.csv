@@ -51,3 +51,5 @@ p28a,anemone_lra,399de97,signoff,23.1,0.0,-15.2,,,,,first layout on the repaired
 p28b,anemone_lra,790561c,signoff,36.1,0.0,13.0,,,,,p28a with config_busy held until the resend after a core reset and 60 ps of hold uncertainty at the tile clock pins in the routed repair (85fc4d1); slack and electrical pass; clocks fail with the port registers 134.1 ps from their mean at SS: u_cfg_core's three climbed six nets and their own buffer put them 100 ps early (top_signoff_7)
 p28c,anemone_lra,790561c,cts,,,,,,,,own buffers also try the nets passed on the climb (7878c41); the flow's estimate still left the port registers 68.8 ps from their mean since the search by the spread of all port registers tied; stopped after the tree and not signed off (top_signoff_7)
 p28d,anemone_lra,790561c,signoff,28.1,0.0,11.4,,,,,each own buffer judged by its own registers (eed282d): 24.5 ps in the flow's estimate; sign-off's slack clocks and electrical pass; make check-clock-tree misses the plan's 30 ps with out_valid 30.4 ps after the mean at SS (top_signoff_7)
+p28,anemone_lra,790561c,signoff,25.8,0.0,6.0,0,0,13318,102729,p28d with the port registers' own buffers chosen again on routed wires (948b171 and 14fa910): two of five moved and the port registers lie 18.9 22.2 and 25.2 ps from their mean at SS TT and FF; make signoff with --release from a fresh clone of 4b0d58f: SIGNOFF PASS (30 passed) and every project check met; flat timing +25.5 and +5.9 ps; IR 2.90% at the worst placement; SLVT 12.7%; DRC default draw and seed 2 clean (top_signoff_7)
+r1.1,lra_tile and anemone_lra,790561c,release,25.8,0.0,6.0,0,0,13318,102729,release 1.1: make signoff with --release from a fresh clone of 4b0d58f rebuilt t13 to the same DEF and laid out p28; SIGNOFF PASS at both levels (28 and 30 passed) and every project check met; hand-off views built and every hand-off SDC equal to sign-off in OpenSTA; figures of the top (release_1_1)

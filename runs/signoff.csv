@@ -8,7 +8,7 @@ anemone_lra,exceptions,13
 anemone_lra,hold_slack_ns,0.006004
 anemone_lra,max_delays_ns,1
 anemone_lra,period_ns,1
-anemone_lra,power_mw,175.813
+anemone_lra,power_mw,175.302
 anemone_lra,setup_slack_ns,0.025772
 anemone_lra,synth_cells,54499
 anemone_lra,timed_endpoints,49707
