@@ -494,7 +494,7 @@ theirs.
      - 3%
    * - ``check-ir``
      - ``ir_vdd_anemone_lra_mv``, ``ir_vss_anemone_lra_mv``
-     - 7.09 mV (1.01%), 8.37 mV (1.20%)
+     - 7.13 mV (1.02%), 8.37 mV (1.20%)
      - 21 mV
    * - ``check-scan-shift``
      - ``scan_chains_passed``
@@ -510,13 +510,13 @@ theirs.
      - 52% to the nearest point
    * - ``check-handoff``
      - ``handoff_setup_slack_LEVEL_MODE_SS_ps``
-     - tile func +44.424, shift +9044.424; top func +39.667, shift
-       +111.694 ps, each equal to sign-off's
+     - tile func +44.424, shift +9044.424; top func +25.772, shift
+       +151.320 ps, each equal to sign-off's
      - sign-off's, within 1 ps
    * - ``check-handoff``
      - ``handoff_hold_slack_LEVEL_MODE_FF_ps``
-     - tile func +12.491, shift +12.491; top func +12.548, shift
-       +12.548 ps, each equal to sign-off's
+     - tile func +12.491, shift +12.491; top func +6.004, shift
+       +6.004 ps, each equal to sign-off's
      - sign-off's, within 1 ps
 
 The flat figures leave out the port paths, as said above; sign-off
@@ -562,8 +562,7 @@ lies behind ``u_sqrd.gate[2].u_gate.u_icg``. With the constants on the
 loads, the gates' SE pins see them only through the OR with the other
 control, and every figure equals sign-off's. The figures of the table come
 from ``make check-handoff`` after ``make handoff`` in the clone of the
-release run (run record "Release 1.0"), and were first seen the same on the
-sign-off runs of t13 and p27 in the working tree's build.
+release run (run record "Release 1.1").
 
 The flat script was also run on the tile alone (run t11), where it should
 agree with sign-off. It gave 31.7 ps of setup and 23.8 ps of hold at SS in the

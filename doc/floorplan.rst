@@ -365,7 +365,7 @@ peak.
      - d_top on VDD, mV
      - d_top on VSS, mV
    * - ``u_tile_0``
-     - 3.25
+     - 3.24
      - 2.79
    * - ``u_tile_1``
      - 3.21
@@ -389,9 +389,9 @@ peak.
      - 3.35
      - 2.95
 
-These are the drops of top p27 at the supply terminal of each placement,
+These are the drops of top p28 at the supply terminal of each placement,
 with r = 4.19 and d_tile = 2.04 mV on VDD and r = 4.71 and d_tile = 2.34 mV
-on VSS (tile t13), both from ``make signoff`` of commit 23b08f3. The east
+on VSS (tile t13), both from ``make signoff`` of commit 4b0d58f. The east
 column (``u_tile_3`` and ``u_tile_7``), next to the result banks, sees the
 highest drop of the top on both rails. ``make check-ir`` prints the same
 terms for each placement, with the place of the hottest crossing in the

@@ -101,7 +101,7 @@ times peak power, which is 2.4% (16.8 mV) at peak because static drop is
 linear in current. The specification shares it as 1.8% (12.6 mV) for the
 top, bumps to tile pins, and 0.6% (4.2 mV) for the tile, feed points to
 cells. Sign-off judges each level against its share at peak and reads
-5.67 mV (0.81%) on VDD and 6.69 mV (0.96%) on VSS for the top (p27), and
+5.70 mV (0.81%) on VDD and 6.70 mV (0.96%) on VSS for the top (p28), and
 2.04 mV (0.29%) and 2.34 mV (0.33%) for the tile (t13).
 
 The top's solve spreads each tile's current evenly, so ``make check-ir``
@@ -120,7 +120,7 @@ mode on its own extraction, from activity simulated without cell delays, so
 glitch power is not counted. The parts count as follows:
 
 - The top's standard cells take the top testbench's ``workload`` run, 768
-  matrices in three full blocks, averaged over its 19,897 ns (p27).
+  matrices in three full blocks, averaged over its 19,934 ns (p28).
 - Each tile counts with the 13.81 mW of its own workload, 256 matrices
   without pause (t13), whatever its busy share in the top's run.
 - Each SRAM counts with what its typical-only Liberty view gives at the
@@ -148,7 +148,7 @@ Results
 
 Drops are at 1.25 times peak. For a part of the top a drop is the worst at
 its supply terminals. Positions are lower left corners on the die, in um.
-Top p27 and tile t13 come from ``make signoff`` of commit 23b08f3, and the
+Top p28 and tile t13 come from ``make signoff`` of commit 4b0d58f, and the
 bounds from ``make check-ir`` on their data.
 
 .. list-table:: Peak power and static drop at 1.25 times peak
@@ -164,116 +164,116 @@ bounds from ``make check-ir`` on their data.
    * - ``u_tile_0``
      - north row, R0 at (56.448, 226.800)
      - 13.81
-     - 19.56 (2.79%)
-     - 19.36 (2.77%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p27, an
+     - 19.53 (2.79%)
+     - 19.37 (2.77%)
+     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
        estimate
    * - ``u_tile_1``
      - north row, R0 at (239.616, 226.800)
      - 13.81
      - 19.35 (2.76%)
      - 17.49 (2.50%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p27, an
+     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
        estimate
    * - ``u_tile_2``
      - north row, R0 at (422.784, 226.800)
      - 13.81
      - 19.54 (2.79%)
      - 18.06 (2.58%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p27, an
+     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
        estimate
    * - ``u_tile_3``
      - north row, R0 at (605.952, 226.800)
      - 13.81
      - 20.17 (2.88%)
      - 20.21 (2.89%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p27, an
+     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
        estimate
    * - ``u_tile_4``
      - south row, MX at (56.448, 2.160)
      - 13.81
-     - 19.51 (2.79%)
+     - 19.55 (2.79%)
      - 19.47 (2.78%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p27, an
+     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
        estimate
    * - ``u_tile_5``
      - south row, MX at (239.616, 2.160)
      - 13.81
-     - 19.31 (2.76%)
-     - 17.56 (2.51%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p27, an
+     - 19.33 (2.76%)
+     - 17.57 (2.51%)
+     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
        estimate
    * - ``u_tile_6``
      - south row, MX at (422.784, 2.160)
      - 13.81
      - 19.41 (2.77%)
      - 18.02 (2.57%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p27, an
+     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
        estimate
    * - ``u_tile_7``
      - south row, MX at (605.952, 2.160)
      - 13.81
      - 20.12 (2.87%)
      - 20.27 (2.90%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p27, an
+     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
        estimate
    * - Standard cells of the top
      - spine and channels
-     - 22.30
-     - 5.68 (0.81%)
+     - 21.79
+     - 5.29 (0.76%)
      - 6.79 (0.97%)
-     - p27, drop an estimate
+     - p28, drop an estimate
    * - ``u_qr_buffer.u_bank_0.u_ram`` (256x256)
      - west end, MY at (2.160, 2.160)
      - 7.85
-     - 7.09 (1.01%)
-     - 5.34 (0.76%)
-     - p27, estimate
+     - 7.13 (1.02%)
+     - 5.35 (0.76%)
+     - p28, estimate
    * - ``u_qr_buffer.u_bank_1.u_ram`` (256x256)
      - west end, R180 at (2.160, 227.880)
-     - 7.85
-     - 7.04 (1.01%)
-     - 5.23 (0.75%)
-     - p27, estimate
+     - 7.84
+     - 6.99 (1.00%)
+     - 5.20 (0.74%)
+     - p28, estimate
    * - ``u_result_buffer.u_bank_0_low.u_ram`` (256x256)
      - east end, R0 at (819.572, 2.160)
-     - 7.85
+     - 7.84
      - 6.13 (0.88%)
      - 8.37 (1.20%)
-     - p27, estimate
+     - p28, estimate
    * - ``u_result_buffer.u_bank_0_high.u_ram`` (256x128)
      - east end, R0 at (798.532, 2.160)
      - 5.83
      - 5.70 (0.81%)
-     - 6.42 (0.92%)
-     - p27, estimate
+     - 6.43 (0.92%)
+     - p28, estimate
    * - ``u_result_buffer.u_bank_1_low.u_ram`` (256x256)
      - east end, MX at (819.572, 227.880)
      - 7.83
      - 6.07 (0.87%)
-     - 8.18 (1.17%)
-     - p27, estimate
+     - 8.17 (1.17%)
+     - p28, estimate
    * - ``u_result_buffer.u_bank_1_high.u_ram`` (256x128)
      - east end, MX at (798.532, 227.880)
      - 5.82
      - 5.61 (0.80%)
      - 6.32 (0.90%)
-     - p27, estimate
+     - p28, estimate
    * - Whole block
      - die
-     - 175.81
+     - 175.30
      - 20.17 (2.88%), ``u_tile_3``
      - 20.27 (2.90%), ``u_tile_7``
-     - p27, estimate; drop the worst bound of ``make check-ir``
+     - p28, estimate; drop the worst bound of ``make check-ir``
 
-The 175.81 mW are the eight tiles (110.48 mW), the six SRAMs (43.03 mW) and
-the top's standard cells (22.30 mW, of which 4.14 mW are clock, 6.84 mW
-sequential and 11.31 mW combinational). They draw 251 mA at 0.7 V.
+The 175.30 mW are the eight tiles (110.48 mW), the six SRAMs (43.03 mW) and
+the top's standard cells (21.79 mW, of which 3.81 mW are clock, 6.73 mW
+sequential and 11.25 mW combinational). They draw 250 mA at 0.7 V.
 
 Estimates and what was not analysed
 -----------------------------------
 
-The SRAMs' power, the total and every drop of p27 rest on the typical-only
+The SRAMs' power, the total and every drop of p28 rest on the typical-only
 SRAM views, since the SRAMs' current shares the grid, and are estimates, as
 sign-off's power check notes. The tile placements are in addition bounds,
 not solves. Only the tile's own figures are free of the SRAMs.
@@ -282,8 +282,8 @@ Nothing on this page covers the following:
 
 - Dynamic drop, at clock edges or on a change of load, and the effect of
   the decap cells.
-- Electromigration. The largest branch currents are 2.63 mA (VDD) and
-  3.63 mA (VSS) in p27, 92.6 and 95.8 uA in t13, against no limit.
+- Electromigration. The largest branch currents are 2.65 mA (VDD) and
+  3.63 mA (VSS) in p28, 92.6 and 95.8 uA in t13, against no limit.
 - The resistance of the bumps, the package and the board, since every
   drop is taken from the M9 pins as ideal supplies.
 - Power at SS and FF.
