@@ -70,9 +70,17 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
+# Fabric reset into the core
+# hresetn masks the fabric side's requests and ready acknowledge on their way
+# into the core's synchronizers. Its fall may reach them at any clk edge, and
+# its rise changes no masked signal, because the masked flip-flops are then at
+# their reset values, so these paths carry no timing.
+set_false_path -from [get_ports hresetn] -to [get_clocks clk]
+
 # Core reset
 # rst_n is asserted at any time and reaches the core's flip-flops through
-# the AND of the reset synchronizer, which releases it two edges later. Its
+# the AND of the reset synchronizer, which releases it two edges later, and it
+# masks the core's acknowledges and ready bit into the fabric side. Its
 # paths are bounded by one core period instead of a port budget, and have no
 # hold check, because the release is timed by the synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]

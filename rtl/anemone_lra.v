@@ -50,6 +50,12 @@ module anemone_lra (
     wire [127:0] snapshot;
     wire core_ready;
     wire ready_seen;
+    wire cfg_req_to_core;
+    wire status_req_to_core;
+    wire ready_seen_to_core;
+    wire cfg_ack_to_fabric;
+    wire status_ack_to_fabric;
+    wire core_ready_to_fabric;
 
     wire matrix_in;
     wire result_out;
@@ -102,6 +108,17 @@ module anemone_lra (
 
     assign test_enable = scan_en | test_mode;
 
+    // Mask the handshakes of a side in reset with its reset pin
+    // A side whose clock is stopped keeps its power-up state while its reset
+    // is low, so the other side sees no request, acknowledge or ready bit
+    // from it until it has been reset with its clock running.
+    assign cfg_req_to_core = cfg_req & hresetn;
+    assign status_req_to_core = status_req & hresetn;
+    assign ready_seen_to_core = ready_seen & hresetn;
+    assign cfg_ack_to_fabric = cfg_ack & rst_n;
+    assign status_ack_to_fabric = status_ack & rst_n;
+    assign core_ready_to_fabric = core_ready & rst_n;
+
     // Serve the fabric bus
     lra_ahb_regs u_ahb_regs (
         .hclk       (hclk),
@@ -118,11 +135,11 @@ module anemone_lra (
         .hrdata     (hrdata),
         .cfg_req    (cfg_req),
         .cfg_data   (cfg_data),
-        .cfg_ack    (cfg_ack),
+        .cfg_ack    (cfg_ack_to_fabric),
         .status_req (status_req),
-        .status_ack (status_ack),
+        .status_ack (status_ack_to_fabric),
         .snapshot   (snapshot),
-        .core_ready (core_ready),
+        .core_ready (core_ready_to_fabric),
         .ready_seen (ready_seen)
     );
 
@@ -130,7 +147,7 @@ module anemone_lra (
     lra_cfg_core u_cfg_core (
         .clk        (clk),
         .rst_n      (core_rst_n),
-        .cfg_req    (cfg_req),
+        .cfg_req    (cfg_req_to_core),
         .cfg_data   (cfg_data),
         .cfg_ack    (cfg_ack),
         .boundary   (boundary),
@@ -138,7 +155,7 @@ module anemone_lra (
         .cfg_valid  (cfg_valid),
         .cfg_enable (cfg_enable),
         .cfg_delta  (cfg_delta),
-        .ready_seen (ready_seen),
+        .ready_seen (ready_seen_to_core),
         .core_ready (core_ready)
     );
 
@@ -155,7 +172,7 @@ module anemone_lra (
         .tile_zero_pivots (tile_zero_pivots),
         .tile_saturations (tile_saturations),
         .core_ready       (core_ready),
-        .status_req       (status_req),
+        .status_req       (status_req_to_core),
         .status_ack       (status_ack),
         .snapshot         (snapshot)
     );
