@@ -30,9 +30,10 @@ steps, the remaining column of least norm.
 
 Working columns ``a[j]`` hold signed integers in units of 2^-4, so that
 ``a[i][j] = h[i][j] << 4`` at the start, when their parts fit in 18 bits.
-A step whose pivot is only a few LSBs long can nearly double the remaining
-columns, so the parts need 19 bits after step 0 and 20 bits after step 1
-(three equal small columns beside a full-scale one reach 163,096).
+Because a root below 8 is taken as zero (step 3), every pivot that is divided
+gives ``|q|**2 / 2**32`` below (9/8)^2. An update therefore never lengthens a
+column beyond the truncation of its parts, and the parts stay within 18 bits
+at every step (Sorted QR, Widths).
 
 For step ``k = 0 .. 3`` with the set S of columns not yet taken:
 
@@ -74,8 +75,9 @@ The R that leaves sorted QR is at the QR scale with 14-bit parts:
 diagonal is real and never negative. Column ``l`` of R is the column taken at
 step ``l``, so ``r[k][l]`` is formed from ``rr[k][order[l]]``. Only this
 output saturation is counted, because the 18-bit saturation of ``q`` cannot
-clamp. Each ``rho = 0`` at steps 0 to 3, after the rule of step 3, counts
-one zero pivot.
+clamp. By the same bound no part of R reaches the output saturation either,
+so sorted QR adds no saturations to the count. Each ``rho = 0`` at steps 0
+to 3, after the rule of step 3, counts one zero pivot.
 
 Tile internal form
 ------------------

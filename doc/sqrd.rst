@@ -55,7 +55,7 @@ Ports
      - 5
      - out
      - parts of R clamped by the 14-bit output saturation, diagonals
-       included
+       included, which the bound in Widths keeps at 0
 
 Pipeline
 --------
@@ -222,14 +222,17 @@ That is 18 two-stage multipliers and two squarers.
 Widths
 ------
 
-A part of q is at most ``2**16 * sqrt(3)`` in magnitude, because
-``mant >> (L + 1)`` is at most ``2**16 / rho`` and ``n[s] / rho**2`` is at
-most 3. The 18-bit saturation of q therefore never clamps and the unit leaves
-it out. The update multiplies the component of a column along q by
-``1 - |q|**2 / 2**32``, which lies between -2 and 1. In step 0 the pivot
-``rho`` is at least 16, so the columns do not grow. In steps 1 and 2 a pivot
-of a few QR units, left by two nearly equal columns of H, can double the other
-columns. A smaller root is taken as zero and changes nothing. The widths hold these bounds.
+A part of q is below ``2**16 * 9/8`` in magnitude. ``mant >> (L + 1)`` is at
+most ``2**16 / rho``, and a root below 8 is taken as zero, so every ``rho``
+that is divided is at least 8 and ``n[s] / rho**2`` stays below (9/8)^2. The
+18-bit saturation of q therefore never clamps and the unit leaves it out. The
+update multiplies the component of a column along q by ``1 - |q|**2 / 2**32``,
+whose magnitude stays below 0.27, and keeps the rest of the column. No update
+lengthens a column beyond the truncation of its parts, one unit of 2^-4 each.
+A column of H is at most 92,682 units long, so the working parts stay within
+18 bits at every step, the parts of ``rr[k][j]`` stay below 104,300 units, and
+the 14-bit output saturation of R never clamps. The widths below, which the
+registers and multipliers keep, are bounds with margin.
 
 .. list-table::
    :header-rows: 1
@@ -259,13 +262,6 @@ columns. A smaller root is taken as zero and changes nothing. The widths hold th
      - 34
      - 36
      - 38
-
-Note that the working columns can leave 18 bits and the norms 35 bits. A
-matrix with three equal columns of small entries and a fourth at full scale
-(for example the columns ``(10+8j, 1+3j, 4+5j, -8+4j)`` three times and
-``(-2048+2047j, -2048+2047j, 2047-2048j, 2047+2047j)``) gives parts of
-163,096 and a norm of 49,735,845,532 in step 3. Such matrices also saturate
-``r[3][3]``.
 
 Flow control
 ------------
