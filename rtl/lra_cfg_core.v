@@ -42,8 +42,8 @@ module lra_cfg_core (
     // Hold the latest configuration until the next block boundary, so that
     // of two writes within a block only the second one is used
     // A request seen while core_ready is low was sent before the fabric side
-    // saw this reset, or holds power-up values, so it is acknowledged and
-    // discarded. The resend that follows the rise of core_ready is kept.
+    // saw this reset, so it is acknowledged and discarded. The resend that
+    // follows the rise of core_ready is kept.
     assign take = req_sync & ~cfg_ack;
     assign keep = take & core_ready;
     assign taking = pending & boundary;
