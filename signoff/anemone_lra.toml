@@ -118,6 +118,17 @@ from = ["u_status_core.snapshot"]
 to = ["u_ahb_regs.matrices_in", "u_ahb_regs.results_out", "u_ahb_regs.saturations", "u_ahb_regs.zero_pivots"]
 reason = "the status snapshot is held while the status request is up, and the fabric side takes it on the synchronized acknowledge"
 
+# Fabric reset into the core
+# hresetn masks the fabric side's requests and ready acknowledge on their way
+# to the core, so that a fabric side whose hclk is stopped shows no power-up
+# state to the core while hresetn is low.
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_cfg_core.u_req_sync.meta", "u_cfg_core.u_seen_sync.meta", "u_status_core.u_req_sync.meta"]
+modes = ["func"]
+reason = "masks cfg_req, status_req and ready_seen into the core's synchronizers; its fall may land at any clk edge, and its rise changes no masked signal because the masked flip-flops are then at their reset values"
+
 # Core reset
 # rst_n is asserted at any time and reaches the core's flip-flops through the
 # AND with the reset synchronizer's output, so that mat_ready and res_valid
@@ -129,4 +140,4 @@ reason = "the status snapshot is held while the status request is up, and the fa
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously through the AND of the reset synchronizer, released through its two flip-flops; a flip-flop that misses the first edge of an assertion takes it at the next, since the reset is held low for at least three clk cycles"
+reason = "asserted asynchronously through the AND of the reset synchronizer, released through its two flip-flops; a flip-flop that misses the first edge of an assertion takes it at the next, since the reset is held low for at least three clk cycles; it also masks cfg_ack, status_ack and core_ready into the fabric side's synchronizers, whose release changes no masked signal"
