@@ -277,7 +277,7 @@ After a core reset the core holds ``core_ready`` low for at least 16 ``clk``
 cycles and until the fabric side has seen it low, and then raises it. The core
 acknowledges and discards every configuration request that it sees while
 ``core_ready`` is low, because such a request was sent before the fabric side
-saw the reset, or holds power-up values. The fabric side sends a request only
+saw the reset. The fabric side sends a request only
 while it sees ``core_ready`` high, and sends its whole configuration again
 after each rise. The core therefore takes only a configuration that the
 fabric side sent after it saw ``core_ready`` rise, and ``mat_ready`` stays low
@@ -287,6 +287,14 @@ reset or ``core_ready`` is low is held and sent after the rise, so the first
 block uses it. The fabric side acknowledges the low ``core_ready`` and sends a
 configuration only while ``hclk`` runs and ``hresetn`` is high, so the core
 accepts no matrix until ``hclk`` runs and ``hresetn`` has been released.
+
+While a side's reset is low, the other side sees no request, acknowledge or
+ready bit from it, even when its clock is stopped and its flip-flops hold
+their power-up values. The core therefore raises ``core_ready`` only after
+the fabric side has run with ``hresetn`` high and seen it low, in whatever
+order the resets are released and the clocks start. From the first transfer
+after ``hresetn`` rises, each counter register reads 0 or the count since the
+core reset, or answers ERROR while ``STATUS.core_ready`` reads 0.
 
 ``hresetn`` resets the fabric clock domain alone: ``CTRL`` and ``DELTA``
 return to their reset values, and the core keeps working on the configuration

@@ -245,7 +245,7 @@ IR per tile placement.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 790561c. The first freeze, at commit d16edfd,
+The RTL is frozen at commit 3325f8a. The first freeze, at commit d16edfd,
 armed the tile's phase checks at the first reset, the last change that the
 first full pass through layout and sign-off called for (the top's gate-level
 runs of sign-off run p13). It was lifted for two repairs of the top's own
@@ -257,7 +257,11 @@ configuration sent after the fabric side saw ``core_ready`` rise, because the
 first block after a core reset could use a configuration that was never
 programmed (Interface, Resets), and commit 790561c keeps
 ``STATUS.config_busy`` high until the configuration resent after the core
-reset is held. The tile's RTL is the same at both freezes.
+reset is held. The freeze at 790561c was lifted once more for commit
+95845e6, which masks each side's handshake outputs with its own reset pin,
+because with ``hclk`` started after the release of ``rst_n`` the counter
+registers returned power-up values (Top level, Crossings). Commit 3325f8a
+changes only a comment. The tile's RTL is the same at every freeze.
 Line and branch coverage is at least 90% at both levels and runs in CI.
 From the freeze on, a change to ``rtl/`` needs a reason from a report, a
 review or a failing test, named in its commit.

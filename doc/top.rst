@@ -174,6 +174,15 @@ Crossings
      - hclk, clk
      - synchronized in ``lra_sync``
 
+Each side's requests, acknowledges and ready bits pass through an AND with
+its own reset pin on their way to the other side: ``cfg_req``,
+``status_req`` and ``ready_seen`` with ``hresetn``, and ``cfg_ack``,
+``status_ack`` and ``core_ready`` with ``rst_n``. A side whose clock is
+stopped keeps the power-up state of its flip-flops through its reset, and the
+mask keeps that state from the other side until the side has been reset with
+its clock running. The masked flip-flops are at their reset values when the
+pin rises, so the release changes no masked signal.
+
 The held registers (``cfg_data`` in the fabric side, ``snapshot`` in the
 core) have no reset. A reset on the sending side therefore never changes
 them while the other side may still be sampling them.
@@ -235,7 +244,9 @@ Core ready
 
 After a core reset, ``core_ready`` rises once two conditions hold: 16 ``clk``
 cycles have passed since the core left reset, and the fabric side
-acknowledges, through ``ready_seen``, that it sees ``core_ready`` low. For
+acknowledges, through ``ready_seen``, that it sees ``core_ready`` low. The
+mask with ``hresetn`` (Crossings) keeps a fabric side that has not run since
+power-up from acknowledging. For
 any ``hclk`` of 200 MHz or more, the 16 cycles outlast an acknowledge left
 over from the previous rise, so a reset shortly after a rise is still seen by
 the fabric side. With ``hclk`` at 400 MHz, ``core_ready`` rises about 19 ns
@@ -263,7 +274,8 @@ Resets
        ``core_ready`` has been applied
      - configuration held until ``core_ready`` rises, then sent again
    * - ``hresetn`` low
-     - keeps working with the configuration it holds
+     - keeps working with the configuration it holds, and sees no request or
+       acknowledge from the fabric side
      - ``CTRL`` and ``DELTA`` at their reset values, handshakes idle,
        ``core_ready`` and counter copies kept
    * - ``hresetn`` released
