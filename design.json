@@ -83,6 +83,7 @@
       "+test=fabric_reset",
       "+test=ahb",
       "+test=directed",
+      "+test=late_clk",
       "+test=saturate",
       "+test=deltas"
     ]

@@ -33,20 +33,24 @@ module anemone_lra_tb;
   localparam logic [1:0] HTRANS_SEQ = 2'b11;
 
   // Clocks
+  // A stopped clock still completes its high phase, so it always stops low.
   real clk_period_ns = 1.0;
   logic clk = 1'b0;
   logic hclk = 1'b0;
+  bit clk_running = 1'b1;
+  bit hclk_running = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 1.0;
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (clk || clk_running)
+        clk = ~clk;
+    end
   end
 
   // Start hclk off the clk grid so that no edges meet
-  // A stopped hclk still completes its high phase, so it always stops low.
-  bit hclk_running = 1'b1;
-
   initial begin
     #0.3;
     forever begin
@@ -501,12 +505,17 @@ module anemone_lra_tb;
   int release_edge = RELEASE_QUIET_EDGES;
   bit release_reported = 1'b0;
   int releases_seen = 0;
+  longint ready_earliest = 64'h7FFF_FFFF_FFFF_FFFF;
 
   always @(posedge rst_n) begin
     release_edge = 0;
     release_reported = 1'b0;
     releases_seen++;
+    ready_earliest = cycle + longint'(RELEASE_QUIET_EDGES);
   end
+
+  always @(negedge rst_n)
+    ready_earliest = 64'h7FFF_FFFF_FFFF_FFFF;
 
   always @(posedge clk)
     if (rst_n && release_edge < RELEASE_QUIET_EDGES) begin
@@ -592,7 +601,7 @@ module anemone_lra_tb;
   endtask
 
   // AHB-Lite master with a second, modelled slave that inserts wait states
-  localparam int AHB_MAX = 16;
+  localparam int AHB_MAX = 48;
   localparam int OTHER_WAITS = 2;
 
   bit ahb_write [AHB_MAX];
@@ -603,6 +612,9 @@ module anemone_lra_tb;
   bit ahb_sequential [AHB_MAX];
   logic [31:0] ahb_rdata [AHB_MAX];
   bit ahb_error [AHB_MAX];
+  longint ahb_cycle [AHB_MAX];
+  int ahb_matrices [AHB_MAX];
+  int ahb_results [AHB_MAX];
   bit ahb_idle_noise = 1'b0;
   bit ahb_release_reset = 1'b0;
 
@@ -648,7 +660,7 @@ module anemone_lra_tb;
       ahb_release_reset = 1'b0;
     end
 
-    while ((next < count || data >= 0) && guard < 64) begin
+    while ((next < count || data >= 0) && guard < 4 * AHB_MAX) begin
       guard++;
 
       // Drive this cycle
@@ -692,6 +704,9 @@ module anemone_lra_tb;
                            hresp ? "ERROR response lasts one cycle" : "ERROR response without its second cycle"));
           ahb_error[data] = hresp;
           ahb_rdata[data] = hrdata;
+          ahb_cycle[data] = cycle;
+          ahb_matrices[data] = accepted_total;
+          ahb_results[data] = results_total;
           data = -1;
         end
       end else if (!hreadyout || hresp) begin
@@ -710,7 +725,7 @@ module anemone_lra_tb;
       #(HCLK_DRIVE_NS);
     end
 
-    if (guard >= 64)
+    if (guard >= 4 * AHB_MAX)
       fail("AHB transfers did not complete");
     drive_idle();
     other_phase = 1'b0;
@@ -1371,6 +1386,103 @@ module anemone_lra_tb;
     check_counters(case_size[slot_max] + 1, case_size[slot_max] + 1, 0, 0, 1'b0);
   endtask
 
+  // Counter and STATUS reads across a power-up
+  localparam int ROUND_SIZE = 5;
+  localparam int READ_ROUNDS = 9;
+  localparam int ROUNDS_AFTER_READY = 2;
+
+  function automatic logic [11:0] round_address(input int index);
+    case (index % ROUND_SIZE)
+      0: return ADDR_ZERO_PIVOTS;
+      1: return ADDR_MATRICES_IN;
+      2: return ADDR_RESULTS_OUT;
+      3: return ADDR_SATURATIONS;
+      default: return ADDR_STATUS;
+    endcase
+  endfunction
+
+  function automatic string register_name(input logic [11:0] addr);
+    case (addr)
+      ADDR_STATUS: return "STATUS (0x00C)";
+      ADDR_MATRICES_IN: return "MATRICES_IN (0x010)";
+      ADDR_RESULTS_OUT: return "RESULTS_OUT (0x014)";
+      ADDR_SATURATIONS: return "SATURATIONS (0x018)";
+      ADDR_ZERO_PIVOTS: return "ZERO_PIVOTS (0x01C)";
+      default: return $sformatf("0x%03h", addr);
+    endcase
+  endfunction
+
+  // Read the four counters and STATUS back to back, round after round, from the next hclk edge
+  task automatic read_rounds(input int rounds);
+    for (int i = 0; i < rounds * ROUND_SIZE; i++)
+      ahb_set(i, 1'b0, round_address(i), 32'h0);
+    ahb_run(rounds * ROUND_SIZE);
+  endtask
+
+  // Check the reads of read_rounds against STATUS and the bench's own counts
+  // A counter may answer ERROR only until STATUS.core_ready has read 1. Saturations and zero pivots are bounded by the
+  // counts of the case in flight once the bench has seen a matrix taken. Before the 18th clk edge after the release of
+  // rst_n the core cannot have raised core_ready, so every read until then must find it low.
+  task automatic check_rounds(input int rounds, input bit reach_ready, input int slot);
+    int ready_round;
+    int errors_seen;
+    int round;
+    logic [11:0] addr;
+    logic [31:0] limit;
+    bit quiet;
+
+    ready_round = -1;
+    errors_seen = 0;
+    for (int i = 0; i < rounds * ROUND_SIZE; i++) begin
+      round = i / ROUND_SIZE + 1;
+      addr = ahb_addr[i];
+      quiet = ahb_cycle[i] < ready_earliest;
+      case (addr)
+        ADDR_MATRICES_IN: limit = ahb_matrices[i];
+        ADDR_RESULTS_OUT: limit = ahb_results[i];
+        ADDR_SATURATIONS: limit = ahb_matrices[i] > 0 ? case_counts[slot][2] : 0;
+        default: limit = ahb_matrices[i] > 0 ? case_counts[slot][3] : 0;
+      endcase
+
+      if (addr == ADDR_STATUS) begin
+        if (ahb_error[i]) begin
+          fail($sformatf("read of STATUS in round %0d answered ERROR", round));
+        end else if (ahb_rdata[i][0]) begin
+          if (quiet)
+            fail($sformatf("STATUS.core_ready read 1 in round %0d at cycle %0d, before the core can have raised core_ready",
+                           round, ahb_cycle[i]));
+          if (ready_round < 0)
+            ready_round = round;
+        end else if (ready_round > 0) begin
+          fail($sformatf("STATUS.core_ready read 0 in round %0d after it read 1 in round %0d", round, ready_round));
+        end
+      end else if (ahb_error[i]) begin
+        errors_seen++;
+        if (ready_round > 0)
+          fail($sformatf("read of %s in round %0d answered ERROR after STATUS.core_ready read 1", register_name(addr),
+                         round));
+      end else if (quiet) begin
+        fail($sformatf("read of %s in round %0d answered OKAY with 0x%08h at cycle %0d, before the core can have raised core_ready",
+                       register_name(addr), round, ahb_rdata[i], ahb_cycle[i]));
+      end else if (ahb_rdata[i] > limit) begin
+        fail($sformatf("read of %s in round %0d gave 0x%08h, above the bench's bound of %0d", register_name(addr), round,
+                       ahb_rdata[i], limit));
+      end
+    end
+
+    if (reach_ready && ready_round < 0)
+      fail($sformatf("STATUS.core_ready never read 1 in %0d rounds", rounds));
+    else if (reach_ready && rounds - ready_round < ROUNDS_AFTER_READY)
+      fail($sformatf("STATUS.core_ready first read 1 in round %0d of %0d, too late for %0d more rounds", ready_round,
+                     rounds, ROUNDS_AFTER_READY));
+    if (ready_round > 0)
+      $display("%s: %0d rounds of counter and STATUS reads, %0d counter reads answered ERROR, core_ready read 1 from round %0d",
+               test_name, rounds, errors_seen, ready_round);
+    else
+      $display("%s: %0d rounds of counter and STATUS reads, %0d counter reads answered ERROR, core_ready read 0 throughout",
+               test_name, rounds, errors_seen);
+  endtask
+
   // Power up with hclk stopped, rst_n released at 20.7 ns and the directed case waiting at the west edge
   // No matrix may be taken until hclk runs and hresetn is released, and the first block then uses the reset delta.
   localparam real POWER_UP_RELEASE_NS = 20.7;
@@ -1411,17 +1523,31 @@ module anemone_lra_tb;
     // Nor while hclk runs with hresetn low
     hclk_running = 1'b1;
     started_at = cycle;
-    repeat (10) @(posedge hclk);
-    if (accepted_total > 0)
-      fail($sformatf("%0d matrices taken before hresetn was released, the first at cycle %0d", accepted_total,
-                     accept_cycle[0]));
-    #(HCLK_DRIVE_NS);
-    hresetn = 1'b1;
-    released_at = cycle;
+    repeat (9) @(posedge hclk);
+
+    // Read the counters and STATUS from the first edge with hresetn high
+    // The fabric side kept its power-up state while hclk was stopped, so no read may return it.
+    ahb_release_reset = 1'b1;
+    fork
+      read_rounds(READ_ROUNDS);
+      begin
+        @(posedge hresetn);
+        released_at = cycle;
+        taken_before = accepted_total;
+        if (accepted_total > 0)
+          fail($sformatf("%0d matrices taken before hresetn was released, the first at cycle %0d", accepted_total,
+                         accept_cycle[0]));
+      end
+    join
     $display("%s: hclk started at cycle %0d, hresetn released at cycle %0d", test_name, started_at, released_at);
+    check_rounds(READ_ROUNDS, 1'b1, slot_directed);
+
+    // Require ERROR for the first read, because the fabric side cannot acknowledge a low core_ready before that edge
+    if (!ahb_error[0])
+      fail($sformatf("read of %s at the first edge with hresetn high answered OKAY with 0x%08h, so core_ready rose before the fabric side saw it low",
+                     register_name(ahb_addr[0]), ahb_rdata[0]));
 
     // The first block must use the reset delta
-    taken_before = accepted_total;
     wait_accepted(taken_before + 1, 2000);
     if (accepted_total > taken_before)
       $display("%s: first matrix taken %0d cycles after hresetn rose", test_name,
@@ -1440,6 +1566,59 @@ module anemone_lra_tb;
     for (int i = 0; i < 4; i++)
       counts[i] = case_counts[slot_directed][i] + case_counts[slot_equal][i];
     check_counters(counts[0], counts[1], counts[2], counts[3], 1'b1);
+  endtask
+
+  // Power up with clk stopped and rst_n low while hclk runs and hresetn is released
+  // The core keeps its power-up state until clk runs, so every counter must answer ERROR and STATUS.core_ready read 0
+  // until the core has been reset with clk running and has raised core_ready.
+  localparam int CLK_STOPPED_HCLK_CYCLES = 100;
+  localparam int CLK_RESET_CYCLES = 8;
+
+  task automatic run_late_clk();
+    int slot;
+    realtime started_at;
+    longint released_at;
+
+    // Keep clear of the store's initial marks at time 0
+    @(negedge hclk);
+    load_case("directed", slot);
+    if (case_delta[slot] != DELTA_RESET[9:0])
+      fail("case directed must use the reset delta");
+    source_drop_on_reset = 1'b0;
+    reset_checks = 1'b1;
+    queue_case(slot, case_size[slot]);
+
+    // Release hresetn with the first read while clk is stopped
+    repeat (9) @(posedge hclk);
+    ahb_release_reset = 1'b1;
+    read_rounds(3);
+    $display("%s: hresetn released with clk stopped and rst_n low", test_name);
+    check_rounds(3, 1'b0, slot);
+    ahb_idle(CLK_STOPPED_HCLK_CYCLES);
+
+    // Start clk with rst_n low, release it and keep reading until core_ready has been read high
+    fork
+      read_rounds(READ_ROUNDS);
+      begin
+        repeat (4) @(posedge hclk);
+        clk_running = 1'b1;
+        started_at = $realtime;
+        repeat (CLK_RESET_CYCLES) @(posedge clk);
+        #(clk_period_ns * 0.3);
+        rst_n = 1'b1;
+        released_at = cycle;
+      end
+    join
+    $display("%s: clk started at %0.1f ns, rst_n released at cycle %0d", test_name, started_at, released_at);
+    check_rounds(READ_ROUNDS, 1'b1, slot);
+
+    // The waiting case must use the reset delta
+    wait_accepted(1, 2000);
+    if (accepted_total > 0)
+      $display("%s: first matrix taken %0d cycles after rst_n rose", test_name, accept_cycle[0] - released_at);
+    source_drop_on_reset = 1'b1;
+    wait_drained(case_size[slot] * 40 + 20000);
+    check_case_counters(slot);
   endtask
 
   task automatic run_case(input string name);
@@ -1490,9 +1669,10 @@ module anemone_lra_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
 
-    // The directed run powers up with hclk stopped and resets the domains itself
+    // The directed and late_clk runs power up with a clock stopped and reset the domains themselves
     hclk_running = test_name != "directed";
-    if (hclk_running)
+    clk_running = test_name != "late_clk";
+    if (hclk_running && clk_running)
       start_up();
     $display("%s: clk period %0.3f ns, hclk period %0.3f ns", test_name, clk_period_ns, HCLK_PERIOD_NS);
 
@@ -1505,6 +1685,7 @@ module anemone_lra_tb;
       "fabric_reset": run_fabric_reset();
       "ahb": run_ahb();
       "directed": run_directed();
+      "late_clk": run_late_clk();
       "saturate": run_case(test_name);
       "deltas": run_deltas();
       default: fail({"unknown test ", test_name});
