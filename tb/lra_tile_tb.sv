@@ -58,7 +58,7 @@ module lra_tile_tb;
   task automatic fail(input string message);
     errors++;
     if (errors <= REPORT_LIMIT * 2)
-      $display("ERROR at %0t ns, cycle %0d: %s", $time, cycle, message);
+      $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
   endtask
 
   task automatic finish_run();
