@@ -292,15 +292,15 @@ sign-off of the top's synthesized netlist, and the floorplan check.
 Closure record
 --------------
 
-The tile passed sign-off in run t13 and the top in runs p26, p27 and p28,
-the last on the RTL of the second freeze. The table below lists the classes
+The tile passed sign-off in run t13 and the top in runs p26 to p29, p28 on
+the RTL of the second freeze and p29 on that of the third. The table below lists the classes
 of violation that both levels met on the way, from the first routed runs
 (t08 and p08) to those sign-off runs, each with its cause,
 the change that cleared it, the commit of that change and the runs before
 and after it. A figure belongs to the run named beside it. Where neither the
 run records nor the commit history name a commit, the table says "not
 recorded". Trials that were dropped (p10, p11, p16, p26a and p28c) left the
-flow as it was and have no row of their own. The last four rows came after
+flow as it was and have no row of their own. The last five rows came after
 p26. For the reports
 behind a row, you can read the run records in ``runs/``, where
 ``runs/runs.csv`` lists every run.
@@ -625,3 +625,14 @@ behind a row, you can read the run records in ``runs/``, where
      - 14fa910, with the tools hook 948b171
      - p28d
      - p28
+   * - top
+     - crossings
+     - The masks of the handshakes with the reset pins made ``hresetn``,
+       which has a false path to ``clk``, an asynchronous input into three
+       of the core's synchronizers, and sign-off found no entry for it
+       (p29, first run).
+     - The top's sign-off configuration lists ``hresetn`` as a reset into
+       those three first stages, with its reason.
+     - 847bf9e
+     - p29
+     - p29
