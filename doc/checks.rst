@@ -433,8 +433,9 @@ Results
 -------
 
 The figures below come from the whole sign-off runs of the tile (t13) and
-the top (p28) in ``make signoff`` of commit 4b0d58f, read from
-``build/signoff`` (run record "Release 1.1"). The figures of p27 stand in
+the top (p29) in ``make signoff`` of commit 1db925c, read from
+``build/signoff``. The figures of p28 stand in the record "Release 1.1",
+those of p27 stand in
 the record "Top: the repair buffers at global route", those of p26
 stand in the record "Top: port-register balance and SLVT share met in
 p26", those of p25 stand in the record "Top: whole sign-off
@@ -458,31 +459,31 @@ theirs.
      - 50 ps
    * - ``check-clock-tree``
      - ``clock_insertion_ss_ps``
-     - 483.1 ps
+     - 494.3 ps
      - 595 ps
    * - ``check-clock-tree``
      - ``clock_skew_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 53.0, 44.6, 41.4 ps
+     - 50.8, 41.4, 38.0 ps
      - 100 ps
    * - ``check-clock-tree``
      - ``clock_tile_pin_ss_ps``
-     - 276.0 ps
+     - 286.3 ps
      - 300 ps
    * - ``check-clock-tree``
      - ``clock_tile_pin_spread_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 16.8, 15.0, 13.8 ps
+     - 14.1, 11.2, 9.9 ps
      - 40 ps
    * - ``check-clock-tree``
      - ``clock_port_balance_ss_ps``, ``_tt_ps``, ``_ff_ps``
-     - 18.9, 22.2, 25.2 ps
+     - 16.0, 14.0, 14.7 ps
      - 30 ps
    * - ``check-flat-timing``
      - ``flat_setup_slack_MODE_CORNER_ps``
-     - func SS +25.5, func FF +435.5, shift SS +715.7, shift FF +844.8 ps
+     - func SS +27.8, func FF +334.7, shift SS +740.8, shift FF +870.9 ps
      - 0
    * - ``check-flat-timing``
      - ``flat_hold_slack_MODE_CORNER_ps``
-     - func SS +6.6, func FF +5.9, shift SS +6.6, shift FF +5.9 ps
+     - func SS +26.9, func FF +10.6, shift SS +26.9, shift FF +12.5 ps
      - 0
    * - ``check-ir``
      - ``ir_vdd_crossing_ratio``, ``ir_vss_crossing_ratio``
@@ -494,7 +495,7 @@ theirs.
      - 3%
    * - ``check-ir``
      - ``ir_vdd_anemone_lra_mv``, ``ir_vss_anemone_lra_mv``
-     - 7.13 mV (1.02%), 8.37 mV (1.20%)
+     - 7.27 mV (1.04%), 8.36 mV (1.19%)
      - 21 mV
    * - ``check-scan-shift``
      - ``scan_chains_passed``
@@ -502,7 +503,7 @@ theirs.
      - all
    * - ``check-slvt``
      - ``slvt_share_pct``
-     - tile 8.9%; top 12.7%
+     - tile 8.9%; top 22.4%
      - 25%
    * - ``check-utilization``
      - ``utilization_pct``
@@ -510,19 +511,21 @@ theirs.
      - 52% to the nearest point
    * - ``check-handoff``
      - ``handoff_setup_slack_LEVEL_MODE_SS_ps``
-     - tile func +44.424, shift +9044.424; top func +25.772, shift
-       +151.320 ps, each equal to sign-off's
+     - tile func +44.424, shift +9044.424; top func +26.029, shift
+       +108.360 ps, each equal to sign-off's
      - sign-off's, within 1 ps
    * - ``check-handoff``
      - ``handoff_hold_slack_LEVEL_MODE_FF_ps``
-     - tile func +12.491, shift +12.491; top func +6.004, shift
-       +6.004 ps, each equal to sign-off's
+     - tile func +12.491, shift +12.491; top func +13.450, shift
+       +13.450 ps, each equal to sign-off's
      - sign-off's, within 1 ps
 
 The flat figures leave out the port paths, as said above; sign-off
-judges them. In p28 flat hold reads 0.1 ps worse than sign-off's on the
-tile's view at FF (+5.9 against +6.0 ps), and flat setup 0.3 ps worse at
-SS (+25.5 against +25.8 ps). In p27 flat hold read 1.9 ps worse at FF
+judges them. In p29 flat hold reads 2.8 ps worse than sign-off's on the
+tile's view at FF (+10.6 against +13.4 ps), and flat setup 1.8 ps better at
+SS (+27.8 against +26.0 ps). In p28 flat hold read 0.1 ps worse at FF
+(+5.9 against +6.0 ps), and flat setup 0.3 ps worse at SS (+25.5
+against +25.8 ps). In p27 flat hold read 1.9 ps worse at FF
 (+10.6 against +12.5 ps), and flat setup 0.6 ps worse at SS (+39.1
 against +39.7 ps). In p26 flat hold equalled sign-off's at FF
 (+8.1 ps) and flat setup read 1.4 ps better at SS. In p25 flat hold was 1.1 ps worse than
@@ -539,10 +542,11 @@ made 19 of them 30 to 40 ps late. p26 chooses those buffers' cells and nets
 for the balance and meets at 21.5 ps. On the RTL of the second freeze the
 placement estimate that chooses them read some groups up to 24 ps off their
 routed arrival, and ``out_valid`` missed by 0.4 ps at SS in p28d. p28
-chooses those buffers again on the routed wires and meets at 25.2 ps (FF).
+chose those buffers again on the routed wires and met at 25.2 ps (FF), and
+p29 meets at 16.0 ps (SS).
 The SLVT share grew from 24.6% in p24 to 25.2% in p25 with the repair's
 buffers, was 22.1% in p26 and 14.8% in p27, whose repair at global route no
-longer buffers against crosstalk, and is 12.7% in p28.
+longer buffers against crosstalk, was 12.7% in p28 and is 22.4% in p29.
 The tile's sign-off feeds its IR run at the crossings of the top's
 M7 straps (``signoff/lra_tile_feeds.toml``). The highest crossing currents
 of both rails lie on the southernmost M6 strap of the north band, over the
@@ -562,7 +566,7 @@ lies behind ``u_sqrd.gate[2].u_gate.u_icg``. With the constants on the
 loads, the gates' SE pins see them only through the OR with the other
 control, and every figure equals sign-off's. The figures of the table come
 from ``make check-handoff`` after ``make handoff`` in the clone of the
-release run (run record "Release 1.1").
+sign-off run of 1db925c.
 
 The flat script was also run on the tile alone (run t11), where it should
 agree with sign-off. It gave 31.7 ps of setup and 23.8 ps of hold at SS in the

@@ -115,7 +115,7 @@ yet.
        crossings; see R6.
      - Per-placement bound (``make check-ir``) on sign-off's IR data,
        with the top's share raised by the tile's crossing-current ratio:
-       at most 2.90% at 1.25 times peak for t13 with p26, p27 and p28. The
+       at most 2.90% at 1.25 times peak for t13 with p26 to p29. The
        plain sum that ran before read 0.95% for t12 and p18 and 0.97% for
        t13 with p24 to p26 (see R6).
    * - 12

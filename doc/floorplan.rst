@@ -365,33 +365,33 @@ peak.
      - d_top on VDD, mV
      - d_top on VSS, mV
    * - ``u_tile_0``
-     - 3.24
-     - 2.79
+     - 3.28
+     - 2.81
    * - ``u_tile_1``
      - 3.21
      - 2.47
    * - ``u_tile_2``
-     - 3.24
-     - 2.57
+     - 3.25
+     - 2.58
    * - ``u_tile_3``
-     - 3.36
+     - 3.37
      - 2.94
    * - ``u_tile_4``
-     - 3.24
-     - 2.81
+     - 3.27
+     - 2.82
    * - ``u_tile_5``
-     - 3.20
+     - 3.21
      - 2.49
    * - ``u_tile_6``
      - 3.22
-     - 2.56
+     - 2.57
    * - ``u_tile_7``
-     - 3.35
+     - 3.36
      - 2.95
 
-These are the drops of top p28 at the supply terminal of each placement,
+These are the drops of top p29 at the supply terminal of each placement,
 with r = 4.19 and d_tile = 2.04 mV on VDD and r = 4.71 and d_tile = 2.34 mV
-on VSS (tile t13), both from ``make signoff`` of commit 4b0d58f. The east
+on VSS (tile t13), both from ``make signoff`` of commit 1db925c. The east
 column (``u_tile_3`` and ``u_tile_7``), next to the result banks, sees the
 highest drop of the top on both rails. ``make check-ir`` prints the same
 terms for each placement, with the place of the hottest crossing in the

@@ -101,7 +101,7 @@ times peak power, which is 2.4% (16.8 mV) at peak because static drop is
 linear in current. The specification shares it as 1.8% (12.6 mV) for the
 top, bumps to tile pins, and 0.6% (4.2 mV) for the tile, feed points to
 cells. Sign-off judges each level against its share at peak and reads
-5.70 mV (0.81%) on VDD and 6.70 mV (0.96%) on VSS for the top (p28), and
+5.82 mV (0.83%) on VDD and 6.69 mV (0.96%) on VSS for the top (p29), and
 2.04 mV (0.29%) and 2.34 mV (0.33%) for the tile (t13).
 
 The top's solve spreads each tile's current evenly, so ``make check-ir``
@@ -120,16 +120,16 @@ mode on its own extraction, from activity simulated without cell delays, so
 glitch power is not counted. The parts count as follows:
 
 - The top's standard cells take the top testbench's ``workload`` run, 768
-  matrices in three full blocks, averaged over its 19,934 ns (p28).
+  matrices in three full blocks, averaged over its 19,934 ns (p29).
 - Each tile counts with the 13.81 mW of its own workload, 256 matrices
   without pause (t13), whatever its busy share in the top's run.
 - Each SRAM counts with what its typical-only Liberty view gives at the
-  workload (2.82 to 2.85 mW) plus 5 mW for a 256x256 or 3 mW for a
+  workload (2.82 to 2.87 mW) plus 5 mW for a 256x256 or 3 mW for a
   256x128, about 7.85 and 5.83 mW in all.
 
 This is a conservative difference from the specification, which gives 5
-and 3 mW as the SRAMs' whole power for IR. The six SRAMs count 43.03 mW
-against 26 mW, 17.03 mW (9.7% of peak) more. No solve was run with the
+and 3 mW as the SRAMs' whole power for IR. The six SRAMs count 43.04 mW
+against 26 mW, 17.04 mW (9.7% of peak) more. No solve was run with the
 specification's figures, so the top's drops read high by an unmeasured
 amount.
 
@@ -148,7 +148,7 @@ Results
 
 Drops are at 1.25 times peak. For a part of the top a drop is the worst at
 its supply terminals. Positions are lower left corners on the die, in um.
-Top p28 and tile t13 come from ``make signoff`` of commit 4b0d58f, and the
+Top p29 and tile t13 come from ``make signoff`` of commit 1db925c, and the
 bounds from ``make check-ir`` on their data.
 
 .. list-table:: Peak power and static drop at 1.25 times peak
@@ -164,116 +164,116 @@ bounds from ``make check-ir`` on their data.
    * - ``u_tile_0``
      - north row, R0 at (56.448, 226.800)
      - 13.81
-     - 19.53 (2.79%)
-     - 19.37 (2.77%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
+     - 19.75 (2.82%)
+     - 19.47 (2.78%)
+     - power t13; drop a bound of ``make check-ir`` on t13 and p29, an
        estimate
    * - ``u_tile_1``
      - north row, R0 at (239.616, 226.800)
      - 13.81
-     - 19.35 (2.76%)
-     - 17.49 (2.50%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
+     - 19.37 (2.77%)
+     - 17.48 (2.50%)
+     - power t13; drop a bound of ``make check-ir`` on t13 and p29, an
        estimate
    * - ``u_tile_2``
      - north row, R0 at (422.784, 226.800)
      - 13.81
-     - 19.54 (2.79%)
-     - 18.06 (2.58%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
+     - 19.57 (2.80%)
+     - 18.09 (2.58%)
+     - power t13; drop a bound of ``make check-ir`` on t13 and p29, an
        estimate
    * - ``u_tile_3``
      - north row, R0 at (605.952, 226.800)
      - 13.81
-     - 20.17 (2.88%)
-     - 20.21 (2.89%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
+     - 20.18 (2.88%)
+     - 20.22 (2.89%)
+     - power t13; drop a bound of ``make check-ir`` on t13 and p29, an
        estimate
    * - ``u_tile_4``
      - south row, MX at (56.448, 2.160)
      - 13.81
-     - 19.55 (2.79%)
-     - 19.47 (2.78%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
+     - 19.66 (2.81%)
+     - 19.51 (2.79%)
+     - power t13; drop a bound of ``make check-ir`` on t13 and p29, an
        estimate
    * - ``u_tile_5``
      - south row, MX at (239.616, 2.160)
      - 13.81
-     - 19.33 (2.76%)
-     - 17.57 (2.51%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
+     - 19.36 (2.77%)
+     - 17.58 (2.51%)
+     - power t13; drop a bound of ``make check-ir`` on t13 and p29, an
        estimate
    * - ``u_tile_6``
      - south row, MX at (422.784, 2.160)
      - 13.81
-     - 19.41 (2.77%)
-     - 18.02 (2.57%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
+     - 19.44 (2.78%)
+     - 18.04 (2.58%)
+     - power t13; drop a bound of ``make check-ir`` on t13 and p29, an
        estimate
    * - ``u_tile_7``
      - south row, MX at (605.952, 2.160)
      - 13.81
-     - 20.12 (2.87%)
+     - 20.13 (2.88%)
      - 20.27 (2.90%)
-     - power t13; drop a bound of ``make check-ir`` on t13 and p28, an
+     - power t13; drop a bound of ``make check-ir`` on t13 and p29, an
        estimate
    * - Standard cells of the top
      - spine and channels
-     - 21.79
-     - 5.29 (0.76%)
+     - 22.24
+     - 6.01 (0.86%)
      - 6.79 (0.97%)
-     - p28, drop an estimate
+     - p29, drop an estimate
    * - ``u_qr_buffer.u_bank_0.u_ram`` (256x256)
      - west end, MY at (2.160, 2.160)
-     - 7.85
-     - 7.13 (1.02%)
-     - 5.35 (0.76%)
-     - p28, estimate
+     - 7.87
+     - 7.27 (1.04%)
+     - 5.47 (0.78%)
+     - p29, estimate
    * - ``u_qr_buffer.u_bank_1.u_ram`` (256x256)
      - west end, R180 at (2.160, 227.880)
      - 7.84
-     - 6.99 (1.00%)
-     - 5.20 (0.74%)
-     - p28, estimate
+     - 7.23 (1.03%)
+     - 5.37 (0.77%)
+     - p29, estimate
    * - ``u_result_buffer.u_bank_0_low.u_ram`` (256x256)
      - east end, R0 at (819.572, 2.160)
      - 7.84
      - 6.13 (0.88%)
-     - 8.37 (1.20%)
-     - p28, estimate
+     - 8.36 (1.19%)
+     - p29, estimate
    * - ``u_result_buffer.u_bank_0_high.u_ram`` (256x128)
      - east end, R0 at (798.532, 2.160)
      - 5.83
      - 5.70 (0.81%)
      - 6.43 (0.92%)
-     - p28, estimate
+     - p29, estimate
    * - ``u_result_buffer.u_bank_1_low.u_ram`` (256x256)
      - east end, MX at (819.572, 227.880)
      - 7.83
-     - 6.07 (0.87%)
-     - 8.17 (1.17%)
-     - p28, estimate
+     - 6.08 (0.87%)
+     - 8.18 (1.17%)
+     - p29, estimate
    * - ``u_result_buffer.u_bank_1_high.u_ram`` (256x128)
      - east end, MX at (798.532, 227.880)
      - 5.82
-     - 5.61 (0.80%)
-     - 6.32 (0.90%)
-     - p28, estimate
+     - 5.62 (0.80%)
+     - 6.33 (0.90%)
+     - p29, estimate
    * - Whole block
      - die
-     - 175.30
-     - 20.17 (2.88%), ``u_tile_3``
+     - 175.76
+     - 20.18 (2.88%), ``u_tile_3``
      - 20.27 (2.90%), ``u_tile_7``
-     - p28, estimate; drop the worst bound of ``make check-ir``
+     - p29, estimate; drop the worst bound of ``make check-ir``
 
-The 175.30 mW are the eight tiles (110.48 mW), the six SRAMs (43.03 mW) and
-the top's standard cells (21.79 mW, of which 3.81 mW are clock, 6.73 mW
-sequential and 11.25 mW combinational). They draw 250 mA at 0.7 V.
+The 175.76 mW are the eight tiles (110.48 mW), the six SRAMs (43.04 mW) and
+the top's standard cells (22.24 mW, of which 4.19 mW are clock, 6.69 mW
+sequential and 11.36 mW combinational). They draw 251 mA at 0.7 V.
 
 Estimates and what was not analysed
 -----------------------------------
 
-The SRAMs' power, the total and every drop of p28 rest on the typical-only
+The SRAMs' power, the total and every drop of p29 rest on the typical-only
 SRAM views, since the SRAMs' current shares the grid, and are estimates, as
 sign-off's power check notes. The tile placements are in addition bounds,
 not solves. Only the tile's own figures are free of the SRAMs.
@@ -282,8 +282,8 @@ Nothing on this page covers the following:
 
 - Dynamic drop, at clock edges or on a change of load, and the effect of
   the decap cells.
-- Electromigration. The largest branch currents are 2.65 mA (VDD) and
-  3.63 mA (VSS) in p28, 92.6 and 95.8 uA in t13, against no limit.
+- Electromigration. The largest branch currents are 2.69 mA (VDD) and
+  3.64 mA (VSS) in p29, 92.6 and 95.8 uA in t13, against no limit.
 - The resistance of the bumps, the package and the board, since every
   drop is taken from the M9 pins as ideal supplies.
 - Power at SS and FF.
