@@ -433,8 +433,9 @@ Results
 -------
 
 The figures below come from the whole sign-off runs of the tile (t13) and
-the top (p29) in ``make signoff`` of commit 1db925c, read from
-``build/signoff``. The figures of p28 stand in the record "Release 1.1",
+the top (p29) in ``make signoff`` of commit 1db925c (record "Release
+1.2"), read from ``build/signoff``. The figures of p28 stand in the record
+"Release 1.1",
 those of p27 stand in
 the record "Top: the repair buffers at global route", those of p26
 stand in the record "Top: port-register balance and SLVT share met in

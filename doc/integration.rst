@@ -8,9 +8,9 @@ and registers are specified in the interface chapter, and the supply in the
 power grid chapter.
 
 The figures below come from the whole sign-off runs of the tile (t13) and
-the top (p28) in the release run, ``make signoff`` with the release bars of
-commit 4b0d58f, unless a row names another run. The pin positions are those
-of p28's abstract.
+the top (p29) in the release run, ``make signoff`` with the release bars of
+commit 1db925c, unless a row names another run. The pin positions are those
+of p29's abstract.
 
 Outline
 -------
@@ -35,7 +35,7 @@ along their edges by the cells they reach, so you read the exact position
 of each pin from the abstract (``PIN`` and ``RECT`` of
 ``build/handoff/anemone_lra/anemone_lra.lef``, in um from the origin).
 
-.. list-table:: Pins of p28 by edge
+.. list-table:: Pins of p29 by edge
    :header-rows: 1
 
    * - Edge
@@ -47,13 +47,13 @@ of each pin from the abstract (``PIN`` and ``RECT`` of
      - ``mat_valid``, ``mat_data[383:0]``, ``mat_tag[11:0]``, ``mat_last``,
        ``mat_ready``
      - 399
-     - 225 on M4, 174 on M6
-     - y = 88.1 to 175.5, ``mat_ready`` lowest
+     - 241 on M4, 158 on M6
+     - y = 88.1 to 182.6, ``mat_ready`` lowest
    * - east
      - ``res_valid``, ``res_data[371:0]``, ``res_last``, ``res_ready``
      - 375
-     - 212 on M4, 163 on M6
-     - y = 88.1 to 167.8, ``res_valid`` lowest
+     - 222 on M4, 153 on M6
+     - y = 88.1 to 172.0, ``res_valid`` lowest
    * - south
      - ``clk``
      - 1
@@ -102,8 +102,8 @@ Clocks
      - south edge at x = 417.08 um, near the AHB-Lite pins
 
 The block's own trunk runs from the ``clk`` pin to the eight tiles, so you
-drive ``clk`` from a point next to the pin. In p28 the tile clock pins see
-the port 276.0 ps later at SS and the tiles' registers 483.1 ps later at SS
+drive ``clk`` from a point next to the pin. In p29 the tile clock pins see
+the port 286.3 ps later at SS and the tiles' registers 494.3 ps later at SS
 with the 5% late derate (``make check-clock-tree``). ``hclk`` has a small
 tree of its own near the AHB-Lite pins. The 200 MHz floor keeps the
 16-cycle low phase of ``core_ready`` after a core reset longer than a
@@ -158,7 +158,7 @@ Scan is full, with 17 chains. Chains 0 to 15 shift on ``clk``, each through
 a segment of the top's flip-flops and then one of the tiles' chains, and
 chain 16 carries only the ``hclk`` flip-flops. ASAP7's scan flip-flop has
 an inverted output only, so each chain inverts at every stage. The longest
-chain holds 4,000 flip-flops (p28, ``make check-scan-shift``).
+chain holds 4,000 flip-flops (p29, ``make check-scan-shift``).
 
 .. list-table:: Test settings
    :header-rows: 1
@@ -191,7 +191,7 @@ The block expects VDD and VSS bumps in a checkerboard on a 45 um array
 over its whole area, centred at (22.5 + 45 i, 22.5 + 45 j) um from its
 origin in R0, with VDD where i + j is even. The bump at each of the four
 corners is therefore VDD. Each bump lands on M9 pin shapes of the block,
-and the block has no shapes above M9. Peak power is 175.30 mW at TT, 250 mA
+and the block has no shapes above M9. Peak power is 175.76 mW at TT, 251 mA
 at 0.7 V, an estimate (Power grid, Results).
 
 Inside the block, signals route on M1 to M7 and M8 and M9 carry power only.
@@ -260,7 +260,7 @@ Hand-off views
 --------------
 
 Both levels passed their whole sign-off runs with the release bars, t13
-(tile) and p28 (top), in ``make signoff`` of commit 4b0d58f, which also met
+(tile) and p29 (top), in ``make signoff`` of commit 1db925c, which also met
 every target of the plan that sign-off does not measure. You collect the views of both levels with
 ``make handoff`` after ``make signoff`` in the same clone. It copies them
 into ``build/handoff/LEVEL/`` and fails when any is missing, when a level's
@@ -365,8 +365,8 @@ The following figures are estimates:
 
 Sign-off did not check the following, and no figure covers them:
 
-- Design rules outside the drawn windows. The deck has drawn 29.1% of the
-  top's 10 um windows (p28, two draws; 41.6% off the tiles and 13.5% over
+- Design rules outside the drawn windows. The deck has drawn 28.6% of the
+  top's 10 um windows (p29, two draws; 41.3% off the tiles and 12.8% over
   them) and 78.4% of the tile's (t13, six draws), with no marker in a
   judged rule, and the rules that stock blocks break too are not judged.
 - Devices. ASAP7 has no LVS deck, so sign-off traced the metal and vias of

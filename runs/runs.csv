@@ -53,3 +53,5 @@ p28c,anemone_lra,790561c,cts,,,,,,,,own buffers also try the nets passed on the 
 p28d,anemone_lra,790561c,signoff,28.1,0.0,11.4,,,,,each own buffer judged by its own registers (eed282d): 24.5 ps in the flow's estimate; sign-off's slack clocks and electrical pass; make check-clock-tree misses the plan's 30 ps with out_valid 30.4 ps after the mean at SS (top_signoff_7)
 p28,anemone_lra,790561c,signoff,25.8,0.0,6.0,0,0,13318,102729,p28d with the port registers' own buffers chosen again on routed wires (948b171 and 14fa910): two of five moved and the port registers lie 18.9 22.2 and 25.2 ps from their mean at SS TT and FF; make signoff with --release from a fresh clone of 4b0d58f: SIGNOFF PASS (30 passed) and every project check met; flat timing +25.5 and +5.9 ps; IR 2.90% at the worst placement; SLVT 12.7%; DRC default draw and seed 2 clean (top_signoff_7)
 r1.1,lra_tile and anemone_lra,790561c,release,25.8,0.0,6.0,0,0,13318,102729,release 1.1: make signoff with --release from a fresh clone of 4b0d58f rebuilt t13 to the same DEF and laid out p28; SIGNOFF PASS at both levels (28 and 30 passed) and every project check met; hand-off views built and every hand-off SDC equal to sign-off in OpenSTA; figures of the top (release_1_1)
+p29,anemone_lra,3325f8a,signoff,26.0,0.0,13.4,0,0,13600,103751,new layout for the reset masks of the handshakes (95845e6) with the flow of release 1.1; the first crossings check found hresetn unlisted (fixed by 847bf9e); port registers 16.0 14.0 and 14.7 ps from their mean at SS TT and FF; make signoff with --release from a fresh clone of 1db925c: SIGNOFF PASS (30 passed) and every project check met; flat timing +27.8 and +10.6 ps; IR 2.90% at the worst placement; SLVT 22.4%; DRC default draw and seed 2 clean (top_signoff_8)
+r1.2,lra_tile and anemone_lra,3325f8a,release,26.0,0.0,13.4,0,0,13600,103751,release 1.2: make signoff with --release from a fresh clone of 1db925c rebuilt t13 to the same DEF and laid out p29; SIGNOFF PASS at both levels (28 and 30 passed) and every project check met; hand-off views built and every hand-off SDC equal to sign-off in OpenSTA; figures of the top (release_1_2)

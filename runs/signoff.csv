@@ -8,7 +8,7 @@ anemone_lra,exceptions,14
 anemone_lra,hold_slack_ns,0.01345
 anemone_lra,max_delays_ns,1
 anemone_lra,period_ns,1
-anemone_lra,power_mw,175.302
+anemone_lra,power_mw,175.758
 anemone_lra,setup_slack_ns,0.026029
 anemone_lra,synth_cells,54502
 anemone_lra,timed_endpoints,49707
