@@ -131,25 +131,25 @@ needs its clock running.
      - at any time, through a two-flop synchronizer, so the core leaves
        reset two ``clk`` cycles after ``rst_n`` rises
    * - ``hresetn``, fabric
-     - synchronous to ``hclk``, held low across at least two rising edges
+     - synchronous to ``hclk``, and held low as long as the interface chapter
+       requires (Interface, Resets)
      - synchronous to ``hclk`` within the AHB-Lite input budget, with no
        synchronizer, so that a transfer in the first cycle after the release
        is taken
 
 The two resets need no order, and either clock may start after the other
-side's reset has been released. You may stop ``hclk`` only while ``hresetn``
-is low, and ``clk`` only while ``rst_n`` is low. A side in reset shows the
-other side no request, acknowledge or ready bit, and the second edge of
-``hresetn`` lets the fabric side's synchronizer of ``core_ready`` take the
-core's value before the first transfer. A fabric reset alone leaves the core working
-on the configuration that it holds, and sends the reset configuration
-(``CTRL.enable`` 1, ``DELTA`` 0x300) to the core, which applies it at the
-next block boundary. After a core reset, ``mat_ready`` stays low until the
-core has applied a configuration that the fabric side sent after it saw
-``core_ready`` rise, so the core needs ``hclk`` running and ``hresetn``
-released before it accepts a matrix (Interface, Resets). With ``hclk`` at
-400 MHz, ``core_ready`` rises about 19 ns after ``rst_n`` is released (Top
-level, Core ready).
+side's reset has been released. The interface chapter gives when a clock may
+stop (Interface, Resets). A side in reset shows the other side no request,
+acknowledge or ready bit, and the second edge of ``hresetn`` lets the fabric
+side's synchronizer of ``core_ready`` take the core's value before the first
+transfer. A fabric reset alone leaves the core working on the configuration
+that it holds, and sends the reset configuration (``CTRL.enable`` 1, ``DELTA``
+0x300) to the core, which applies it at the next block boundary. After a core
+reset, ``mat_ready`` stays low until the core has applied a configuration that
+the fabric side sent after it saw ``core_ready`` rise, so the core needs
+``hclk`` running and ``hresetn`` released before it accepts a matrix
+(Interface, Resets). With ``hclk`` at 400 MHz, ``core_ready`` rises about
+19 ns after ``rst_n`` is released (Top level, Core ready).
 
 Test
 ----

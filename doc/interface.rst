@@ -269,9 +269,13 @@ Resets
 ``rst_n`` resets the core clock domain: sorted QR, both buffers, the tiles,
 dispatch, collect and the counters. It is asserted asynchronously and released
 through a synchronizer, so the core leaves reset two ``clk`` cycles after
-``rst_n`` rises. ``rst_n`` must stay low for at least three ``clk`` cycles. A
-shorter pulse is not allowed. Matrices and results in flight are lost. While
-the core is in reset, ``mat_ready`` and ``res_valid`` are low.
+``rst_n`` rises. Matrices and results in flight are lost. While the core is
+in reset, ``mat_ready`` and ``res_valid`` are low.
+
+``rst_n`` must stay low for at least three ``clk`` cycles, and ``hresetn``
+across at least two rising edges of ``hclk``. A shorter pulse is not allowed.
+You may stop a clock only while its reset is low: ``clk`` while ``rst_n`` is
+low, ``hclk`` while ``hresetn`` is low.
 
 After a core reset the core holds ``core_ready`` low for at least 16 ``clk``
 cycles and until the fabric side has seen it low, and then raises it. The core
